@@ -1,0 +1,657 @@
+// APB block testbench
+
+`timescale 1ns/1ps
+
+module ftb_apb_tb;
+
+  localparam logic [31:0] ID_VALUE    = 32'h4654_4231;
+  localparam logic [11:0] ADDR_ID     = 12'h000;
+  localparam logic [11:0] ADDR_CTRL   = 12'h004;
+  localparam logic [11:0] ADDR_WB     = 12'h008;
+  localparam logic [11:0] ADDR_PF     = 12'h00C;
+  localparam logic [11:0] ADDR_STATUS = 12'h010;
+  localparam logic [11:0] ADDR_COUNT  = 12'h100;
+  localparam int          COUNTERS    = 13;
+  localparam real         PCLK_NS     = 10.0;
+  localparam int          MAX_WAITS   = 40;
+
+  // Core reset delays from the setup phase: before the request, under it, after the core answered
+  localparam int LONG_RESET_DELAYS [4] = '{25, 31, 38, 45};
+
+  // Clocks
+  real  core_period_ns;
+  logic pclk;
+  logic clk_core;
+
+  initial begin
+    pclk = 1'b0;
+    forever #(PCLK_NS / 2.0) pclk = ~pclk;
+  end
+
+  initial begin
+    // Take the core period from +core_period_ns, else +period_ns, else 0.909 ns
+    core_period_ns = 0.909;
+    if (!$value$plusargs("core_period_ns=%f", core_period_ns)) begin
+      void'($value$plusargs("period_ns=%f", core_period_ns));
+    end
+    $display("bench: clk_core period %0.3f ns", core_period_ns);
+    clk_core = 1'b0;
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // Resets through two-flop synchronizers, as at the block's top
+  logic presetn;
+  logic rst_core_n;
+  logic apb_reset;
+  logic core_reset;
+
+  sync_2ff u_apb_reset_sync (
+    .clk   (pclk),
+    .reset (1'b0),
+    .d     (!presetn),
+    .q     (apb_reset)
+  );
+
+  sync_2ff u_core_reset_sync (
+    .clk   (clk_core),
+    .reset (1'b0),
+    .d     (!rst_core_n),
+    .q     (core_reset)
+  );
+
+  // Design under test
+  logic                apb_psel;
+  logic                apb_penable;
+  logic                apb_pwrite;
+  logic [11:0]         apb_paddr;
+  logic [31:0]         apb_pwdata;
+  logic [31:0]         apb_prdata;
+  logic                apb_pready;
+  logic                apb_pslverr;
+  logic                status_sweep_done;
+  logic [5:0]          status_occupancy;
+  logic [COUNTERS-1:0] events;
+  logic                cfg_prefetch_enable;
+  logic                cfg_filter_enable;
+  logic [3:0]          cfg_wb_timeout;
+  logic [5:0]          cfg_pf_distance;
+
+  ftb_apb dut (
+    .pclk                (pclk),
+    .presetn             (presetn),
+    .apb_reset           (apb_reset),
+    .apb_psel            (apb_psel),
+    .apb_penable         (apb_penable),
+    .apb_pwrite          (apb_pwrite),
+    .apb_paddr           (apb_paddr),
+    .apb_pwdata          (apb_pwdata),
+    .apb_prdata          (apb_prdata),
+    .apb_pready          (apb_pready),
+    .apb_pslverr         (apb_pslverr),
+    .clk_core            (clk_core),
+    .core_reset          (core_reset),
+    .scan_en             (1'b0),
+    .status_sweep_done   (status_sweep_done),
+    .status_occupancy    (status_occupancy),
+    .event_lookup        (events[0]),
+    .event_micro_hit     (events[1]),
+    .event_ftb_hit       (events[2]),
+    .event_override      (events[3]),
+    .event_redirect      (events[4]),
+    .event_enqueue       (events[5]),
+    .event_fetch         (events[6]),
+    .event_prefetch      (events[7]),
+    .event_l2_line       (events[8]),
+    .event_commit        (events[9]),
+    .event_ftb_write     (events[10]),
+    .event_wb_forced     (events[11]),
+    .event_micro_alloc   (events[12]),
+    .cfg_prefetch_enable (cfg_prefetch_enable),
+    .cfg_filter_enable   (cfg_filter_enable),
+    .cfg_wb_timeout      (cfg_wb_timeout),
+    .cfg_pf_distance     (cfg_pf_distance)
+  );
+
+  // Reference state
+  int          errors;
+  logic [31:0] count_model [COUNTERS];
+  logic [1:0]  ctrl_model;
+  logic [3:0]  wb_model;
+  logic [5:0]  pf_model;
+
+  // Transfer record
+  real         access_time;
+  real         ready_time;
+  int          transfer_waits;
+  logic        transfer_aborted;
+  real         core_reset_rise;
+  real         core_reset_fall;
+
+  always @(posedge core_reset) begin
+    core_reset_rise = $realtime;
+  end
+
+  always @(negedge core_reset) begin
+    core_reset_fall = $realtime;
+  end
+
+  task automatic miss(input string text);
+    errors++;
+    $display("bench: MISS at %0.3f ns: %s", $realtime, text);
+  endtask
+
+  // Watch for pready in reset
+  always @(negedge pclk) begin
+    if (apb_pready === 1'b1 && (presetn !== 1'b1 || apb_reset !== 1'b0)) begin
+      miss("apb_pready high while the APB side is in reset");
+    end
+  end
+
+  always @(negedge presetn) begin
+    #0.001;
+    if (apb_pready !== 1'b0) begin
+      miss("apb_pready not low at once when presetn falls");
+    end
+  end
+
+  // Stop a hung run
+  initial begin
+    #400000;
+    $display("bench: watchdog expired");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Run one APB transfer from the current rising edge of pclk
+  task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output logic error);
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= write;
+    apb_paddr   <= address;
+    apb_pwdata  <= data;
+    transfer_aborted = 1'b0;
+    read_data = '0;
+    error = 1'b0;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    access_time = $realtime;
+    transfer_waits = 0;
+    forever begin
+      @(negedge pclk);
+      if (presetn !== 1'b1) begin
+        transfer_aborted = 1'b1;
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        break;
+      end
+      transfer_waits++;
+      if (transfer_waits > MAX_WAITS) begin
+        miss($sformatf("no pready for address %h", address));
+        break;
+      end
+    end
+    if (!transfer_aborted) begin
+      ready_time = $realtime - PCLK_NS / 2.0;
+      read_data = apb_prdata;
+      error = apb_pslverr;
+      @(posedge pclk);
+      if (presetn !== 1'b1) begin
+        transfer_aborted = 1'b1;
+      end
+      apb_psel    <= 1'b0;
+      apb_penable <= 1'b0;
+    end
+  endtask
+
+  // Check one transfer started at the current rising edge, so calls can follow back to back
+  task automatic transfer_check(input logic write, input logic [11:0] address, input logic [31:0] data,
+                                input logic [31:0] expected, input logic expect_error);
+    logic [31:0] value;
+    logic        error;
+    string       kind;
+    kind = write ? "write" : "read";
+    apb_transfer(write, address, data, value, error);
+    if (error !== expect_error) begin
+      miss($sformatf("%s %h: pslverr %b, expected %b", kind, address, error, expect_error));
+    end
+    if (!write && value !== expected) begin
+      miss($sformatf("read %h: %h, expected %h", address, value, expected));
+    end
+  endtask
+
+  task automatic read_check(input logic [11:0] address, input logic [31:0] expected, input logic expect_error);
+    @(posedge pclk);
+    transfer_check(1'b0, address, 32'h0, expected, expect_error);
+  endtask
+
+  task automatic write_check(input logic [11:0] address, input logic [31:0] data, input logic expect_error);
+    @(posedge pclk);
+    transfer_check(1'b1, address, data, 32'h0, expect_error);
+  endtask
+
+  // Compare every register with the reference
+  task automatic read_all(input string stage);
+    $display("bench: read every register (%s)", stage);
+    read_check(ADDR_ID, ID_VALUE, 1'b0);
+    read_check(ADDR_CTRL, {30'h0, ctrl_model}, 1'b0);
+    read_check(ADDR_WB, {28'h0, wb_model}, 1'b0);
+    read_check(ADDR_PF, {26'h0, pf_model}, 1'b0);
+    read_check(ADDR_STATUS, {24'h0, status_occupancy, 1'b0, status_sweep_done}, 1'b0);
+    for (int index = 0; index < COUNTERS; index++) begin
+      read_check(ADDR_COUNT + 12'(4 * index), count_model[index], 1'b0);
+    end
+    if (cfg_prefetch_enable !== ctrl_model[0] || cfg_filter_enable !== ctrl_model[1]) begin
+      miss($sformatf("cfg enables %b%b, expected %b", cfg_filter_enable, cfg_prefetch_enable, ctrl_model));
+    end
+    if (cfg_wb_timeout !== wb_model || cfg_pf_distance !== pf_model) begin
+      miss($sformatf("cfg_wb_timeout %h cfg_pf_distance %h, expected %h %h",
+                     cfg_wb_timeout, cfg_pf_distance, wb_model, pf_model));
+    end
+  endtask
+
+  task automatic model_core_reset();
+    ctrl_model = 2'b11;
+    wb_model   = 4'd8;
+    pf_model   = 6'd48;
+    for (int index = 0; index < COUNTERS; index++) begin
+      count_model[index] = '0;
+    end
+  endtask
+
+  // Drive random events and count them
+  task automatic drive_events(input int cycles);
+    logic [COUNTERS-1:0] pattern;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(posedge clk_core);
+      pattern = COUNTERS'($urandom);
+      events <= pattern;
+      for (int index = 0; index < COUNTERS; index++) begin
+        if (pattern[index]) begin
+          count_model[index] = count_model[index] + 32'd1;
+        end
+      end
+    end
+    @(posedge clk_core);
+    events <= '0;
+    repeat (4) @(posedge clk_core);
+  endtask
+
+  // Pulse the core reset pin for a number of clk_core cycles
+  task automatic pulse_core_reset(input int cycles);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (cycles) @(negedge clk_core);
+    rst_core_n = 1'b1;
+  endtask
+
+  // Let the core reset status settle on both sides
+  task automatic settle();
+    repeat (6) @(posedge pclk);
+  endtask
+
+  logic [31:0] value;
+  logic        error;
+  int          outcome_error;
+  int          outcome_okay;
+  int          outcome_overlap;
+  int          outcome_aborted;
+  int          outcome_written;
+  real         reset_delay;
+  real         storm_times [$];
+  int          events_after_ready;
+  int          events_after_access;
+  logic        pin_at_ready;
+  logic        abandoned;
+  logic [31:0] before_value;
+  logic [31:0] ctrl_value;
+  logic        read_error;
+  logic        overlap;
+  logic        reset_late;
+  logic        reset_early;
+  real         margin;
+
+  initial begin
+    errors            = 0;
+    presetn           = 1'b0;
+    rst_core_n        = 1'b0;
+    apb_psel          = 1'b0;
+    apb_penable       = 1'b0;
+    apb_pwrite        = 1'b0;
+    apb_paddr         = '0;
+    apb_pwdata        = '0;
+    events            = '0;
+    status_sweep_done = 1'b0;
+    status_occupancy  = 6'd0;
+    core_reset_rise   = -1.0;
+    core_reset_fall   = -1.0;
+    model_core_reset();
+
+    // Power-up reset of both domains, then an access in the first cycle after presetn rises
+    $display("bench: power-up reset");
+    repeat (8) @(posedge pclk);
+    rst_core_n = 1'b1;
+    repeat (4) @(posedge pclk);
+    if ($isunknown({apb_pready, apb_pslverr, apb_prdata, cfg_prefetch_enable, cfg_filter_enable,
+                    cfg_wb_timeout, cfg_pf_distance})) begin
+      miss("an output is unknown after reset");
+    end
+    presetn = 1'b1;
+
+    // The core reset flag is cleared only after the APB reset ends, so this access may be refused
+    $display("bench: access in the first cycle after the APB reset ends");
+    apb_transfer(1'b0, ADDR_ID, 32'h0, value, error);
+    if (error ? (value !== 32'h0) : (value !== ID_VALUE)) begin
+      miss($sformatf("first read after power-up: pslverr %b, data %h", error, value));
+    end
+    $display("bench: first access after power-up: pslverr %b, %0d wait states", error, transfer_waits);
+    settle();
+    margin = core_period_ns;
+    read_all("after reset");
+
+    // Configuration registers
+    $display("bench: configuration writes");
+    write_check(ADDR_CTRL, 32'hFFFF_FFFE, 1'b0);
+    ctrl_model = 2'b10;
+    write_check(ADDR_WB, 32'hFFFF_FFF5, 1'b0);
+    wb_model = 4'd5;
+    write_check(ADDR_PF, 32'h1234_567A, 1'b0);
+    pf_model = 6'h3A;
+    status_sweep_done = 1'b1;
+    status_occupancy  = 6'h2D;
+    read_all("configuration written");
+    @(posedge pclk);
+    apb_transfer(1'b0, ADDR_CTRL, 32'h0, value, error);
+    $display("bench: a read took %0d wait states", transfer_waits);
+    @(posedge pclk);
+    apb_transfer(1'b1, ADDR_CTRL, {30'h0, ctrl_model}, value, error);
+    $display("bench: a write took %0d wait states", transfer_waits);
+    write_check(ADDR_CTRL, 32'h0000_0001, 1'b0);
+    ctrl_model = 2'b01;
+    status_sweep_done = 1'b0;
+    status_occupancy  = 6'h12;
+    read_all("status changed");
+
+    // Address bits [1:0] are ignored
+    $display("bench: byte address bits ignored");
+    read_check(ADDR_CTRL | 12'h3, {30'h0, ctrl_model}, 1'b0);
+    write_check(ADDR_WB | 12'h2, 32'h0000_000C, 1'b0);
+    wb_model = 4'hC;
+    read_check(ADDR_WB, {28'h0, wb_model}, 1'b0);
+
+    // Errors: read-only and unmapped
+    $display("bench: read-only and unmapped addresses");
+    write_check(ADDR_ID, 32'h0, 1'b1);
+    write_check(ADDR_STATUS, 32'hFF, 1'b1);
+    read_check(12'h014, 32'h0, 1'b1);
+    read_check(12'h03C, 32'h0, 1'b1);
+    read_check(12'h0FC, 32'h0, 1'b1);
+    read_check(12'h134, 32'h0, 1'b1);
+    read_check(12'h200, 32'h0, 1'b1);
+    read_check(12'hFFC, 32'h0, 1'b1);
+    write_check(12'h204, 32'h0, 1'b1);
+    write_check(12'h304, 32'h5555_5555, 1'b1);
+    write_check(12'h014, 32'h5555_5555, 1'b1);
+    read_all("after refused writes");
+
+    // Counters: load, count, wrap
+    $display("bench: counter writes");
+    for (int index = 0; index < COUNTERS; index++) begin
+      count_model[index] = 32'h1000_0000 * 32'(index) + 32'h0012_3400 + 32'(index);
+      write_check(ADDR_COUNT + 12'(4 * index), count_model[index], 1'b0);
+    end
+    count_model[0] = 32'hFFFF_FFF0;
+    write_check(ADDR_COUNT, count_model[0], 1'b0);
+    read_all("counters written");
+    $display("bench: counter increments");
+    drive_events(200);
+    read_all("after events");
+    drive_events(7);
+    read_all("after a few events");
+
+    // Back-to-back transfers with no idle cycle between them
+    $display("bench: back-to-back transfers");
+    @(posedge pclk);
+    transfer_check(1'b0, ADDR_ID, 32'h0, ID_VALUE, 1'b0);
+    transfer_check(1'b0, ADDR_CTRL, 32'h0, {30'h0, ctrl_model}, 1'b0);
+    transfer_check(1'b1, ADDR_WB, 32'h6, 32'h0, 1'b0);
+    wb_model = 4'd6;
+    transfer_check(1'b0, ADDR_WB, 32'h0, 32'h6, 1'b0);
+    transfer_check(1'b1, ADDR_ID, 32'h0, 32'h0, 1'b1);
+    transfer_check(1'b0, ADDR_COUNT + 12'h30, 32'h0, count_model[12], 1'b0);
+    transfer_check(1'b0, 12'h0F0, 32'h0, 32'h0, 1'b1);
+    transfer_check(1'b0, ADDR_PF, 32'h0, {26'h0, pf_model}, 1'b0);
+    transfer_check(1'b1, ADDR_COUNT + 12'h18, 32'h0BAD_CAFE, 32'h0, 1'b0);
+    count_model[6] = 32'h0BAD_CAFE;
+    transfer_check(1'b0, ADDR_COUNT + 12'h18, 32'h0, 32'h0BAD_CAFE, 1'b0);
+    transfer_check(1'b0, ADDR_ID, 32'h0, ID_VALUE, 1'b0);
+
+    // Write a counter while every event fires in every cycle
+    $display("bench: counter write under continuous events");
+    storm_times.delete();
+    fork
+      begin
+        for (int cycle = 0; cycle < 160; cycle++) begin
+          @(posedge clk_core);
+          events <= '1;
+          storm_times.push_back($realtime);
+        end
+        @(posedge clk_core);
+        events <= '0;
+        repeat (4) @(posedge clk_core);
+      end
+      begin
+        repeat (3) @(posedge pclk);
+        apb_transfer(1'b1, ADDR_COUNT + 12'h14, 32'h7000_0000, value, error);
+      end
+    join
+    for (int index = 0; index < COUNTERS; index++) begin
+      count_model[index] = count_model[index] + 32'(storm_times.size());
+    end
+    events_after_ready  = 0;
+    events_after_access = 0;
+    foreach (storm_times[index]) begin
+      if (storm_times[index] > ready_time) begin
+        events_after_ready++;
+      end
+      if (storm_times[index] > access_time - 3.0 * core_period_ns) begin
+        events_after_access++;
+      end
+    end
+    @(posedge pclk);
+    apb_transfer(1'b0, ADDR_COUNT + 12'h14, 32'h0, value, error);
+    if (error || value < 32'h7000_0000 + 32'(events_after_ready) || value > 32'h7000_0000 + 32'(events_after_access)) begin
+      miss($sformatf("counter written under events reads %h, expected 70000000 plus %0d to %0d",
+                     value, events_after_ready, events_after_access));
+    end
+    $display("bench: counter written under events counted %0d events after the write (%0d to %0d allowed)",
+             value - 32'h7000_0000, events_after_ready, events_after_access);
+    count_model[5] = value;
+    read_all("after the write under events");
+
+    // Long core reset with traffic: refused at once, everything returns to reset values
+    $display("bench: core reset alone, with accesses during it");
+    write_check(ADDR_PF, 32'h0000_0007, 1'b0);
+    pf_model = 6'd7;
+    fork
+      pulse_core_reset(800);
+      begin
+        repeat (4) @(posedge pclk);
+        drive_events(20);
+      end
+    join_none
+    repeat (4) @(posedge pclk);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      write_check(ADDR_CTRL, 32'h0, 1'b1);
+      if (transfer_waits > 1) begin
+        miss($sformatf("access during core reset took %0d wait states", transfer_waits));
+      end
+      read_check(ADDR_COUNT + 12'h8, 32'h0, 1'b1);
+    end
+    if (cfg_wb_timeout !== 4'd8 || cfg_pf_distance !== 6'd48 || cfg_prefetch_enable !== 1'b1) begin
+      miss("configuration outputs not at reset values during core reset");
+    end
+    wait (rst_core_n === 1'b1);
+    model_core_reset();
+
+    // Access in the first cycle after the core reset ends
+    $display("bench: access in the first cycle after the core reset ends");
+    @(posedge pclk);
+    apb_transfer(1'b1, ADDR_WB, 32'h3, value, error);
+    if (!error) begin
+      wb_model = 4'd3;
+    end
+    $display("bench: first access after core reset: pslverr %b, %0d wait states", error, transfer_waits);
+    settle();
+    read_all("after core reset");
+
+    // Long core reset starting under a forwarded write: answered before the reset ends
+    $display("bench: long core reset starting under a forwarded write");
+    for (int index = 0; index < 4; index++) begin
+      reset_delay = LONG_RESET_DELAYS[index];
+      @(posedge pclk);
+      fork
+        begin
+          apb_transfer(1'b1, ADDR_PF, 32'h11, value, error);
+          pin_at_ready = rst_core_n;
+        end
+        begin
+          #(reset_delay);
+          pulse_core_reset(300);
+        end
+      join
+      $display("bench: core reset %0.0f ns after setup: pslverr %b after %0d wait states", reset_delay, error, transfer_waits);
+      if (error !== 1'b1 || pin_at_ready !== 1'b0) begin
+        miss($sformatf("write under a long core reset: pslverr %b, reset pin %b at pready", error, pin_at_ready));
+      end
+      wait (core_reset === 1'b0);
+      model_core_reset();
+      settle();
+      read_all("after a core reset under a write");
+    end
+
+    // Short core reset against a write, swept across the transfer
+    $display("bench: 3-cycle core reset overlapping a write, swept in time");
+    outcome_error   = 0;
+    outcome_okay    = 0;
+    outcome_overlap = 0;
+    for (int step = 0; step < 110; step++) begin
+      settle();
+      write_check(ADDR_CTRL, 32'h3, 1'b0);
+      @(posedge pclk);
+      fork
+        begin
+          repeat (2) @(posedge pclk);
+          apb_transfer(1'b1, ADDR_CTRL, 32'h0, value, error);
+        end
+        begin
+          #(step * 0.75);
+          pulse_core_reset(3);
+        end
+      join
+      wait (core_reset === 1'b0);
+      #0.01;
+      model_core_reset();
+      overlap     = (core_reset_rise < ready_time - margin) && (core_reset_fall > access_time + margin);
+      reset_late  = core_reset_rise > ready_time + margin;
+      reset_early = core_reset_fall < access_time - margin;
+      settle();
+      @(posedge pclk);
+      apb_transfer(1'b0, ADDR_CTRL, 32'h0, ctrl_value, read_error);
+      if (read_error) begin
+        miss($sformatf("step %0d: CTRL read after the sweep access gave pslverr", step));
+      end
+      if (error) begin
+        outcome_error++;
+      end else begin
+        outcome_okay++;
+      end
+      if (overlap) begin
+        outcome_overlap++;
+      end
+      if (overlap && !error) begin
+        miss($sformatf("step %0d: write overlapping a core reset answered without pslverr", step));
+      end
+      if (reset_late && error) begin
+        miss($sformatf("step %0d: core reset after pready gave pslverr", step));
+      end
+      if (error && ctrl_value !== 32'h3) begin
+        miss($sformatf("step %0d: refused write was performed (CTRL %h)", step, ctrl_value));
+      end
+      if (!error && reset_early && ctrl_value !== 32'h0) begin
+        miss($sformatf("step %0d: accepted write lost (CTRL %h)", step, ctrl_value));
+      end
+      if (!error && reset_late && ctrl_value !== 32'h3) begin
+        miss($sformatf("step %0d: core reset did not clear CTRL (%h)", step, ctrl_value));
+      end
+      if (ctrl_value !== 32'h0 && ctrl_value !== 32'h3) begin
+        miss($sformatf("step %0d: CTRL corrupted (%h)", step, ctrl_value));
+      end
+    end
+    $display("bench: short core reset sweep: %0d pslverr (%0d overlapping the access phase), %0d okay",
+             outcome_error, outcome_overlap, outcome_okay);
+    if (outcome_overlap < 20) begin
+      miss("short core reset sweep hit too few overlapping cases");
+    end
+    settle();
+    write_check(ADDR_CTRL, 32'h3, 1'b0);
+    ctrl_model = 2'b11;
+    read_all("after short core resets");
+
+    // APB reset alone in mid-access, swept in time
+    $display("bench: APB reset in mid-access, swept in time");
+    write_check(ADDR_CTRL, 32'h2, 1'b0);
+    ctrl_model = 2'b10;
+    drive_events(30);
+    outcome_aborted = 0;
+    outcome_written = 0;
+    for (int step = 0; step < 40; step++) begin
+      before_value = count_model[9];
+      @(posedge pclk);
+      fork
+        apb_transfer(1'b1, ADDR_COUNT + 12'h24, 32'hA500_0000 + 32'(step), value, error);
+        begin
+          #(step * 2.5 + 1.0);
+          presetn = 1'b0;
+          repeat (2) @(posedge pclk);
+          #1.0;
+          presetn = 1'b1;
+        end
+      join
+      abandoned = transfer_aborted;
+      if (abandoned) begin
+        outcome_aborted++;
+      end
+
+      // Access in the first cycle after presetn rises
+      @(posedge pclk);
+      apb_transfer(1'b0, ADDR_COUNT + 12'h24, 32'h0, value, error);
+      if (error) begin
+        miss($sformatf("step %0d: read after APB reset gave pslverr", step));
+      end
+      if (value !== before_value && value !== 32'hA500_0000 + 32'(step)) begin
+        miss($sformatf("step %0d: counter %h after APB reset, expected %h or %h",
+                       step, value, before_value, 32'hA500_0000 + 32'(step)));
+      end
+      if (abandoned && value !== before_value) begin
+        outcome_written++;
+      end
+      count_model[9] = value;
+    end
+    $display("bench: APB reset sweep: %0d of 40 transfers abandoned, %0d of those still written",
+             outcome_aborted, outcome_written);
+    read_all("after APB resets");
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("bench: %0d misses", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule

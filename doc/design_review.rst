@@ -1,0 +1,228 @@
+=========================
+HALLWAY-FTB design review
+=========================
+
+The architecture was reviewed before design work by working concrete cases
+through it: area and pins against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Only faults that could be shown with a failing case were kept. Rows
+R1 to R17 are those faults. Rows C1 to C5 are five further cases. Every fix
+below is part of the HALLWAY-FTB block specification or the HALLWAY-FTB
+interface specification.
+
+A bench entry names the testbench run by its plusargs and the case label
+inside that run. The other entries name a run record or a check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - R1
+     - A single block loops on itself with one commit per cycle. Every lookup
+       takes that block's bank, so a commit that must read its set and write
+       a way never gets the bank. The write buffer fills, commits stall, the
+       FTQ fills and enqueue falls to about 333 blocks per 1,000 cycles.
+     - serious
+     - The FTQ update copy keeps what the lookup saw (hit, way, descriptor,
+       victim). A commit never reads the FTB and writes only on a change or
+       an allocation. The head of the write buffer takes the bank when it
+       has waited ``WB_TIMEOUT`` cycles or the buffer is full, and the
+       displaced lookup reports a miss.
+     - bench run test=workload, case R1 (the three throughput figures at
+       1,000)
+   * - R2
+     - The direction predictor answers one cycle late. The block waits for it
+       in L4, so the override reaches L0 five cycles after the lookup, and
+       nothing holds the younger stages meanwhile.
+     - serious
+     - The block never waits. A response is used only in cycle t+2 with the
+       right tag. Otherwise the micro-buffer counter decides, and a block
+       that hit only the FTB is not taken.
+     - bench run test=random, case R2 (late and missing responses, with a
+       check that ``dp_flush`` comes exactly four cycles after its block's
+       request)
+   * - R3
+     - A block seen for the first time holds a call at halfword offset 10.
+       The backend redirects to the callee, but nothing tells the block where
+       the call ends, so the return stack pushes the block start plus 32
+       bytes and the callee's return costs a second redirect.
+     - serious
+     - ``be_redirect_length`` gives the end of the resolving exit. A call
+       redirect pushes ``start + be_redirect_length + 1`` and a return
+       redirect pops.
+     - bench run test=directed, case R3
+   * - R4
+     - A call through a linkage table jumps from region 0x15 to a library in
+       region 0x1f (address bits [47:42]). The FTB cannot hold the target and
+       the micro-buffer was written only on FTB hits, so every such call and
+       its return cost a backend redirect.
+     - serious
+     - The update unit allocates far-target blocks in the micro-buffer. An
+       FTB miss never overrides a micro-buffer hit. Returns are exempt from
+       the region rule.
+     - bench run test=directed, case R4 (far-target call and return
+       predicted after their first commit)
+   * - R5
+     - An override squashes four blocks whose requests already went to the
+       direction predictor, but ``dp_flush`` pulsed only on backend
+       redirects. The predictor's history keeps four wrong-path blocks.
+     - serious
+     - ``dp_flush`` pulses on every override and every backend redirect, and
+       ``dp_flush_tag`` names the last request that stays.
+     - bench run test=random, case R5 (every ``dp_flush`` and its tag
+       checked)
+   * - R6
+     - A return's descriptor keeps a page-crossing bit of 0 from a call site
+       on the same page. A later call from another page predicts the return
+       correctly, fetch skips the ITLB and reads the wrong frame.
+     - serious
+     - ``fetch_page_cross`` is formed in L4 from a compare of bits [47:12]
+       of the next address and the start, with the stored bit used only
+       where the next address is the descriptor's target.
+     - bench run test=directed, case R6 (one return reached from two pages,
+       and a fall-through at the last line of a page)
+   * - R7
+     - At power-up a micro-buffer entry's clock gate stays closed through the
+       synchronous reset. Its valid bit stays unknown and can hit. An idle
+       counter group keeps its count after a core reset.
+     - serious
+     - The synchronized reset is ORed into the enable of every clock gate
+       whose flops reset.
+     - four-state reset simulation with every gate closed, and bench run
+       test=resets, case R7 (core reset in mid-traffic, every counter read
+       after it)
+   * - R8
+     - An APB write starts as a short core reset begins. The slave answers
+       ``apb_pslverr`` from stale status, while the core half, out of reset,
+       still sees the request high and performs the write.
+     - serious
+     - A sticky core-side flag, set by every core reset and cleared only
+       through the handshake, keeps the core half from performing any
+       access after its reset until the flag is cleared. The slave answers
+       ``apb_pslverr`` for every access that a core reset overlapped, unless
+       the reset began in the access's last two ``pclk`` cycles.
+     - bench run test=resets, case R8 (a core reset a few cycles long during
+       an APB write)
+   * - R9
+     - ``rst_core_n`` falls during a commit handshake. The reset takes two or
+       three cycles through its synchronizer, and ``be_commit_ready``,
+       ``fetch_valid`` and other outputs stay high, so ports accept
+       transfers in reset.
+     - serious
+     - The raw reset pin gates every valid and ready output low at once
+       until the synchronized reset releases. That path has a written timing
+       exception.
+     - bench run test=resets, case R9 (no handshake on any port while its
+       reset is asserted)
+   * - R10
+     - A center region of 130 x 50 um is smaller than its cells. Its scan
+       flops alone take about 4,800 um2, and with the logic it needs about
+       9,000 to 10,500 um2 at a routable density, which stretches the L0
+       loop.
+     - serious
+     - The region is sized from the netlist at about 70% local density,
+       about 200 x 50 um. The L0 estimate is 650 to 700 ps with SLVT cells
+       on the loop.
+     - first placement run record (L0 loop timing at SS)
+   * - R11
+     - If L1 both registers the start address and drives the SRAM, the
+       96-way select and the route to the far bank share one cycle (about
+       800 ps), or the override moves to five cycles.
+     - serious
+     - The start address is registered at the end of L0 from block n-1's
+       select. L1 only hashes and routes it (about 300 ps).
+     - first placement run record (start address to SRAM path)
+   * - R12
+     - The pclk domain holds about 90 flops against about 1,000 in a
+       ``clk_core`` chain, so 16 chains, each in one domain, cannot be
+       balanced within 5%.
+     - minor
+     - 15 ``clk_core`` chains balanced within 5% and one short pclk chain.
+     - floorplan and scan check in CI, and the gate-level scan shift
+       simulation
+   * - R13
+     - A clock trunk on M5 along the east to west axis runs against the
+       layer, which is vertical in the technology LEF.
+     - minor
+     - The trunk runs on M6, and the drops to the SRAM clock pins use
+       vertical layers.
+     - clock-tree run record
+   * - R14
+     - Two new blocks of one set are committed in consecutive cycles and both
+       take the same victim, or one block is allocated twice, and a lookup
+       sees two ways hit.
+     - minor
+     - Commits see the writes in flight and in the buffer, an allocation of
+       a block already being allocated is dropped, and the lowest way wins
+       when two ways hit.
+     - bench run test=directed, case R14
+   * - R15
+     - A commit accepted during the initialization sweep merges unswept data,
+       and the sweep may erase its write.
+     - minor
+     - ``be_commit_ready`` stays low until the sweep ends.
+     - bench run test=resets, case R15 (a commit offered during the sweep)
+   * - R16
+     - Two hot blocks share a partial tag. The second always hits the first
+       one's entry, is never allocated and is overridden every time, about
+       950 overrides per 1,000 cycles on a 96-block loop.
+     - minor
+     - An FTB override rewrites the micro-buffer entry. The workload's
+       partial tags are alias-free.
+     - bench run test=directed, case R16
+   * - R17
+     - A micro-buffer miss that the FTB overrides costs five cycles, not one.
+     - minor
+     - The specification states both costs.
+     - bench run test=directed, case R17 (both costs measured at the ports)
+   * - C1
+     - An aliased FTB descriptor with a page-crossing bit of 0 gives a target
+       on another page than the block's start, and fetch skips the ITLB.
+     - serious
+     - ``fetch_page_cross`` compares bits [47:12] on every block. The stored
+       bit can only add a crossing.
+     - bench run test=directed, case C1
+   * - C2
+     - With 64 blocks uncommitted, an exception after the last committed
+       block names that block's slot, which the newest block now holds. The
+       redirect flushes nothing and restores the newest block's checkpoint.
+     - serious
+     - The last committed slot stays reserved until the next commit, so at
+       most 63 blocks are uncommitted. A redirect naming it flushes every
+       uncommitted block. After reset, slot 63 takes that role.
+     - bench run test=directed, case C2 (FTQ filled to 63 blocks, then a
+       redirect naming the last committed slot, and one naming slot 63
+       before the first commit)
+   * - C3
+     - An aliased micro-buffer entry of 16 halfwords hits a block that starts
+       40 bytes into its line. The block crosses the line, fetch needs two
+       lines and the prefetcher sends one.
+     - serious
+     - A block whose length would cross its line is cut at the line end as a
+       fall-through, and overrides the younger blocks.
+     - bench run test=directed, case C3
+   * - C4
+     - An FTB hit that the micro-buffer missed and an override rewrite with
+       the same partial tag are written in consecutive cycles into two
+       entries. The next compare hits both, and the select merges them into
+       a next address that no program holds.
+     - serious
+     - Every micro-buffer write compares its partial tag with all entries and
+       with the write in flight, and overwrites the match.
+     - bench run test=directed, case C4
+   * - C5
+     - A call block is followed in the next cycle by a one-block function
+       that returns. A partial-tag copy updated after L0 gives the return the
+       stale top, and one that is not restored keeps wrong-path pushes after
+       an override or a redirect.
+     - minor
+     - The return stack's partial-tag copy is updated in L0 from the hit
+       entry's call or return exit and its fall-through partial tag, and is
+       restored on every override and redirect.
+     - bench run test=directed, case C5 (a call to a one-block function,
+       and a call on a path that an override squashes)

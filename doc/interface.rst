@@ -1,0 +1,860 @@
+===================================
+HALLWAY-FTB interface specification
+===================================
+
+This document gives everything that you can see at the ports and registers of
+``hallway_ftb``: every port, the handshake rules, every register, and the
+outcome wherever two requests meet on one address or resource. The function
+behind the ports, and the fixed pipeline latencies that the rules below refer
+to (t for a block's lookup, r for an accepted redirect), are in the
+HALLWAY-FTB block specification, sections Prediction pipeline and Latencies at
+the ports.
+
+Every port is synchronous to ``clk_core`` unless its table says otherwise.
+Every output is driven from a flop inside the block, apart from the reset
+gating of the valid and ready outputs (see Ports in reset). A transfer takes
+place on a rising clock edge at which valid and ready are both high.
+
+Each interface has one budget, which applies to both directions of its ports.
+It is the external delay, counted from the mean clock arrival at the port
+registers, with a minimum external delay of 0.
+
+
+Ports
+=====
+
+Clocks and resets
+-----------------
+
+West edge. No budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 14 50
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock, 0.909 ns.
+   * - ``rst_core_n``
+     - in
+     - 1
+     - asynchronous
+     - Core reset, active low. Asserts asynchronously at the pin, and is
+       synchronized to ``clk_core`` by two flops inside.
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 10 ns, asynchronous to ``clk_core``.
+   * - ``presetn``
+     - in
+     - 1
+     - asynchronous
+     - APB reset, active low, synchronized to ``pclk`` by two flops inside.
+
+Direction predictor
+-------------------
+
+North edge, ``clk_core``, budget 400 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 14 50
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``dp_req_valid``
+     - out
+     - 1
+     - clk_core
+     - One request for each L1 lookup, also for blocks that are squashed
+       later. There is no ready.
+   * - ``dp_req_addr``
+     - out
+     - 47
+     - clk_core
+     - Block start address [47:1].
+   * - ``dp_req_tag``
+     - out
+     - 6
+     - clk_core
+     - Request sequence number. It is 0 for the first request after a core
+       reset and goes up by 1, modulo 64, with each request.
+   * - ``dp_flush``
+     - out
+     - 1
+     - clk_core
+     - One-cycle pulse on every override and every backend redirect.
+       ``dp_req_valid`` is low in every cycle in which it pulses.
+   * - ``dp_flush_tag``
+     - out
+     - 6
+     - clk_core
+     - Tag of the last request that stays on the path. Every later request is
+       on a wrong path.
+   * - ``dp_rsp_ready``
+     - out
+     - 1
+     - clk_core
+     - 1 whenever the core domain is out of reset. Responses never stall.
+   * - ``dp_rsp_valid``
+     - in
+     - 1
+     - clk_core
+     - Response valid.
+   * - ``dp_rsp_tag``
+     - in
+     - 6
+     - clk_core
+     - Tag of the request that the response answers.
+   * - ``dp_rsp_taken``
+     - in
+     - 1
+     - clk_core
+     - Predicted direction of the block's conditional exit.
+
+A response is used for block n only when it arrives in exactly cycle t+2 with
+block n's tag, where t is the cycle of block n's request. A response in any
+other cycle, or with another tag, or for a request that a flush has removed, is
+dropped and has no effect.
+
+The tag has 6 bits. When 64 or more requests have been sent after the request
+that ``dp_flush_tag`` names, the tag names more than one request. This can
+happen on a redirect to an old FTQ slot after many overrides. The block does
+not detect it.
+
+Fetch
+-----
+
+South edge, ``clk_core``, budget 360 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 14 50
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``fetch_valid``
+     - out
+     - 1
+     - clk_core
+     - A block is offered.
+   * - ``fetch_ftq_index``
+     - out
+     - 6
+     - clk_core
+     - FTQ slot of the block.
+   * - ``fetch_start_addr``
+     - out
+     - 47
+     - clk_core
+     - Block start [47:1].
+   * - ``fetch_length``
+     - out
+     - 4
+     - clk_core
+     - ``length_m1``, the length in halfwords minus one.
+   * - ``fetch_exit_type``
+     - out
+     - 3
+     - clk_core
+     - Exit type code.
+   * - ``fetch_taken``
+     - out
+     - 1
+     - clk_core
+     - Predicted taken.
+   * - ``fetch_next_addr``
+     - out
+     - 47
+     - clk_core
+     - Predicted start of the next block [47:1].
+   * - ``fetch_way_hint``
+     - out
+     - 2
+     - clk_core
+     - I-cache way hint from the FTB descriptor, 0 when the FTB did not hit.
+   * - ``fetch_page_cross``
+     - out
+     - 1
+     - clk_core
+     - 1 when fetch must consult the ITLB for the next block.
+   * - ``fetch_flush``
+     - out
+     - 1
+     - clk_core
+     - One-cycle pulse on a backend redirect.
+   * - ``fetch_flush_index``
+     - out
+     - 6
+     - clk_core
+     - Slot that the redirect names. It and older slots stay, and younger
+       ones are discarded.
+   * - ``fetch_ready``
+     - in
+     - 1
+     - clk_core
+     - Fetch accepts the block.
+
+Backend redirect
+----------------
+
+East edge, ``clk_core``, budget 500 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 14 50
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``be_redirect_valid``
+     - in
+     - 1
+     - clk_core
+     - Redirect valid.
+   * - ``be_redirect_ftq_index``
+     - in
+     - 6
+     - clk_core
+     - Slot of the block that holds the resolving exit, or the last
+       committed slot.
+   * - ``be_redirect_addr``
+     - in
+     - 47
+     - clk_core
+     - Correct next address [47:1].
+   * - ``be_redirect_kind``
+     - in
+     - 3
+     - clk_core
+     - Exit type code of the resolving exit. 0 means no exit (an exception
+       or an interrupt) and causes no return stack action. 6 and 7 are
+       handled as 5.
+   * - ``be_redirect_length``
+     - in
+     - 4
+     - clk_core
+     - Offset of the end of the resolving exit in the block, coded as
+       ``length_m1``.
+   * - ``be_redirect_ready``
+     - out
+     - 1
+     - clk_core
+     - 1 whenever the core domain is out of reset.
+
+Backend commit
+--------------
+
+East edge, ``clk_core``, budget 500 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 14 50
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``be_commit_valid``
+     - in
+     - 1
+     - clk_core
+     - Commit of the oldest uncommitted block.
+   * - ``be_commit_ftq_index``
+     - in
+     - 6
+     - clk_core
+     - Must equal the oldest uncommitted slot.
+   * - ``be_commit_exit_type``
+     - in
+     - 3
+     - clk_core
+     - Resolved exit type of the block. 6 and 7 are handled as 5.
+   * - ``be_commit_taken``
+     - in
+     - 1
+     - clk_core
+     - Resolved direction.
+   * - ``be_commit_length``
+     - in
+     - 4
+     - clk_core
+     - Resolved ``length_m1``, to the end of the exit instruction or the
+       block end.
+   * - ``be_commit_target``
+     - in
+     - 47
+     - clk_core
+     - Resolved taken target [47:1]. Ignored for a fall-through block.
+   * - ``be_commit_way_hint``
+     - in
+     - 2
+     - clk_core
+     - I-cache way of the target line.
+   * - ``be_commit_ready``
+     - out
+     - 1
+     - clk_core
+     - Low in reset, during the initialization sweep and while the write
+       buffer is full. Driven from a register.
+
+L2 prefetch
+-----------
+
+West edge, ``clk_core``, budget 450 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 14 50
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``l2_valid``
+     - out
+     - 1
+     - clk_core
+     - Prefetch request valid.
+   * - ``l2_line_addr``
+     - out
+     - 42
+     - clk_core
+     - 64-byte line address [47:6].
+   * - ``l2_ready``
+     - in
+     - 1
+     - clk_core
+     - L2 accepts the line.
+
+Configuration
+-------------
+
+West edge, ``pclk``, budget 4 ns. The port is an APB3 slave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 14 50
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``apb_psel``
+     - in
+     - 1
+     - pclk
+     - Select.
+   * - ``apb_penable``
+     - in
+     - 1
+     - pclk
+     - Access phase.
+   * - ``apb_pwrite``
+     - in
+     - 1
+     - pclk
+     - 1 for a write.
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - Byte address. Bits [1:0] are ignored.
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - Write data.
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - Read data, valid with ``apb_pready``. 0 for writes and for errors.
+   * - ``apb_pready``
+     - out
+     - 1
+     - pclk
+     - Ends the access.
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - pclk
+     - Error, valid with ``apb_pready``.
+
+Test
+----
+
+West edge. Used in the ``shift`` mode, at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 14 50
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - Scan shift enable, 0 in the ``func`` mode. Also the test enable of
+       every clock gate.
+   * - ``scan_in``
+     - in
+     - 16
+     - clk_core, pclk
+     - Chain inputs. [14:0] feed the ``clk_core`` chains and [15] the
+       ``pclk`` chain.
+   * - ``scan_out``
+     - out
+     - 16
+     - clk_core, pclk
+     - Chain outputs, in the same order. Tied 0 in the RTL and driven by
+       the chains stitched in layout.
+
+
+Handshake rules
+===============
+
+* ``fetch_valid`` stays high with the same block until fetch accepts it, with
+  two exceptions. It is low in the cycle in which ``fetch_flush`` pulses,
+  even when the block it offered was not accepted, and it is low in reset.
+  After a flush, fetch resumes at whichever slot comes first from the oldest
+  uncommitted one: the next slot that fetch has not accepted, or the slot
+  after the named one. The first block offered after the flush is that
+  slot's, once it is enqueued. The delay is not fixed.
+* A block that fetch accepted before the flush and that the redirect discards
+  is discarded by fetch, from ``fetch_flush_index``.
+* ``l2_valid`` stays high with the same line until L2 accepts it, also across
+  a redirect. Only a core reset removes it.
+* ``dp_req_valid`` has no ready. The direction predictor takes every request.
+* ``dp_flush`` and ``fetch_flush`` are one-cycle pulses with no handshake.
+* The block reads an input's payload only in the cycle of its transfer. An
+  input valid may fall without a transfer.
+* Because ``be_redirect_ready`` and ``dp_rsp_ready`` are 1 out of reset, a
+  redirect and a response are taken in the cycle in which they are valid.
+* Commits arrive in FTQ order. ``be_commit_ready`` does not depend on the
+  index, and the index is checked one cycle after the handshake. A commit
+  whose ``be_commit_ftq_index`` is not the oldest uncommitted slot, or that
+  arrives while no block is uncommitted, completes its handshake and is
+  ignored. It changes no state and no counter.
+* A redirect names an uncommitted slot or the last committed slot, as they
+  stand in the cycle it is accepted. After a redirect the backend commits no
+  block younger than the named slot.
+* After a core reset the loop starts no block until the first backend
+  redirect, which must name slot 63.
+* APB follows the APB3 protocol. ``apb_pready`` is low while the access
+  crosses to ``clk_core`` and back, 5 wait states when no reset is near and 1
+  to 9 in all (see Configuration accesses).
+
+
+Ports in reset
+==============
+
+Every valid and ready output of the core domain (``dp_req_valid``,
+``dp_flush``, ``dp_rsp_ready``, ``fetch_valid``, ``fetch_flush``,
+``be_redirect_ready``, ``be_commit_ready`` and ``l2_valid``) is ANDed with the
+raw ``rst_core_n`` pin and with the inverse of the synchronized core reset. It
+is low from the pin's fall until 2 ``clk_core`` cycles after its rise.
+``apb_pready`` is likewise ANDed with ``presetn`` and with the inverse of the
+synchronized APB reset, and is low from the pin's fall until 2 ``pclk``
+cycles after its rise. The slave then takes no access before the 5th ``pclk``
+edge after the rise (see Configuration accesses). So no port accepts or offers
+a transfer while the logic behind it is in reset.
+
+After a core reset, ``be_commit_ready`` stays low through the 256 cycles of
+the initialization sweep as well, and rises 263 ``clk_core`` cycles after
+``rst_core_n`` rises (264 when the rise falls within a setup time of a clock
+edge).
+
+Each reset pin must stay low for at least 2 cycles of its own clock. A shorter
+pulse can fall between two clock edges and be missed by the synchronizer,
+although the outputs above are still gated low for its length.
+
+
+Registers
+=========
+
+Each register is 32 bits at a word address. Bits that no field names read 0
+and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 18 8 14 51
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4654_4231
+     - [31:0] block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x0000_0003
+     - [0] ``PREFETCH_EN``, 0 stops the prefetch walker.
+       [1] ``FILTER_EN``, 0 sends every line past the recent-line filter,
+       which still records the lines.
+   * - 0x008
+     - ``WB_TIMEOUT``
+     - RW
+     - 0x0000_0008
+     - [3:0] cycles that a buffered FTB write waits for its bank before it
+       takes it. 0 acts as 1.
+   * - 0x00C
+     - ``PF_DISTANCE``
+     - RW
+     - 0x0000_0030
+     - [5:0] prefetch run-ahead limit in slots. 0 stops the walker.
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - 0x0000_0000
+     - [0] ``SWEEP_DONE``. [7:2] FTQ occupancy, the number of uncommitted
+       blocks.
+   * - 0x100
+     - ``CNT_LOOKUP``
+     - RW
+     - 0
+     - [31:0] L1 lookups (direction predictor requests)
+   * - 0x104
+     - ``CNT_MICRO_HIT``
+     - RW
+     - 0
+     - [31:0] micro-buffer hits in L0, also for blocks squashed later
+   * - 0x108
+     - ``CNT_FTB_HIT``
+     - RW
+     - 0
+     - [31:0] lookups whose bank mux result in L3 is a hit, also for blocks
+       squashed later
+   * - 0x10C
+     - ``CNT_OVERRIDE``
+     - RW
+     - 0
+     - [31:0] overrides that acted. An override dropped for a redirect is
+       not counted.
+   * - 0x110
+     - ``CNT_REDIRECT``
+     - RW
+     - 0
+     - [31:0] backend redirects accepted, counted in r+1
+   * - 0x114
+     - ``CNT_ENQUEUE``
+     - RW
+     - 0
+     - [31:0] blocks written into the FTQ
+   * - 0x118
+     - ``CNT_FETCH``
+     - RW
+     - 0
+     - [31:0] fetch handshakes
+   * - 0x11C
+     - ``CNT_PREFETCH``
+     - RW
+     - 0
+     - [31:0] FTQ slots read by the prefetch walker, counted when the read
+       is issued, also when a redirect then drops it
+   * - 0x120
+     - ``CNT_L2_LINE``
+     - RW
+     - 0
+     - [31:0] L2 handshakes
+   * - 0x124
+     - ``CNT_COMMIT``
+     - RW
+     - 0
+     - [31:0] commits accepted and acted on
+   * - 0x128
+     - ``CNT_FTB_WRITE``
+     - RW
+     - 0
+     - [31:0] FTB SRAM writes by the update unit
+   * - 0x12C
+     - ``CNT_WB_FORCED``
+     - RW
+     - 0
+     - [31:0] FTB writes that displaced a lookup. A forced write that finds
+       its bank free is not counted.
+   * - 0x130
+     - ``CNT_MICRO_ALLOC``
+     - RW
+     - 0
+     - [31:0] micro-buffer writes performed, including rewrites that change
+       only the counter
+
+The counters are 32 bits and wrap. A write loads ``apb_pwdata``. Each group of
+counters has one clock gate: the lookup group (0x100 to 0x10C), the queue group
+(0x110 to 0x120) and the update group (0x124 to 0x130). The initialization
+sweep's writes are not counted in ``CNT_FTB_WRITE``.
+
+A core reset sets every register to its reset value. An APB reset changes no
+register.
+
+
+Configuration accesses
+======================
+
+Every access completes. The mapped addresses are 0x000 to 0x010 and 0x100 to
+0x130, and every other address in the 12-bit space is unmapped. Address bits
+[1:0] are ignored, so 0x001 to 0x003 reach ``ID`` as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 12 15 28
+
+   * - Access
+     - pslverr
+     - prdata of a read
+     - Effect
+   * - Read of a mapped register
+     - 0
+     - its value
+     - none
+   * - Write to an RW register
+     - 0
+     -
+     - loads the register
+   * - Write to ``ID`` or ``STATUS``
+     - 1
+     -
+     - none
+   * - Read or write of an unmapped address
+     - 1
+     - 0
+     - none
+   * - Access refused or ended because of a core reset (see Accesses near a
+       reset)
+     - 1
+     - 0
+     - none
+
+``apb_pslverr`` is 1 in these cases and no others. During a write,
+``apb_prdata`` carries no data, and you must ignore it. ``apb_prdata`` and
+``apb_pslverr`` are valid only in the cycle in which ``apb_pready`` is high.
+
+A read of a counter returns its value in the ``clk_core`` cycle in which the
+core half performs the read. A write to a configuration register applies from
+the next ``clk_core`` cycle.
+
+Wait states
+-----------
+
+The figures in this section hold at the specification's clocks (``pclk`` at
+10 ns, ``clk_core`` at 0.909 ns) and for any phase between them. A wait state
+is a cycle of the access phase (``apb_psel`` and ``apb_penable`` high) in which
+``apb_pready`` is low. An access phase begins at the rising ``pclk`` edge that
+starts its first cycle. Fk is the k-th rising ``pclk`` edge after
+``rst_core_n`` falls, Rk the k-th after ``rst_core_n`` rises, and Pk the k-th
+after ``presetn`` rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Situation
+     - Wait states
+   * - No reset near, whatever the previous access
+     - exactly 5
+   * - The pclk side sees the core domain in reset and refuses the access
+     - exactly 1
+   * - First access after the pclk side sees the core domain come out of
+       reset
+     - 5 to 8
+   * - Access phase begins at P1 to P4
+     - 5 to 9 (it ends at P10, or P11 when ``presetn`` rises within a setup
+       time of a ``pclk`` edge)
+
+An access whose access phase begins while ``presetn`` is high thus has 1 to 9
+wait states. You must wait for ``apb_pready`` in every case.
+
+Accesses near a reset
+---------------------
+
+Every core reset sets a sticky flag in the core half, and the pclk side sees
+it from F3 at the latest. While it sees the flag, the pclk side refuses every
+new access after one wait state, with ``apb_pslverr`` and ``apb_prdata`` 0.
+The flag is cleared through the handshake once the core domain is out of
+reset. The pclk side sees it cleared from the later of F6 and R2 at the
+earliest, and from the later of F8 and R3 at the latest. No access is
+performed in the core domain between the core reset and that point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - An access in progress when ``rst_core_n`` falls
+     - It ends by F5, with ``apb_pslverr`` and ``apb_prdata`` 0. The one
+       exception is a fall less than one ``pclk`` cycle before the edge at
+       which ``apb_pready`` would rise for a normal end. The order is then
+       free, and the access can end normally, with the value from before
+       the reset. A write that ends normally took effect before the reset,
+       which then returns the register to its reset value.
+   * - An access whose access phase begins after ``rst_core_n`` falls and
+       before the later of F6 and R2
+     - It ends with ``apb_pslverr`` and has no effect, by F5 when it begins
+       before F3, and otherwise after one wait state. An access whose access
+       phase begins at R1, the first edge after the reset ends, is always in
+       this case.
+   * - An access whose access phase begins at or after the later of F6 and
+       R2, and before the later of F8 and R3
+     - The order is free. It is either refused after one wait state with
+       ``apb_pslverr``, or it completes normally with 5 to 8 wait states.
+   * - An access whose access phase begins at or after the later of F8 and
+       R3
+     - Completes normally, with 5 to 8 wait states for the first one.
+   * - ``presetn`` falls during an access
+     - ``apb_pready`` stays low from the fall, and the access is abandoned. A
+       write takes effect when ``presetn`` falls after the access phase has
+       begun. It has no effect when ``presetn`` falls before that, apart from
+       a fall within a setup time of the edge that begins the access phase,
+       which can go either way. The core half completes an access that it
+       has taken and then waits for the request to go low.
+   * - An access while ``presetn`` is low
+     - Not answered, because ``apb_pready`` is low.
+   * - An access whose access phase begins at P1 to P4, with the core domain
+       out of reset
+     - The slave takes it at P5 and it completes normally at P10. Every
+       figure can be one edge later when ``presetn`` rises within a setup
+       time of a ``pclk`` edge.
+   * - The same, while the pclk side sees the core reset flag
+     - Refused with ``apb_pslverr`` at P6. When both resets overlap, the flag
+       is seen cleared from the later of F8, R3 and P8 at the latest.
+   * - An access whose access phase begins at or after P5
+     - Completes normally with 5 wait states, unless a core reset is near.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A commit of slot i and a redirect naming i, in one cycle
+     - Both act. Slot i is committed and becomes the last committed slot.
+       The redirect discards only the younger slots.
+   * - A commit of slot i and a redirect naming an older uncommitted slot,
+       in one cycle
+     - Not allowed, because the backend commits no block younger than the
+       named slot. The outcome is not specified.
+   * - A commit of slot i and a redirect naming the last committed slot, in
+       one cycle
+     - The commit acts. The redirect then acts as if it named slot i, which
+       is now the last committed slot. It restores slot i's checkpoint,
+       ``dp_flush_tag`` is slot i's tag and ``fetch_flush_index`` is i.
+   * - A commit of slot i and a redirect naming a younger slot, in one cycle
+     - Both act. The commit frees the previous last committed slot.
+   * - A redirect accepted in cycle r and an override decided in L4 in
+       cycle r+1, which meet at the L0 redirect mux
+     - The redirect wins and the override is dropped. ``dp_flush`` pulses
+       once, with the redirect's tag, and ``CNT_OVERRIDE`` does not count the
+       dropped override. An override for a block that the redirect discards
+       is dropped as well.
+   * - An override decided in L4 in cycle r, after a redirect accepted in
+       cycle r
+     - Both act, in r+1 and r+2. ``dp_flush`` pulses in both cycles.
+   * - Two redirects accepted in consecutive cycles
+     - Both act, in order, one cycle apart. ``dp_flush`` and
+       ``fetch_flush`` pulse in both cycles. The second must name a slot
+       that the first keeps.
+   * - A redirect naming the last committed slot
+     - Every uncommitted block and every block in L0 to L4 is discarded. The
+       return stack is restored from that slot's checkpoint and then pushed
+       or popped by the kind. ``dp_flush_tag`` is that slot's tag and
+       ``fetch_flush_index`` is that slot. The prefetch walker restarts at
+       the next slot, and ``STATUS`` shows an occupancy of 0.
+   * - A redirect naming slot 63 before the first commit after a core reset
+     - As above, with the reset state as the checkpoint (pointer 0, top 0),
+       no push or pop whatever the kind, a ``dp_flush_tag`` of 63 and a
+       ``fetch_flush_index`` of 63.
+   * - A redirect while fetch is offering or accepting a block
+     - ``fetch_valid`` is low in cycle r+2, also when the block it offered
+       was not accepted. A block accepted before r+2 that is younger than the
+       named slot is discarded by fetch.
+   * - A redirect while ``l2_valid`` is high
+     - The line stays offered until L2 accepts it. In r+2 the walker drops
+       its read in flight, which stays counted in ``CNT_PREFETCH``, and the
+       filter is cleared.
+   * - An FTB write and a lookup in one bank
+     - The lookup has the bank and the write waits in the write buffer, a
+       FIFO in which only the head writes. The head takes the bank when it
+       has waited ``WB_TIMEOUT`` cycles since it became the head, or while
+       the buffer is full. The displaced lookup then
+       reports an FTB miss, its block is predicted as on an FTB miss, its
+       update copy records a miss with the round-robin victim, and
+       ``CNT_WB_FORCED`` counts one.
+   * - A lookup of a set with a write in the buffer
+     - The lookup sees the SRAM, without the buffered write.
+   * - Two commits of new blocks in one set, back to back, same block (same
+       set and tag)
+     - The second allocation is dropped while the first write is in flight
+       or buffered. If the first write has reached the SRAM before the
+       second block's lookup, the second lookup hits and updates that way.
+       If it reached the SRAM after that lookup but before the second
+       commit, the block is allocated again, may be held in two ways, and
+       the lowest way wins on every lookup.
+   * - Two commits of new blocks in one set, back to back, different blocks
+     - Each allocates its recorded victim way, in commit order. When both
+       recorded the same way, the second replaces the first.
+   * - A commit during the initialization sweep
+     - Not accepted, because ``be_commit_ready`` is low. Lookups in the sweep
+       report FTB misses and record the round-robin victim. Redirects are
+       accepted and act as usual.
+   * - A commit while the write buffer is full
+     - Not accepted until an entry drains.
+   * - A micro-buffer write from the block in L4 and a far-target commit in
+       one cycle
+     - The block in L4 writes (an override rewrite, the allocation of an FTB
+       hit that the micro-buffer missed, or a counter step). The far-target
+       write waits for a free cycle. A newer far-target write replaces one
+       that is still waiting, and the older one is lost.
+   * - A micro-buffer write whose partial tag matches an entry or the write
+       in flight
+     - It overwrites that entry and allocates none.
+   * - A counter step and an override rewrite of one micro-buffer entry
+     - The rewrite carries the stepped counter.
+   * - A micro-buffer entry rewritten between a block's L0 and its L1
+     - L1 uses the new contents for the block's length, exit type and next
+       address. The return stack follows the call and return flags that L0
+       saw.
+   * - A direction predictor response after a flush
+     - A response for a request that the flush removed is dropped, also in
+       the flush cycle itself. So is a response in any cycle other than t+2
+       of its request.
+   * - The FTQ holding 63 uncommitted blocks
+     - The loop stops issuing blocks before the 64th and resumes when a
+       commit frees a slot. No block is lost.
+   * - An APB write to a counter in the cycle in which the counter counts
+     - The written value is loaded and that cycle's event is not counted.
+   * - An APB write to ``WB_TIMEOUT`` while writes are waiting
+     - The head keeps its waited cycles and they are compared with the new
+       value.

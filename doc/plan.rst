@@ -1,0 +1,1237 @@
+================================
+HALLWAY-FTB block specification
+================================
+
+HALLWAY-FTB is the prediction half of a decoupled front end in a server core.
+Every cycle it predicts the next fetch block, checks that prediction against a
+larger table and against the direction predictor, and writes the confirmed
+block into a 64-entry fetch target queue (FTQ). Fetch, the L2 prefetcher, the
+FTB update logic and the redirect logic then read the queue, each at its own
+pointer. You instantiate one ``hallway_ftb`` per core. It is one flat level on
+ASAP7 at 1.1 GHz (0.909 ns), with about 46,000 cells at 96 micro-buffer entries
+and 23 SRAM macros (see Outline and size).
+
+The ports, handshakes, registers and the outcome of every collision at the
+ports are given in the HALLWAY-FTB interface specification. This document
+gives the function behind them, the floorplan, the clocking and the main
+sizes.
+
+
+Addresses and blocks
+====================
+
+Virtual addresses are 48 bits and instructions are 2-byte aligned. An
+address is carried as bits [47:1] (47 bits) inside the block and at its ports.
+A fetch block starts at any halfword, holds 1 to 16 halfwords (2 to 32 bytes)
+and never crosses a 64-byte line. Its length is carried as ``length_m1``, the
+length in halfwords minus one (4 bits), and every block satisfies
+``start[5:1] + length_m1 <= 31``. Because of this rule the prefetcher sends at
+most one line per block.
+
+A block ends at its exit. Its fall-through address is
+``start + length_m1 + 1`` on bits [47:1]. Its next address is the target when
+the exit is taken, and the fall-through address otherwise.
+
+.. list-table:: Exit types
+   :header-rows: 1
+   :widths: 8 22 20 50
+
+   * - Code
+     - Exit
+     - Taken
+     - Notes
+   * - 0
+     - fall-through
+     - never
+     - No branch. The block ends at the line end or after 32 bytes.
+   * - 1
+     - conditional
+     - as predicted
+     -
+   * - 2
+     - jump
+     - always
+     - Direct and unconditional.
+   * - 3
+     - call
+     - always
+     - Direct or indirect. Pushes the fall-through address.
+   * - 4
+     - return
+     - always
+     - Pops the return stack.
+   * - 5
+     - indirect
+     - always
+     - Indirect jump that is not a return.
+   * - 6, 7
+     - reserved
+     -
+     - A commit or redirect that carries these is handled as 5.
+
+A start address with no prediction gets the default block. Its
+``length_m1`` is ``min(15, 31 - start[5:1])``, its exit is 0 and it is not
+taken. It ends at the line end or after 32 bytes, whichever comes first.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 13 42 15 15
+
+   * - Module
+     - Instance
+     - Job
+     - Planned cells
+     - Trial synthesis
+   * - ``ftb_micro``
+     - ``u_micro``
+     - Micro-buffer of ``MICRO_ENTRIES`` fully associative entries in flops,
+       the one-cycle next-block loop
+     - 25,000 to 35,000
+     - 26,374
+   * - ``ftb_main``
+     - ``u_main``
+     - 16 FTB SRAMs, tag compare and way select per bank, bank mux,
+       initialization sweep
+     - 6,000
+     - 2,532
+   * - ``ftb_check``
+     - ``u_check``
+     - Check of the FTB and the direction predictor against the
+       micro-buffer, override decision
+     - 2,000
+     - 2,262
+   * - ``ftb_target``
+     - ``u_target``
+     - 32-entry return stack with its partial-tag copy and checkpoints,
+       next-address generation
+     - 5,000
+     - 4,145
+   * - ``ftq``
+     - ``u_ftq``
+     - 7 regfiles, predictor tags per slot, pointers, enqueue, fetch
+       output skid buffer
+     - 4,000
+     - 2,499
+   * - ``ftq_prefetch``
+     - ``u_prefetch``
+     - Prefetch walker, recent-line filter, L2 output
+     - 3,000
+     - 1,456
+   * - ``ftb_update``
+     - ``u_update``
+     - Commit intake, read-modify-write of FTB entries, write buffer,
+       micro-buffer allocation of far targets
+     - 4,000
+     - 3,017
+   * - ``ftb_apb``
+     - ``u_apb``
+     - APB slave, clock-domain crossing, configuration and counters
+     - 4,000
+     - 3,124
+   * - ``hallway_ftb``
+     - top level
+     - Reset synchronizers, backend redirect registers at the east edge,
+       reset gating of the valid and ready outputs
+     -
+     - 227
+   * - **total**
+     -
+     -
+     -
+     - **45,636**
+
+The trial synthesis column comes from the gate-level trial run at
+``MICRO_ENTRIES`` = 96, before scan insertion and layout. The micro-buffer
+comes out within its plan, and the other units come out smaller.
+
+The SRAMs, regfiles, clock gates and synchronizers sit behind the wrappers
+``sram_ftb`` (256x64), ``regfile_ftq`` (64x64), ``clock_gate`` and
+``sync_2ff``. Each reset has its own synchronizer built from ``sync_2ff``
+(``u_core_reset_sync`` and ``u_apb_reset_sync``). In ``ftb_main`` the SRAMs
+are ``g_bank[0..3].g_way[0..3].u_sram.u_ram``. In ``ftq`` the regfile
+wrappers are ``u_fetch_lo``, ``u_fetch_hi``, ``u_prefetch_copy``,
+``u_update_lo``, ``u_update_hi``, ``u_redirect_lo`` and ``u_redirect_hi``,
+each holding ``u_ram``. The flow finds the macros by these names.
+
+
+Prediction pipeline
+===================
+
+The pipeline has six stages. In the table, t is the cycle of block n's FTB
+lookup in L1, which is also the cycle in which its direction predictor
+request leaves the block. Each later stage can override an earlier one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - Stage
+     - Cycle
+     - Work for block n
+   * - L0
+     - t-1
+     - The 16-bit partial tag of block n is compared with every micro-buffer
+       entry, giving a one-hot hit. The hit entry's partial tag of the next
+       block is selected by the entry's predicted exit and passes the
+       redirect mux into the tag register. This is the one-cycle loop. In
+       the same cycle the registered one-hot of block n-1 selects its full
+       next address, which is registered at the end of L0 as block n's start
+       address.
+   * - L1
+     - t
+     - The start address is hashed to the set index and driven to the
+       bank's SRAM address pins. A duplicate register sends it to the
+       direction predictor. The registered one-hot selects block n's
+       length, exit type and full next address (full target, fall-through
+       address or return stack top).
+   * - L2
+     - t+1
+     - SRAM read. Each way of the bank compares its start tag, the bank
+       selects the hit way and registers the result beside the bank.
+   * - L3
+     - t+2
+     - The bank mux brings the four bank registers to the center of the
+       strip. The direction predictor's response is registered.
+   * - L4
+     - t+3
+     - Check. The confirmed block is written into the FTQ at the end of the
+       cycle, and an override is registered if it differs from what the
+       micro-buffer chain used.
+   * - L5
+     - t+4
+     - A registered override enters the L0 redirect mux and squashes the
+       blocks in L1 to L4. The return stack is restored.
+
+The loop in L0 holds the partial tag of only one block and chains one block
+per cycle while the micro-buffer hits. A return exit takes the next partial
+tag from a flop copy of the return stack's top. Each return entry selects
+that copy instead of its own stored tags before the compare, and the loop
+sees no extra mux. In a cycle in which the return stack is restored (see
+Return stack), the restored top's partial tag is muxed in after the one-hot
+select instead. The full address runs one cycle behind the tag.
+
+The redirect mux in L0 has this priority: backend redirect, then the
+registered override, then the micro-buffer chain.
+
+Micro-buffer miss
+-----------------
+
+When no entry matches block n's partial tag, block n is still looked up in L1
+at t. The loop waits until L1 has the full start address, forms the default
+block's fall-through address, hashes its partial tag and resumes with it. The
+successor's request leaves at t+2, so the miss costs one bubble when the FTB
+agrees. When the FTB disagrees it overrides in the usual way, and the
+successor's request leaves at t+5, five cycles after block n's.
+
+Override
+--------
+
+An override happens when the confirmed block's next address or length differs
+from what the micro-buffer chain used for the successor. This includes a
+micro-buffer miss whose default guess was wrong. The override is decided in L4
+at t+3 and registered. In t+4 the corrected successor enters L0, the blocks in
+L1 to L4 are squashed and ``dp_flush`` pulses with the tag of block n. Block n
+itself stays in the FTQ in its confirmed form. The corrected successor's
+request leaves at t+5.
+
+An FTB miss is no opinion. It never overrides a micro-buffer hit. A block that
+misses both the micro-buffer and the FTB is enqueued as the default block.
+
+Direction predictor
+-------------------
+
+The block sends one request for each L1 lookup, squashed blocks included, and
+never waits for the answer. A response is used for block n only when it
+arrives with block n's tag in exactly cycle t+2, and it then gives a
+conditional exit its direction in L4. Any other response is dropped. When no
+response is used, the micro-buffer's 2-bit counter decides, and a block that
+hit only the FTB is predicted not taken. ``dp_flush`` pulses on every override
+and every backend redirect, with ``dp_flush_tag`` naming the last request that
+stays on the path.
+
+Backend redirect
+----------------
+
+A backend redirect is registered at the east edge, then registered again
+beside each consumer (the loop, the FTQ pointers and the return stack). It
+acts two cycles after it is accepted. It names an FTQ slot, the correct next
+address, the exit kind and the offset of the resolving exit in the block
+(``be_redirect_length``). It discards every block in L0 to L4 and every FTQ
+slot younger than the named one, restores the return stack from the named
+slot's checkpoint, pushes or pops for a call or return, pulses ``fetch_flush``
+and ``dp_flush`` and restarts the loop at the given address.
+
+Start after reset
+-----------------
+
+After a core reset the loop is idle. It starts no block until the first
+backend redirect, which names slot 63, because no block has been committed
+yet (see Fetch target queue). That redirect restores the return stack to its
+reset state (pointer 0, top 0) and applies no push or pop, whatever its kind.
+``dp_flush`` pulses with tag 63 and ``fetch_flush`` with index 63 in r+2,
+and the first request leaves in r+3 with tag 0.
+
+Latencies at the ports
+----------------------
+
+These latencies are fixed. With no override, consecutive blocks are looked up
+one cycle apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Event
+     - Cycle
+   * - Request for block n (``dp_req_valid``)
+     - t
+   * - Predictor response that is used for block n
+     - exactly t+2
+   * - Block n written into the FTQ
+     - end of t+3
+   * - Block n on the fetch output, earliest
+     - t+6 (later cycles are not fixed)
+   * - ``dp_flush`` with the tag of block n, when block n overrides
+     - t+4
+   * - Request of the corrected successor, when block n overrides
+     - t+5
+   * - Request of the successor after a micro-buffer miss on block n that
+       the FTB confirms
+     - t+2
+   * - Request of the successor after a micro-buffer miss on block n that
+       the FTB overrides
+     - t+5
+   * - ``dp_flush`` and ``fetch_flush`` for a backend redirect accepted in
+       cycle r
+     - r+2
+   * - First request after a backend redirect accepted in cycle r
+     - r+3
+
+No request leaves in a cycle in which ``dp_flush`` pulses, because the block in
+L1 in that cycle is squashed.
+
+Throughput
+----------
+
+On micro-buffer hits one block per cycle enters the FTQ. Fetch and prefetch
+each take one block per cycle when they are ready. The workload run of the
+testbench loops over blocks with alias-free partial tags, one of them a single
+block looping on itself, with every block confirmed by the FTB and the
+direction predictor, ``fetch_ready`` and ``l2_ready`` high and one commit per
+cycle. Over a window of at least 4,000 cycles it prints
+``FIGURE enqueue_per_kcycle``, ``FIGURE fetch_per_kcycle`` and
+``FIGURE prefetch_per_kcycle``. Each must be 1,000. The prefetch figure is read
+from ``CNT_PREFETCH`` over APB.
+
+
+Micro-buffer
+============
+
+The micro-buffer holds ``MICRO_ENTRIES`` entries (planned 96, accepted 32 to
+96). Every entry is compared every cycle, and the entries are therefore flops.
+
+.. list-table:: Micro-buffer entry
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Field
+     - Bits
+     - Notes
+   * - valid
+     - 1
+     -
+   * - partial tag of the block start
+     - 16
+     -
+   * - ``length_m1``
+     - 4
+     -
+   * - exit type
+     - 3
+     -
+   * - direction counter
+     - 2
+     - taken when 2 or 3
+   * - full target [47:1]
+     - 47
+     -
+   * - partial tag of the taken successor
+     - 16
+     - partial tag of the target
+   * - partial tag of the fall-through successor
+     - 16
+     - partial tag of the fall-through address
+   * - **total**
+     - **105**
+     -
+
+A return entry takes its successor's partial tag from the return stack's
+partial-tag copy instead of its own fields.
+
+Writes
+------
+
+At most one entry is written per cycle. The sources, in priority order, are:
+
+1. an override, which rewrites the aliased or stale entry with the confirmed
+   block,
+2. an FTB hit that the micro-buffer missed,
+3. a counter step that changes only the entry's counter, which also rewrites
+   the whole entry,
+4. the commit of a block with a far target (see the region rule below).
+
+The first three come from the block in L4, so at most one of them occurs in a
+cycle. A far-target write waits while the block in L4 writes. A newer
+far-target write replaces one that is still waiting, and the older one is
+lost. A write is chosen in one cycle and performed in the next. Every write
+performed counts once in ``CNT_MICRO_ALLOC``.
+
+Every micro-buffer write compares its partial tag with all entries and with
+the write being performed, and overwrites the entry that matches. Only a write
+that matches nothing allocates an entry, choosing the lowest invalid entry, or
+else the entry at a round-robin pointer. So the hit vector in L0 is never more
+than one-hot.
+
+The counter is written as 2 for a taken block and 1 for a not-taken one. The
+exception is a micro-buffer hit on a conditional exit for which a predictor
+response was used. The entry's counter then moves one step toward the
+response and saturates at 0 and 3, and the block's write carries the stepped
+counter, also when it is an override rewrite.
+
+An entry can be rewritten between a block's L0 and its L1. L1 then selects
+the new contents, while the return stack follows the call and return flags
+that L0 saw.
+
+Two hot blocks that share a partial tag meet in one entry. The second one then
+hits the first one's entry and is overridden, which rewrites the entry. The
+workload run uses alias-free partial tags.
+
+
+Main FTB
+========
+
+The main FTB has 4,096 entries, 4-way set associative, in 1,024 sets. It is
+built from 16 single-port ``fakeram_256x64`` SRAMs, one per bank and way,
+in four banks interleaved on the low set-index bits. Each SRAM row is one set
+of one way.
+
+Hashes
+------
+
+With ``a`` the address bits [47:1]:
+
+.. code-block:: text
+
+   partial tag (micro-buffer, 16 bits)
+       ptag = a[16:1] ^ a[32:17] ^ {1'b0, a[47:33]}
+
+   FTB set index (10 bits)
+       set  = a[10:1] ^ a[20:11]
+       bank = set[1:0]
+       row  = set[9:2]
+
+   FTB start tag (12 bits)
+       tag  = a[22:11] ^ a[34:23] ^ a[46:35] ^ {11'b0, a[47]}
+
+Descriptor
+----------
+
+.. list-table:: FTB descriptor (one 64-bit SRAM word)
+   :header-rows: 1
+   :widths: 15 10 75
+
+   * - Bits
+     - Width
+     - Field
+   * - [63]
+     - 1
+     - valid
+   * - [62:51]
+     - 12
+     - start tag
+   * - [50:47]
+     - 4
+     - ``length_m1``
+   * - [46:44]
+     - 3
+     - exit type
+   * - [43:3]
+     - 41
+     - target[41:1]. Target[47:42] is the block start's [47:42].
+   * - [2:1]
+     - 2
+     - I-cache way hint from the target line's low tag bits
+   * - [0]
+     - 1
+     - page-crossing bit, ``target[47:12] != start[47:12]``
+
+Region rule. A committed block with a conditional, jump, call or indirect
+exit whose target has ``target[47:42] != start[47:42]`` has a far target,
+also when a conditional was not taken. It is not written into the FTB and is
+allocated in the micro-buffer instead. Fall-through blocks and returns are
+exempt, because a fall-through has no target and a return takes its target
+from the return stack. Both are stored with a target field of 0 and a
+page-crossing bit of 0.
+
+Lookup. In L2 each of the four ways of the addressed bank compares its valid
+bit and start tag. When two valid ways match, the lowest way wins.
+
+Victim. A lookup that misses records a victim way for a later allocation. It
+is the lowest invalid way of the set, or else the way named by the bank's
+2-bit round-robin counter. The counter advances on every allocation into its
+bank. A lookup that was displaced by a write (see the update unit) reads no
+set, and records the round-robin way. So does every lookup during the
+initialization sweep.
+
+Models. The project has its own simulation models of both macros, because
+the kit's 256x64 model ORs each write into the old word and the kit's regfile
+model has the wrong ports. The SRAM and regfile Liberty views are typical
+only, so sign-off derates them by 10%. They then give about 240 ps
+clock-to-output and 55 ps setup and hold at the pins. Every figure in this
+document that uses these numbers is an estimate.
+
+
+Check and override
+==================
+
+In L4 the block that is written into the FTQ is chosen as follows.
+
+1. If the FTB hit, the block takes the descriptor's length, exit type and
+   target, and the descriptor's way hint. A conditional exit takes the
+   predictor's response if one was used. Otherwise it is taken when the
+   micro-buffer hit the block with a counter of 2 or more, and not taken
+   when only the FTB hit. The other exits are taken as in the exit-type
+   table. A return's target is the return stack's top.
+2. Else, if the micro-buffer hit, the block takes the entry's length, exit
+   type and target, and its counter gives the direction. A predictor
+   response that was used overrides the counter for a conditional exit. The
+   way hint is 0.
+3. Else the block is the default block.
+
+The following rules then apply to every block.
+
+* A block whose length would cross its line (``start[5:1] + length_m1 > 31``,
+  which an aliased entry can give) is cut at the line end as a fall-through.
+  Its ``length_m1`` becomes ``31 - start[5:1]``, its exit 0, and it is not
+  taken. Its next address then differs from the chain's, so it overrides the
+  younger blocks.
+* ``fetch_page_cross`` compares the next address with the start on bits
+  [47:12] for every block, and is the OR of that compare and the descriptor's
+  page-crossing bit when the next address is the descriptor's target. The
+  stored bit can only add a crossing, never remove one.
+* The block overrides when its next address or its length differs from what
+  the micro-buffer chain used.
+
+
+Return stack
+============
+
+The return stack has 32 entries of full addresses [47:1], each with a 16-bit
+partial tag of its address. It is circular with a 5-bit pointer. Overflow
+wraps and overwrites the oldest entry, and underflow wraps.
+
+The pointer and the partial-tag copy follow the loop in L0. On every call hit
+in L0 the copy pushes the hit entry's fall-through partial tag, and on every
+return hit it pops. The top of the full stack is held in a register, which
+is written into its entry every cycle. In L1 a call loads the register with
+the block's fall-through address, and a return loads it from the entry below.
+A return's full target is the top register, read in L1.
+
+Each block carries a checkpoint of the stack as it was before the block, made
+of the pointer and the top. The checkpoint travels with the block through the
+pipeline and is stored in the FTQ's redirect copy.
+
+A restore applies the checkpoint to the stack and its partial-tag copy, and
+then the restarting block's own push or pop.
+
+* On an override of block n, the checkpoint is block n's, and the push or
+  pop follows the confirmed block's exit.
+* On a backend redirect, the checkpoint is the named slot's. Then a call
+  redirect (kind 3) pushes ``start + be_redirect_length + 1``, with the named
+  slot's start, and a return redirect (kind 4) pops. The other kinds leave
+  the stack as restored. The first redirect after a core reset is the
+  exception given in Start after reset.
+
+
+Fetch target queue
+==================
+
+The FTQ has 64 slots with a 6-bit index, and four pointers: enqueue, fetch,
+prefetch and commit (the head). The fetch pointer is the next slot that fetch
+will accept. Blocks are written once, at enqueue, and never again. Commits
+arrive in FTQ order and free the head slot.
+
+The slot of the last committed block stays reserved until the next commit, so
+at most 63 blocks are uncommitted. A redirect may name any uncommitted slot or
+the last committed slot. Naming the last committed slot flushes every
+uncommitted block. After reset there is no last committed block, and slot 63
+takes that role. The first block goes into slot 0, and a redirect that names
+slot 63 before the first commit flushes every block.
+
+The loop stalls L0 when the uncommitted blocks plus the blocks in L0 to L4
+number 63 or more. The decision is registered, so it is made one cycle ahead,
+and it ignores the commits of the cycle in which it is made. The stalled
+block in L0 is held as a restart and enters L1 when the stall ends. Enqueue
+itself never stalls.
+
+A commit always completes its handshake. Its index is checked one cycle later
+against the head. A commit whose index is not the head, or that arrives while
+no block is uncommitted, is then ignored. It changes no state and no counter.
+
+Each slot's direction predictor tag is held in flops (64 x 6 bits) and is
+written at enqueue. A backend redirect reads ``dp_flush_tag`` from them. Slot
+63's tag resets to 63, so the first redirect after a core reset pulses
+``dp_flush`` with tag 63.
+
+Copies
+------
+
+Each reader has its own copy in one or two ``fakeregfile_64x64`` regfiles.
+Every copy is written at enqueue and read by one reader only.
+
+.. list-table:: Fetch copy (``u_fetch_lo``, ``u_fetch_hi``, 128 bits)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Field
+     - Bits
+   * - start address [47:1]
+     - 47
+   * - ``length_m1``
+     - 4
+   * - exit type
+     - 3
+   * - taken
+     - 1
+   * - next address [47:1]
+     - 47
+   * - way hint
+     - 2
+   * - page crossing
+     - 1
+   * - unused, written 0
+     - 23
+   * - **total**
+     - **128**
+
+.. list-table:: Prefetch copy (``u_prefetch_copy``, 64 bits)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Field
+     - Bits
+   * - line address [47:6]
+     - 42
+   * - unused, written 0
+     - 22
+   * - **total**
+     - **64**
+
+.. list-table:: Update copy (``u_update_lo``, ``u_update_hi``, 128 bits)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Field
+     - Bits
+   * - start address [47:1]
+     - 47
+   * - FTB hit
+     - 1
+   * - hit way
+     - 2
+   * - descriptor as read
+     - 64
+   * - victim way
+     - 2
+   * - used
+     - 116
+   * - unused, written 0
+     - 12
+   * - **total**
+     - **128**
+
+.. list-table:: Redirect copy (``u_redirect_lo``, ``u_redirect_hi``, 128 bits)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Field
+     - Bits
+   * - start address [47:1]
+     - 47
+   * - return stack pointer
+     - 5
+   * - return stack top address [47:1]
+     - 47
+   * - used
+     - 99
+   * - unused, written 0
+     - 29
+   * - **total**
+     - **128**
+
+The redirect copy holds no exit type, length or tag. The kind and the exit's
+offset come with the redirect at the port, and the tag is in flops. A restore
+forms the top's partial tag again from the top address.
+
+A skid buffer behind the fetch copy lets fetch take one block per cycle with
+a synchronous regfile read. A block can be on the fetch output from t+6 on.
+In the cycle in which ``fetch_flush`` pulses, ``fetch_valid`` is low and the
+buffer is emptied, without a handshake for the block it held. Fetch then
+resumes at whichever comes first from the head: the next slot that fetch has
+not accepted, or the slot after the named one.
+
+
+Update unit and write buffer
+============================
+
+A commit never reads the FTB. It reads its slot's update copy, which holds
+what the lookup saw, and merges it with the commit into a new descriptor:
+
+* valid 1 and the tag of the start,
+* the commit's length and exit type, with exit 6 or 7 stored as 5,
+* target[41:1] of the commit, or 0 for a fall-through block or a return,
+* the commit's way hint, also for a return,
+* a page bit of ``target[47:12] != start[47:12]``, or 0 for a fall-through
+  block or a return.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Lookup recorded
+     - Action
+   * - hit, far target
+     - no FTB write, so the hit way stays as it is; allocate the block in
+       the micro-buffer
+   * - hit, merged descriptor equal to the stored one
+     - no write
+   * - hit, merged descriptor differs
+     - write the hit way
+   * - miss, far target
+     - allocate the block in the micro-buffer
+   * - miss, fall-through block of the default length
+     - no write (nothing to learn)
+   * - miss, any other block
+     - allocate the recorded victim way
+
+A micro-buffer allocation from a commit fills the entry from the commit. Its
+counter is 2 when the commit was taken and 1 otherwise.
+
+A block whose target has become far while the FTB still holds it keeps its
+FTB entry. That entry overrides the block's micro-buffer entry on every
+lookup, so the block is mispredicted until its FTB way is replaced.
+
+A write to the FTB goes through a write buffer, a FIFO of 4 entries. Only the
+oldest write (the head) can write, and it waits while its bank has a lookup
+in L1. When the head has waited ``WB_TIMEOUT`` cycles since it became the
+head, or while the buffer is full, it takes the bank anyway. A lookup in that
+bank is then displaced and reports an FTB miss, and ``CNT_WB_FORCED`` counts
+one. A write that finds its bank free is not counted, even with the buffer
+full. At most one
+write is made per cycle. ``be_commit_ready`` is driven from a register of
+"sweep done and write buffer not full", and is low while the buffer is full.
+
+Newer updates see the newest data. A commit whose set has a write in flight
+or in the buffer searches them, and a matching write replaces the update
+copy's data. An allocation of a block that is already being allocated (same
+set and tag) is dropped. Lookups do not see buffered writes. They see the SRAM.
+
+The delay from a commit to its FTB write is not fixed.
+
+
+Initialization sweep
+====================
+
+After a core reset the sweep writes invalid words into all 256 rows of all 16
+SRAMs in parallel, one row per cycle, in 256 cycles. Until it ends every
+lookup reports an FTB miss and ``be_commit_ready`` stays low.
+``STATUS.SWEEP_DONE`` shows its end. The sweep ends, and ``be_commit_ready``
+rises, 263 ``clk_core`` cycles after ``rst_core_n`` rises, counting the reset
+synchronizer.
+
+
+Prefetch walker and recent-line filter
+======================================
+
+The walker reads the prefetch copy at its own pointer. It takes slots from the
+fetch pointer up to the newest enqueued slot, and no more than
+``PF_DISTANCE`` slots ahead of the fetch pointer. A distance of 0 stops it.
+It takes one slot per cycle while its output register is free, and
+``CNT_PREFETCH`` counts each slot when its read is issued. When the fetch
+pointer passes the walker, the walker carries on from the fetch pointer.
+
+Each slot's line address ``start[47:6]`` passes a filter of the 8 most recent
+lines, replaced in FIFO order. A line that hits is dropped. A line that misses
+is sent on ``l2_valid`` and ``l2_line_addr`` and entered into the filter.
+``CTRL.FILTER_EN`` at 0 sends every line. The filter still records the lines
+meanwhile, so it is up to date when it is enabled again.
+``CTRL.PREFETCH_EN`` at 0 stops the walker, whose pointer then follows the
+fetch pointer.
+
+A backend redirect accepted in cycle r acts on the walker in r+2. It drops
+the walker's read in flight, which stays counted, clears the filter, and
+pulls the walker back to the slot after the named one if the walker was ahead
+of it. A line already offered on ``l2_valid`` stays offered until L2 accepts
+it.
+
+
+Configuration port
+==================
+
+The APB3 slave lives in the pclk domain. The configuration registers and the
+counters live in the clk_core domain, where the counters need no crossing.
+The pclk domain holds only the slave and its half of a four-phase request and
+acknowledge handshake.
+
+The pclk half loads the command (word address, write flag and write data)
+into a register and raises the request one cycle later. The core half sees
+the request through two flops, takes the command on the request's rising
+edge, performs the access in the next cycle, registers the response (read
+data and an error flag) and raises the acknowledge. The pclk half sees the
+acknowledge through two flops, ends the APB access with the response and
+drops the request. The core half drops the acknowledge once it sees the
+request low, and the pclk half raises no new request until it has seen the
+acknowledge low. The command and the response stay stable while they are
+read, and cross without synchronizers. Their delay is bounded in the
+constraints. Only the request and the acknowledge cross through ``sync_2ff``
+wrappers, together with the core reset flag below.
+
+Every core reset sets a sticky flag in the core half, and resets the
+response to an error with read data 0. The core half performs no access while
+the flag is set. The flag crosses to the pclk half through two flops. While
+the pclk half sees it, it answers every new access after one wait state with
+``apb_pslverr``, and ends an access that is waiting the same way. When it is
+idle, it sends a clear command over the handshake, which the core half
+performs once it is out of reset. That clears the flag, and later accesses
+proceed normally. So an access that overlaps a core reset is never performed
+after the reset, and a write performed before it is undone by the reset.
+
+At the specification's clocks an access takes exactly 5 wait states when no
+reset is near. The core half raises the acknowledge within 5 ``clk_core``
+cycles of the request, well inside one pclk cycle, so the count does not
+depend on the phase of the two clocks. Near a reset the count lies between 1
+and 9. The registers, the wait states and the outcome of every access are
+listed in the HALLWAY-FTB interface specification, sections Registers and
+Configuration accesses.
+
+
+Resets
+======
+
+Each reset is synchronized in its own domain by two flops, and every flop
+resets synchronously, because no ASAP7 scan flop has an asynchronous reset. A
+synchronous reset acts only on a clock edge, so the synchronized reset is ORed
+into the enable of every clock gate whose flops reset.
+
+The raw reset pin also gates the valid and ready outputs of its domain low at
+once, and keeps them low until the synchronized reset has released. So no port
+accepts or offers a transfer while the logic behind it is in reset, including
+the synchronizer's latency. This path has a written timing exception.
+
+Core reset alone
+   All core state returns to reset: the FTQ is empty, the pointers are 0 with
+   slot 63 as the last committed slot, the micro-buffer is invalid, the return
+   stack pointer is 0, the counters are 0, the configuration registers take
+   their reset values, the next direction predictor tag is 0, slot 63's
+   stored tag is 63 and the initialization sweep restarts. Every core-side
+   valid and ready output is low from the pin's fall until 2 cycles after its
+   rise. The loop starts no block until the first backend redirect, which
+   names slot 63. An APB access that overlaps the reset completes with
+   ``apb_pslverr``, or normally when its response was taken before the reset
+   reached it. After its reset the core half performs no access until the
+   pclk half has cleared the reset flag.
+
+APB reset alone
+   The pclk half returns to idle. The core registers and counters keep their
+   values. A core access in flight is completed by the core half, which then
+   waits for the request to go low. ``apb_pready`` is low from the pin's
+   fall, and the slave takes no access before the 5th pclk edge after the
+   rise.
+
+Both resets
+   Both domains reset as above, each on its own clock.
+
+Each reset pin must stay low for at least 2 cycles of its own clock. A
+shorter pulse can fall between two clock edges and be missed by its
+synchronizer, although the outputs are still gated low for its length.
+
+The testbench applies each reset alone in mid-traffic, a core reset a few
+cycles long, and an access in the first cycle after each reset ends.
+
+
+Clocks, modes, scan and clock gating
+====================================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 16 20 50
+
+   * - Clock
+     - Period
+     - Uncertainty
+     - Notes
+   * - ``clk_core``
+     - 0.909 ns
+     - 30 ps setup, 10 ps hold
+     - Locked 1:1 to the DDR5-4400 controller clock, so the uncore
+       crossings are synchronous.
+   * - ``pclk``
+     - 10 ns
+     - 300 ps setup, 10 ps hold
+     - Asynchronous to ``clk_core``.
+
+The SDC is in ps and fF.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Mode
+     - Clocks
+     - Notes
+   * - ``func``
+     - as above
+     - ``scan_en`` is 0.
+   * - ``shift``
+     - both at 100 MHz
+     - ``scan_en`` is 1.
+
+Every flop is a scan flop. The ``clk_core`` flops form 15 chains, balanced
+within 5% of each other (about 1,000 flops each). The pclk flops form one short
+chain. The chains use ``scan_in[14:0]`` and ``scan_out[14:0]`` for
+``clk_core`` and ``scan_in[15]`` and ``scan_out[15]`` for pclk. No chain ends
+on a synchronizer's first stage. The chains are stitched in layout, and
+``scan_out`` is tied 0 in the RTL.
+
+Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper, with the
+test enable tied to ``scan_en``. Each micro-buffer entry, each return stack
+entry and each counter group has its own gate. The gates are RVT or LVT, because
+the cell list allows no SLVT clock cells.
+
+
+Floorplan
+=========
+
+The core is a 4.5:1 strip with the long axis east to west, about 417 x 93 um
+(see Sizes and margins). The direction predictor is at the north edge, the
+instruction cache at the south edge, the backend at the east edge, and APB,
+the clocks and L2 at the west edge. The outline is fixed at RTL freeze so that
+the scan netlist's cell area plus the macro area fills 62% of the core. The
+project's own script measures and reports that figure.
+
+The coordinates below are from the south-west corner at the planned outline
+and are estimates. The floorplan script derives the real ones from the frozen
+outline.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 18 27 55
+
+   * - Region
+     - Extent (um)
+     - Contents
+   * - North row
+     - x 35 to 382, y 51 to 93
+     - The 16 FTB SRAMs in one row along the north edge, bank 0 to bank 3
+       from west to east. Each bank's compare, way select and result
+       register sit in its two pin channels and in a band about 8 um deep
+       below its macros.
+   * - Center
+     - x 108 to 308, y 0 to 50
+     - ``ftb_micro``, ``ftb_check`` and ``ftb_target``, under bank 1 and
+       bank 2, so the bank mux spans at most half the row.
+   * - FTQ
+     - x 18 to 108, y 0 to 28 for the regfile row, logic above it up to
+       y 50
+     - The 7 FTQ regfiles in a row along the south edge, ``ftq`` and the
+       fetch output registers.
+   * - West end
+     - x 0 to 35 above the FTQ row, x 0 to 18 beside it
+     - ``ftb_apb``, the pclk domain, ``ftq_prefetch``, the clock and reset
+       entry.
+   * - East end
+     - x 308 to 417 below the row, x 382 to 417 full height
+     - The backend input registers, ``ftb_update`` and its write buffer.
+
+Macro rows
+----------
+
+The SRAMs are 16.72 um wide and 42.0 um tall, with every signal pin on one
+side edge on M4 and the clock pin near the top of that edge. They are placed
+in back-to-back pairs, MY then R0, and the two macros of a pair face one pin
+channel about 10 um wide. The row is 16 x 16.72 + 8 x 10 = 347.5 um long, and
+each bank (two pairs) is about 87 um. The clock pins sit at the north end of
+each channel.
+
+The regfiles are 8.36 um wide and 28.0 um tall, with their pins on one side
+edge on M4. They stand in a row of about 90 um on the south edge, in three
+MY and R0 pairs that share a channel each and a seventh in MY at the east end,
+whose pins face east. From west to east they are the prefetch copy,
+the redirect copy, the update copy and the fetch copy. The fetch copy is
+then nearest the fetch output registers and the center.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 46
+
+   * - Edge
+     - Pins
+     - Layers
+     - Placement
+   * - North
+     - ``dp_`` (70)
+     - M5, M7
+     - Over bank 1 and bank 2, about x 150 to 265. The wires cross the macros
+       on M7, which the macros leave free, to registers below the row.
+   * - South
+     - ``fetch_`` (120)
+     - M5, M7
+     - Over and just east of the regfile row, about x 20 to 130, within
+       about 40 um of the fetch output registers.
+   * - East
+     - ``be_`` (127)
+     - M4, M6
+     - Spread over the edge. Each input register sits within about 40 um of
+       the edge.
+   * - West
+     - ``apb_`` (81), ``l2_`` (44), ``scan_`` (33), clocks and resets (4)
+     - M4, M6
+     - ``clk_core`` at the middle of the edge on M6, the rest spread over
+       the edge.
+
+Signals route on M1 to M7. M8 and M9 carry only power. The macros block M1 to
+M4.
+
+
+Clock tree
+==========
+
+``clk_core`` enters at the middle of the west edge. A trunk runs east along
+the long axis on M6, just below the SRAM row, with a non-default rule of double
+width and double spacing. The trunk cannot use M5, which is vertical in the
+technology LEF. Branches drop on vertical layers to the SRAM clock pins at the
+north end of each channel and to the regfile clock pins at the north end of
+theirs. The SRAM and regfile clock pins hang on the same tree as the registers,
+so the tree balances them against the flops that launch into them and capture
+from them. ``pclk`` has a small tree of its own in the west end.
+
+The tree is built to the sign-off limits: clock-pin slew at most 60 ps at the
+typical corner, and registers on port paths within 30 ps of the mean clock
+arrival.
+
+
+Power grid and IR drop
+======================
+
+The grid uses M1 and M2 rails, vertical M5 and horizontal M6 straps, and an
+M8 and M9 mesh. The M5 straps cross the macros to reach their supply pins,
+which are horizontal M4 stripes across each macro. M6, M8 and M9 run over
+everything.
+
+The chip's bumps and its thick upper metals are not in the kit. They are
+modelled as feed points on the block's M9 stripes, on a 40 um pitch. VDD
+points are at x = 20, 60, 100 um and so on, and VSS points at x = 40, 80, 120
+um and so on, each in two rows at one quarter and three quarters of the
+height. Each point lands on the nearest M9 stripe of its net. The sign-off
+configuration feeds the grid at these points only.
+
+The specification's limit is a static drop of 2% on VDD and on VSS, which is
+14 mV at the typical corner (0.70 V). The limit is this level's share, because
+the drops of the chip's grid and of this block add. Sign-off computes it with
+the workload's activity, plus 1.5 mW for each active ``fakeram_256x64`` and
+0.8 mW for each ``fakeregfile_64x64``, 29.6 mW for all 23. At about 2 W/mm2
+the block draws about 77 mW, about 110 mA on each net (estimate). The 2% limit
+is tight at that density, so the M8 and M9 mesh is sized for it from the first
+layout. The design targets for the 14 mV are about 5 mV in the mesh, 6 mV in
+the straps and vias and 3 mV in the rails.
+
+
+Sizes and margins
+=================
+
+Every figure in this section is derived here and is an estimate. The only
+measured figures are the cell and flop counts of the trial synthesis, which
+are named as such.
+
+Timing budget per cycle
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period
+     - 909
+   * - Setup uncertainty
+     - -30
+   * - 5% OCV on an 800 ps data path
+     - about -40
+   * - 5% OCV on the clock branches that launch and capture do not share
+       (about 200 ps of them)
+     - about -20
+   * - Left for a flop-to-flop path, clock-to-output and setup included
+     - about 800
+
+.. list-table:: Stage estimates at SS
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Stage
+     - Path
+     - Estimate
+   * - L0
+     - Partial-tag compare in every entry, one-hot select and redirect mux,
+       across the 200 um center region. Its path uses SLVT cells, within the
+       35% limit, and the compare and select trees stay local.
+     - 650 to 700 ps
+   * - L1
+     - Hash, route to the far bank's SRAM (about 200 um), SRAM setup
+     - about 300 ps plus 55 ps
+   * - L2
+     - SRAM clock-to-output, tag compare, way select
+     - about 240 ps plus the compare
+   * - L3
+     - Bank mux to the center, at most about 200 um
+     - about 250 ps
+
+Port budgets
+------------
+
+Each budget counts from the mean clock arrival at the port registers. The time
+left inside the block is the period less the external delay, the 30 ps
+uncertainty, the 5% OCV and about 25 ps of flop setup or clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Interface
+     - External delay
+     - Inside the block
+   * - ``dp_``
+     - 400 ps
+     - 909 - 400 - 30 - 24 - 25, about 430 ps
+   * - ``fetch_`` outputs
+     - 360 ps
+     - 909 - 360 - 30 - 26 - 25, about 470 ps
+   * - ``be_`` inputs
+     - 500 ps
+     - 909 - 500 - 30 - 18 - 25, about 330 ps
+   * - ``l2_``
+     - 450 ps
+     - 909 - 450 - 30 - 21 - 25, about 380 ps
+   * - ``apb_``
+     - 4 ns
+     - 10,000 - 4,000 - 300, about 5.7 ns
+
+A port register may see its clock up to 30 ps from the mean, which the
+numbers above must absorb. So a ``be_`` input register sits within about 40 um
+of the east edge, and a fetch output leaves from a register near its pin.
+
+Macro area
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Macros
+     - Size
+     - Area (um2)
+   * - 16 x ``fakeram_256x64``
+     - 16 x 16.72 x 42.0 um
+     - 11,235.8
+   * - 7 x ``fakeregfile_64x64``
+     - 7 x 8.36 x 28.0 um
+     - 1,638.6
+   * - **total**
+     -
+     - **12,874.4**
+
+Micro-buffer flops
+------------------
+
+An entry holds 105 bits, and 96 entries hold 10,080 flops. As scan flops
+(``SDFHx1``, 0.3645 um2) they take 3,674 um2. At 32 entries they are 3,360
+flops and 1,225 um2. With the return stack (32 x 63 = 2,016 flops), the
+checkpoints and the pipeline registers, the center region holds about 13,200
+flops, 4,800 um2. With its logic it needs about 6,400 to 7,300 um2 of cells,
+which at about 70% local density is the 200 x 50 um region. The trial
+synthesis has 10,941 flops in the micro-buffer, which agrees with this
+estimate.
+
+Outline
+-------
+
+The planned outline was derived from the earlier estimate of about 80,000
+cells. The whole block then has about 15,400 scan flops (5,600 um2) and
+about 64,600 other cells at about 0.085 um2 each (5,500 um2), about 11,100
+um2 of cells in all. With the macros, 62% utilization gives a core of
+(11,100 + 12,874) / 0.62, about 38,700 um2. At 4.5:1 that is about 417 x 93
+um. The SRAM row takes 42 um of the height and leaves about 50 um below it.
+
+The trial synthesis has fewer cells (45,636, of which 16,378 are flops), so
+the outline at RTL freeze will be smaller. It is derived again by the same
+formula once the standard-cell area of the scan netlist is known, and the
+floorplan coordinates follow it. Until then the floorplan uses the planned
+outline.
+
+
+Outline and size
+================
+
+This section is a trial until RTL freeze.
+
+``MICRO_ENTRIES`` is 96, the largest value accepted. The trial synthesis at
+96 entries (gate level, before scan insertion and layout) gives 45,636 cells,
+and 28,904 at 32 entries. The block therefore stays under the earlier
+estimate of about 80,000 cells even at the largest setting. The planned size
+is corrected to about 46,000 synthesized cells, and the design is not padded
+to reach the earlier figure. The outline is fixed at RTL freeze from the
+standard-cell area of the scan netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Planned
+     - Trial synthesis
+     - At RTL freeze
+   * - Synthesized cells
+     - about 46,000 (earlier estimate about 80,000)
+     - 45,636
+     - not yet measured
+   * - Flops
+     - about 15,400
+     - 16,378
+     - not yet measured
+   * - Clock gates
+     -
+     - 175
+     - not yet measured
+   * - ``MICRO_ENTRIES``
+     - 96
+     - 96
+     - not yet frozen
+   * - Standard-cell area of the scan netlist
+     - about 11,100 um2 (from the earlier estimate)
+     - not measured (no scan)
+     - not yet measured
+   * - Core outline
+     - about 417 x 93 um (from the earlier estimate)
+     - not derived
+     - not yet measured
+   * - Utilization of the placed design
+     - 62%
+     - not measured (no layout)
+     - not yet measured

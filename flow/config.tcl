@@ -1,0 +1,130 @@
+# Layout settings by stage
+
+# Paths
+set design hallway_ftb
+set project_dir [file normalize [file join [file dirname [info script]] ..]]
+set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "$project_dir/build/layout"}]
+set netlist_file [expr {[info exists ::env(LAYOUT_NETLIST)] ? $::env(LAYOUT_NETLIST) : "$project_dir/build/synth/$design.v"}]
+set sdc_file [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "$project_dir/constraints/func.sdc"}]
+set report_dir $layout_dir/reports
+set scan_chain_file $layout_dir/scan_chains.json
+set threads 8
+
+# Kit
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+set cell_lef_pattern $kit_dir/lef/asap7sc7p5t_28_%s_1x_220121a.lef
+set lib_dir $kit_dir/lib/NLDM
+set lib_groups {
+    AO asap7sc7p5t_AO_%sVT_%s_nldm_211120.lib.gz
+    INVBUF asap7sc7p5t_INVBUF_%sVT_%s_nldm_220122.lib.gz
+    OA asap7sc7p5t_OA_%sVT_%s_nldm_211120.lib.gz
+    SIMPLE asap7sc7p5t_SIMPLE_%sVT_%s_nldm_211120.lib.gz
+    SEQ asap7sc7p5t_SEQ_%sVT_%s_nldm_220123.lib
+}
+set corners {slow SS fast FF}
+set macro_masters {fakeram_256x64 fakeregfile_64x64}
+set rc_file $kit_dir/setRC.tcl
+set tracks_file $kit_dir/openRoad/make_tracks.tcl
+set site asap7sc7p5t
+
+# Threshold flavours: cell suffix and library tag
+set vt_flavours {R R L L SL SL}
+
+# Cells outside the cell list, one a line, and flops that have no scan twin with the same output
+set dont_use_file [expr {[info exists ::env(LAYOUT_DONT_USE)] ? $::env(LAYOUT_DONT_USE) : "$project_dir/build/synth/cells/dont_use_cells.txt"}]
+set dont_use_extra {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
+
+# Timing derates: every cell and net, and the macros that have a typical view only
+set derate_cells_nets 0.05
+set derate_typical_only 0.10
+
+# Extraction values for the power-only layers, which the kit leaves without resistance
+set power_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# Floorplan: outline from the scan netlist's cell area plus the macro area
+set target_utilization 0.62
+set aspect_ratio 4.5
+# Empty core_size means computed; a frozen outline gives {width height} in um.
+set core_size {}
+set core_margin 2.16
+set row_height 0.27
+set site_width 0.054
+set macro_grid 0.048
+
+# Floorplan: FTB SRAM row along the north edge
+set sram_master fakeram_256x64
+set sram_channel 10.0
+set sram_pair_gap 2.0
+set sram_edge_min 15.0
+
+# Floorplan: FTQ regfile row along the south edge, west of center
+set regfile_master fakeregfile_64x64
+set regfile_order {*prefetch_copy* *fetch_lo* *fetch_hi* *redirect_lo* *redirect_hi* *update_lo* *update_hi*}
+set regfile_channel 6.0
+set regfile_pair_gap 2.0
+set regfile_east_offset 5.0
+
+# Floorplan: keep-out around every macro and the pins' layers
+set macro_halo 1.0
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# Floorplan: pins by interface as {edge from to patterns}; from and to are shares of the edge,
+# counted west to east or south to north. Pins are spread evenly in the order given, a group
+# takes only ports that no earlier group took, and a pattern may be a port's exact name.
+set pin_groups {
+    {north 0.38 0.62 {dp_*}}
+    {south 0.27 0.50 {fetch_*}}
+    {east 0.02 0.98 {be_redirect_* be_commit_*}}
+    {west 0.49 0.51 {clk_core rst_core_n pclk presetn}}
+    {west 0.53 0.55 {scan_in[15] scan_out[15]}}
+    {west 0.02 0.47 {l2_* scan_*}}
+    {west 0.56 0.98 {apb_*}}
+}
+
+# Taps
+set tap_master_pattern TAPCELL_ASAP7_75t_%s
+set tap_distance 25
+
+# Power grid: rails, straps and the mesh on the power-only layers, as {layer width spacing pitch offset}
+set rail_width 0.018
+set grid_straps {
+    {M5 0.12 0.072 5.4 0.300}
+    {M6 0.288 0.096 5.4 0.513}
+    {M7 0.544 0.256 10.8 1.0}
+    {M8 1.6 2.4 8.0 1.0}
+    {M9 1.6 2.4 8.0 1.0}
+}
+set grid_cut_pitch {M6 0.078 M8 0.114}
+set grid_pin_layer M9
+
+# Power grid: bump model. Bumps sit on a square pitch, centred on the core, VDD and VSS in a
+# checkerboard; each bump feeds its net's M9 straps at points under its pad, and nowhere else.
+set bump_pitch 40.0
+set bump_pad 16.0
+set bump_feed_points_per_strap 3
+
+# Drop analysis: power density over the core, the macros' stated power in W. The slow corner's
+# supply is taken, which reads the drop about a fifth higher than the typical supply would.
+set ir_power_density 2.0
+set ir_supply 0.63
+set ir_macro_power {fakeram_256x64 1.5e-3 fakeregfile_64x64 0.8e-3}
+
+# Scan: chains by clock, ports, and the balance the test targets ask for
+set scan_domains {clk_core 15 pclk 1}
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_balance 0.05
+set scan_end_exclude {*stage1*}
+
+# Placement and repair; a density above the kit's 0.60 keeps the micro-buffer's next-block loop short
+set routing_layers_signal M2-M7
+set routing_layers_clock M4-M7
+set place_density 0.75
+set setup_margin 0
+
+# Checks of the placed design against these settings
+set utilization_tolerance 0.01
+set aspect_tolerance 0.02

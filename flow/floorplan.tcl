@@ -1,0 +1,252 @@
+# Floorplan
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Read the synthesized netlist
+read_netlist
+save_stage 1_synth
+set stage_start [clock milliseconds]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Measure the scan netlist's cell area and the macro area
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / 1e6}]
+        continue
+    }
+    set twin [scan_twin $name]
+    if {$twin ne {}} {
+        incr flops
+        set master [$db findMaster [lindex $twin 0]]
+        if {[lindex $twin 1]} {
+            regexp {_([A-Z]+)$} $name -> flavour
+            set inverter [$db findMaster INVx1_ASAP7_75t_$flavour]
+            set cell_area [expr {$cell_area + [$inverter getWidth] * [$inverter getHeight] / 1e6}]
+        }
+    }
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+puts [format "floorplan: scan netlist cell area %.1f um2 (%d flops), macro area %.1f um2" $cell_area $flops $macro_area]
+
+# Size the core from the utilization target and the aspect ratio
+if {$core_size eq {}} {
+    set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+    set core_width [expr {sqrt($core_area * $aspect_ratio)}]
+    set core_height [expr {$core_width / $aspect_ratio}]
+} else {
+    lassign $core_size core_width core_height
+}
+set core_width [format %.3f [expr {round($core_width / $site_width) * $site_width}]]
+set core_height [format %.3f [expr {round($core_height / $row_height) * $row_height}]]
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 [expr {$core_x1 + $core_margin}]
+set die_y1 [expr {$core_y1 + $core_margin}]
+puts [format "floorplan: core %.3f x %.3f um, utilization %.2f%%" $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Create the rows and the routing tracks
+initialize_floorplan -site $site -die_area [list 0 0 $die_x1 $die_y1] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $tracks_file
+
+# Snap a coordinate to the macro grid
+proc snap {value {direction nearest}} {
+    set steps [expr {$value / $::macro_grid}]
+    switch $direction {
+        up {set steps [expr {ceil($steps - 1e-9)}]}
+        down {set steps [expr {floor($steps + 1e-9)}]}
+        default {set steps [expr {round($steps)}]}
+    }
+    return [format %.3f [expr {$steps * $::macro_grid}]]
+}
+
+# Collect the instances of one macro master
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Sort the FTB SRAMs by bank and way from their instance names
+set srams {}
+foreach inst [macros_of $sram_master] {
+    set name [$inst getName]
+    if {![regexp {g_bank\\?\[([0-9]+)\\?\].*g_way\\?\[([0-9]+)\\?\]} $name -> bank way]} {
+        error "floorplan: no bank and way in SRAM name $name"
+    }
+    lappend srams [list [expr {$bank * 4 + $way}] $inst]
+}
+set srams [lsort -integer -index 0 $srams]
+if {[llength $srams] != 16 || [lindex $srams end 0] != 15} {
+    error "floorplan: expected SRAMs of banks 0-3 and ways 0-3, found [llength $srams]"
+}
+
+# Place the SRAM row on the north edge: MY then R0 around each shared pin channel
+set sram [$db findMaster $sram_master]
+set sram_width [expr {[$sram getWidth] / 1000.0}]
+set sram_height [expr {[$sram getHeight] / 1000.0}]
+set row_width [expr {16 * $sram_width + 8 * $sram_channel + 7 * $sram_pair_gap}]
+set edge_gap [expr {($core_width - $row_width) / 2.0}]
+if {$edge_gap < $sram_edge_min} {
+    error [format "floorplan: SRAM row of %.1f um leaves %.1f um at the core ends, under %.1f" $row_width $edge_gap $sram_edge_min]
+}
+set x [expr {$core_x0 + $edge_gap}]
+set y [snap [expr {$core_y1 - $sram_height}] down]
+foreach entry $srams {
+    lassign $entry index inst
+    set orient [expr {$index % 2 ? "R0" : "MY"}]
+    place_macro -macro_name [$inst getName] -location [list [snap $x] $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $sram_width}]
+    if {$index % 2 == 0} {
+        set x [expr {$x + $sram_channel}]
+    } else {
+        set x [expr {$x + $sram_pair_gap}]
+    }
+}
+puts [format "floorplan: SRAM row %.1f um wide, %.1f um from each core end" $row_width $edge_gap]
+
+# Order the FTQ regfiles west to east by their copy
+set regfiles {}
+set all_regfiles [macros_of $regfile_master]
+foreach pattern $regfile_order {
+    set match {}
+    foreach inst $all_regfiles {
+        if {[string match $pattern [$inst getName]]} {
+            lappend match $inst
+        }
+    }
+    if {[llength $match] != 1} {
+        error "floorplan: regfile pattern $pattern matches [llength $match] instances"
+    }
+    lappend regfiles [lindex $match 0]
+}
+if {[llength $regfiles] != [llength $all_regfiles]} {
+    error "floorplan: [llength $all_regfiles] regfiles, but the order names [llength $regfiles]"
+}
+
+# Place the regfile row on the south edge: a single one first, then MY and R0 pairs
+set regfile [$db findMaster $regfile_master]
+set regfile_width [expr {[$regfile getWidth] / 1000.0}]
+set count [llength $regfiles]
+set single [expr {$count % 2}]
+set pairs [expr {$count / 2}]
+set row_width [expr {$count * $regfile_width + ($single + $pairs) * $regfile_channel \
+    + ($single + $pairs - 1) * $regfile_pair_gap}]
+set x [expr {$core_x0 + $core_width / 2.0 - $regfile_east_offset - $row_width}]
+set y [snap $core_y0 up]
+set position 0
+foreach inst $regfiles {
+    # A lone regfile keeps its pins on the west side, facing its own channel
+    set in_pair [expr {($position - $single) % 2}]
+    if {$position < $single || $in_pair == 1} {
+        if {$position < $single} {
+            set x [expr {$x + $regfile_channel}]
+        }
+        set orient R0
+    } else {
+        set orient MY
+    }
+    place_macro -macro_name [$inst getName] -location [list [snap $x] $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $regfile_width}]
+    if {$orient eq "MY"} {
+        set x [expr {$x + $regfile_channel}]
+    } else {
+        set x [expr {$x + $regfile_pair_gap}]
+    }
+    incr position
+}
+puts [format "floorplan: regfile row %.1f um wide" $row_width]
+
+# Collect the ports that match a list of patterns and no earlier group, buses in bit order
+proc ports_matching {patterns taken} {
+    set found {}
+    foreach pattern $patterns {
+        set group {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            set name [$bterm getName]
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {($name eq $pattern || [string match $pattern $name]) && [lsearch -exact $found $name] < 0
+                    && [lsearch -exact $taken $name] < 0} {
+                set bit 0
+                set base $name
+                regexp {^(.*)\[([0-9]+)\]$} $name -> base bit
+                lappend group [list $base $bit $name]
+            }
+        }
+        foreach entry [lsort -dictionary -index 0 [lsort -integer -index 1 $group]] {
+            lappend found [lindex $entry 2]
+        }
+    }
+    return $found
+}
+
+# Place each interface's pins evenly along its stretch of edge
+set placed_ports {}
+foreach group $pin_groups {
+    lassign $group edge from to patterns
+    set names [ports_matching $patterns $placed_ports]
+    if {$names eq {}} {
+        error "floorplan: no ports match $patterns"
+    }
+    if {$edge in {north south}} {
+        set start [expr {$core_x0 + $from * $core_width}]
+        set span [expr {($to - $from) * $core_width}]
+        set layer $pin_layer_vertical
+    } else {
+        set start [expr {$core_y0 + $from * $core_height}]
+        set span [expr {($to - $from) * $core_height}]
+        set layer $pin_layer_horizontal
+    }
+    set step [expr {$span / [llength $names]}]
+    set index 0
+    foreach name $names {
+        set along [expr {$start + ($index + 0.5) * $step}]
+        switch $edge {
+            north {set location [list $along $die_y1]}
+            south {set location [list $along 0]}
+            east {set location [list $die_x1 $along]}
+            west {set location [list 0 $along]}
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        lappend placed_ports $name
+        incr index
+    }
+    puts [format "floorplan: %d pins of %s on the %s edge, %.2f um apart" [llength $names] $patterns $edge $step]
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [lsearch -exact $placed_ports [$bterm getName]] < 0} {
+        error "floorplan: port [$bterm getName] belongs to no pin group"
+    }
+}
+
+# Cut the rows under the macros and their halos, then add taps. The kit has no endcap cell,
+# so the tap cell also closes every row, which gives the short rows in the pin channels their taps.
+set tap_master [format $tap_master_pattern [lindex $vt_tags 0]]
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Record the sizing figures
+save_stage 2_floorplan
+set handle [open $report_dir/2_floorplan.rpt a]
+puts $handle [format "scan_netlist_cell_area_um2 %.1f" $cell_area]
+puts $handle [format "scan_flops %d" $flops]
+puts $handle [format "target_utilization %.2f" $target_utilization]
+puts $handle [format "computed_core_um %.3f x %.3f" $core_width $core_height]
+close $handle

@@ -1,0 +1,62 @@
+# Layout with laypnr, from the synthesized netlist to the repaired placement
+
+LAYPNR ?= laypnr
+LAYPNR_FLAGS ?= -exit -no_init -threads 8
+OPENROAD ?= openroad
+LAYOUT_DIR ?= build/layout
+LAYOUT_NETLIST ?= build/synth/hallway_ftb.v
+LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_DONT_USE ?= build/synth/cells/dont_use_cells.txt
+LAYOUT_IMAGE ?= build/hallway_ftb_layout.png
+
+LAYOUT_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) LAYOUT_NETLIST=$(abspath $(LAYOUT_NETLIST)) \
+	LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) LAYOUT_DONT_USE=$(abspath $(LAYOUT_DONT_USE))
+LAYOUT_COMMON = flow/config.tcl flow/setup.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_DONT_USE)
+
+# Run one stage script; the log keeps what the tool printed
+define layout_stage
+	@mkdir -p $(LAYOUT_DIR)/logs
+	set -o pipefail; $(LAYOUT_ENV) LAYOUT_STEP=$(2) $(LAYPNR) $(LAYPNR_FLAGS) $(1) 2>&1 | tee $(LAYOUT_DIR)/logs/$(3).log
+endef
+
+$(LAYOUT_DIR)/%.odb: SHELL := /bin/bash
+
+$(LAYOUT_DIR)/2_floorplan.odb: flow/floorplan.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,flow/floorplan.tcl,floorplan,2_floorplan)
+
+$(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/2_floorplan.odb
+	$(call layout_stage,flow/pdn.tcl,pdn,2_pdn)
+
+$(LAYOUT_DIR)/3_scan_swap.odb: flow/scan.tcl $(LAYOUT_DIR)/2_pdn.odb
+	$(call layout_stage,flow/scan.tcl,swap,3_scan_swap)
+
+$(LAYOUT_DIR)/3_global_place.odb: flow/place.tcl $(LAYOUT_DIR)/3_scan_swap.odb
+	$(call layout_stage,flow/place.tcl,global,3_global_place)
+
+$(LAYOUT_DIR)/3_scan_stitch.odb: flow/scan.tcl $(LAYOUT_DIR)/3_global_place.odb
+	$(call layout_stage,flow/scan.tcl,stitch,3_scan_stitch)
+
+$(LAYOUT_DIR)/3_place.odb: flow/place.tcl $(LAYOUT_DIR)/3_scan_stitch.odb
+	$(call layout_stage,flow/place.tcl,detail,3_place)
+
+$(LAYOUT_DIR)/3_repair.odb: flow/place.tcl $(LAYOUT_DIR)/3_place.odb
+	$(call layout_stage,flow/place.tcl,repair,3_repair)
+
+$(LAYOUT_DIR)/reports/ir.rpt: SHELL := /bin/bash
+$(LAYOUT_DIR)/reports/ir.rpt: flow/ir.tcl $(LAYOUT_DIR)/3_repair.odb
+	$(call layout_stage,flow/ir.tcl,ir,ir)
+
+# Draw the placed layout from its DEF
+$(LAYOUT_IMAGE): flow/image.tcl $(LAYOUT_DIR)/3_repair.odb
+	$(LAYOUT_ENV) LAYOUT_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -exit flow/image.tcl > $(LAYOUT_DIR)/logs/image.log 2>&1 \
+		|| (tail -20 $(LAYOUT_DIR)/logs/image.log; exit 1)
+
+.PHONY: layout-floorplan layout-place layout-ir layout-image layout-clean
+layout-floorplan: $(LAYOUT_DIR)/2_pdn.odb
+layout-place: $(LAYOUT_DIR)/3_repair.odb $(LAYOUT_IMAGE)
+layout-ir: $(LAYOUT_DIR)/reports/ir.rpt
+layout-image: $(LAYOUT_IMAGE)
+
+layout-clean:
+	rm -rf $(LAYOUT_DIR)/*.odb $(LAYOUT_DIR)/*.def $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/logs $(LAYOUT_IMAGE)

@@ -594,7 +594,8 @@ and ignore writes.
      - ``CNT_FTB_WRITE``
      - RW
      - 0
-     - [31:0] FTB SRAM writes by the update unit
+     - [31:0] FTB SRAM writes by the update unit, including the writes
+       that make a way invalid for a far target
    * - 0x12C
      - ``CNT_WB_FORCED``
      - RW
@@ -802,16 +803,19 @@ Requests that meet
        named slot is discarded by fetch.
    * - A redirect while ``l2_valid`` is high
      - The line stays offered until L2 accepts it. In r+2 the walker drops
-       its read in flight, which stays counted in ``CNT_PREFETCH``, and the
-       filter is cleared.
+       its read in flight and the line waiting behind the offered one, which
+       both stay counted in ``CNT_PREFETCH``, and the filter is cleared. From
+       r+2 on, no line of a discarded slot is loaded for L2, and a line sent
+       before r+2 no longer filters a later one.
    * - An FTB write and a lookup in one bank
      - The lookup has the bank and the write waits in the write buffer, a
        FIFO in which only the head writes. The head takes the bank when it
        has waited ``WB_TIMEOUT`` cycles since it became the head, or while
        the buffer is full. The displaced lookup then
        reports an FTB miss, its block is predicted as on an FTB miss, its
-       update copy records a miss with the round-robin victim, and
-       ``CNT_WB_FORCED`` counts one.
+       update copy records that it was displaced, and ``CNT_WB_FORCED``
+       counts one. The commit of that block neither allocates nor writes
+       the FTB. A far target is still allocated in the micro-buffer.
    * - A lookup of a set with a write in the buffer
      - The lookup sees the SRAM, without the buffered write.
    * - Two commits of new blocks in one set, back to back, same block (same

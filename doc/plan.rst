@@ -472,10 +472,11 @@ Descriptor
 Region rule. A committed block with a conditional, jump, call or indirect
 exit whose target has ``target[47:42] != start[47:42]`` has a far target,
 also when a conditional was not taken. It is not written into the FTB and is
-allocated in the micro-buffer instead. Fall-through blocks and returns are
-exempt, because a fall-through has no target and a return takes its target
-from the return stack. Both are stored with a target field of 0 and a
-page-crossing bit of 0.
+allocated in the micro-buffer instead. When its lookup hit the FTB, the hit
+way is written invalid, because its target field cannot hold the far target.
+Fall-through blocks and returns are exempt, because a fall-through has no
+target and a return takes its target from the return stack. Both are stored
+with a target field of 0 and a page-crossing bit of 0.
 
 Lookup. In L2 each of the four ways of the addressed bank compares its valid
 bit and start tag. When two valid ways match, the lowest way wins.
@@ -484,8 +485,8 @@ Victim. A lookup that misses records a victim way for a later allocation. It
 is the lowest invalid way of the set, or else the way named by the bank's
 2-bit round-robin counter. The counter advances on every allocation into its
 bank. A lookup that was displaced by a write (see the update unit) reads no
-set, and records the round-robin way. So does every lookup during the
-initialization sweep.
+set and records the round-robin way, which its commit does not use. Every
+lookup during the initialization sweep records the round-robin way as well.
 
 Models. The project has its own simulation models of both macros, because
 the kit's 256x64 model ORs each write into the old word and the kit's regfile
@@ -647,10 +648,12 @@ Every copy is written at enqueue and read by one reader only.
      - 64
    * - victim way
      - 2
+   * - lookup displaced by an FTB write
+     - 1
    * - used
-     - 116
+     - 117
    * - unused, written 0
-     - 12
+     - 11
    * - **total**
      - **128**
 
@@ -676,6 +679,11 @@ Every copy is written at enqueue and read by one reader only.
 The redirect copy holds no exit type, length or tag. The kind and the exit's
 offset come with the redirect at the port, and the tag is in flops. A restore
 forms the top's partial tag again from the top address.
+
+Slot 63's redirect copy is not written until the first block enters slot 63,
+which needs a commit first. Until then a flag that resets to 1 makes it read
+as the reset state of the stack (pointer 0, top 0), with no push or pop, as
+given in Start after reset. The regfile itself is not reset.
 
 A skid buffer behind the fetch copy lets fetch take one block per cycle with
 a synchronous regfile read. A block can be on the fetch output from t+6 on.
@@ -704,9 +712,12 @@ what the lookup saw, and merges it with the commit into a new descriptor:
 
    * - Lookup recorded
      - Action
-   * - hit, far target
-     - no FTB write, so the hit way stays as it is; allocate the block in
+   * - displaced by an FTB write (a miss)
+     - no FTB write and no allocation; a far target is still allocated in
        the micro-buffer
+   * - hit, far target
+     - write the hit way invalid (valid bit 0); allocate the block in the
+       micro-buffer
    * - hit, merged descriptor equal to the stored one
      - no write
    * - hit, merged descriptor differs
@@ -721,9 +732,9 @@ what the lookup saw, and merges it with the commit into a new descriptor:
 A micro-buffer allocation from a commit fills the entry from the commit. Its
 counter is 2 when the commit was taken and 1 otherwise.
 
-A block whose target has become far while the FTB still holds it keeps its
-FTB entry. That entry overrides the block's micro-buffer entry on every
-lookup, so the block is mispredicted until its FTB way is replaced.
+A block whose target has become far is removed from the FTB by its first
+commit whose lookup hit the FTB. Until then its FTB entry overrides the
+micro-buffer entry, and from then on the micro-buffer entry predicts it.
 
 A write to the FTB goes through a write buffer, a FIFO of 4 entries. Only the
 oldest write (the head) can write, and it waits while its bank has a lookup
@@ -731,9 +742,14 @@ in L1. When the head has waited ``WB_TIMEOUT`` cycles since it became the
 head, or while the buffer is full, it takes the bank anyway. A lookup in that
 bank is then displaced and reports an FTB miss, and ``CNT_WB_FORCED`` counts
 one. A write that finds its bank free is not counted, even with the buffer
-full. At most one
-write is made per cycle. ``be_commit_ready`` is driven from a register of
-"sweep done and write buffer not full", and is low while the buffer is full.
+full. At most one write is made per cycle. ``be_commit_ready`` is driven
+from a register of "sweep done and write buffer not full", and is low while
+the buffer is full.
+
+The update copy records that the lookup was displaced, and the commit of a
+displaced lookup neither allocates nor writes the FTB. Otherwise, while every
+lookup goes to one bank, each forced write would displace a lookup whose
+commit allocates its block again and forces the next write.
 
 Newer updates see the newest data. A commit whose set has a write in flight
 or in the buffer searches them, and a matching write replaces the update
@@ -772,11 +788,14 @@ meanwhile, so it is up to date when it is enabled again.
 ``CTRL.PREFETCH_EN`` at 0 stops the walker, whose pointer then follows the
 fetch pointer.
 
-A backend redirect accepted in cycle r acts on the walker in r+2. It drops
-the walker's read in flight, which stays counted, clears the filter, and
-pulls the walker back to the slot after the named one if the walker was ahead
-of it. A line already offered on ``l2_valid`` stays offered until L2 accepts
-it.
+The output holds two lines, the one offered on ``l2_valid`` and one waiting
+behind it. A backend redirect accepted in cycle r acts on the walker in r+2.
+It drops the walker's read in flight and the waiting line, which both stay
+counted, clears the filter, and pulls the walker back to the slot after the
+named one if the walker or the fetch pointer was ahead of it. A line already
+offered on ``l2_valid`` stays offered until L2 accepts it. So from r+2 on, no
+line of a discarded slot is loaded into the output register, and the filter
+holds only lines sent from r+3 on.
 
 
 Configuration port

@@ -16,6 +16,7 @@ module ftb_check
   input  logic [1:0]   ftb_way,
   input  descriptor_t  ftb_descriptor,
   input  logic [1:0]   ftb_victim,
+  input  logic         ftb_displaced,
 
   // Direction predictor response
   input  logic         dp_rsp_valid,
@@ -47,6 +48,7 @@ module ftb_check
   output logic [1:0]   enqueue_ftb_way,
   output descriptor_t  enqueue_descriptor,
   output logic [1:0]   enqueue_victim,
+  output logic         enqueue_displaced,
   output logic [4:0]   enqueue_stack_ptr,
   output address_t     enqueue_stack_top,
   output logic [5:0]   enqueue_tag,
@@ -166,6 +168,7 @@ module ftb_check
   assign enqueue_ftb_way = ftb_way;
   assign enqueue_descriptor = ftb_descriptor;
   assign enqueue_victim = ftb_victim;
+  assign enqueue_displaced = ftb_displaced;
   assign enqueue_stack_ptr = block.stack_ptr;
   assign enqueue_stack_top = block.stack_top;
   assign enqueue_tag = block.tag;

@@ -26,6 +26,7 @@ module ftb_main
   output logic [1:0]  ftb_way,
   output descriptor_t ftb_descriptor,
   output logic [1:0]  ftb_victim,
+  output logic        ftb_displaced,
 
   output logic        event_ftb_hit
 );
@@ -33,6 +34,9 @@ module ftb_main
   logic [9:0]  set;
   logic [11:0] tag;
   logic        lookup;
+  logic [3:0]  bank_write;
+  logic        l2_displaced_q;
+  logic        l3_displaced_q;
   logic [7:0]  sweep_row_q;
   logic [1:0]  l2_bank_q;
   logic [1:0]  l3_bank_q;
@@ -64,6 +68,7 @@ module ftb_main
 
     assign bank_busy[b] = lookup & (set[1:0] == 2'(b));
     assign write_here = write_valid & (write_bank == 2'(b));
+    assign bank_write[b] = write_here;
 
     // Ways; a write takes the bank and the lookup there reports a miss
     for (genvar w = 0; w < 4; w++) begin : g_way
@@ -144,9 +149,12 @@ module ftb_main
     end
   end
 
+  // Follow a lookup that a write displaced, for its update copy
   always_ff @(posedge clk) begin
     l2_bank_q <= set[1:0];
     l3_bank_q <= l2_bank_q;
+    l2_displaced_q <= |(bank_busy & bank_write);
+    l3_displaced_q <= l2_displaced_q;
   end
 
   // Bank mux
@@ -155,6 +163,7 @@ module ftb_main
     ftb_way <= bank_way_q[l3_bank_q];
     ftb_descriptor <= bank_descriptor_q[l3_bank_q];
     ftb_victim <= bank_victim_q[l3_bank_q];
+    ftb_displaced <= l3_displaced_q;
   end
 
   assign event_ftb_hit = l4_lookup_q & ftb_hit;

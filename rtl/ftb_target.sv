@@ -40,6 +40,7 @@ module ftb_target
   input  address_t    checkpoint_start,
   input  logic [4:0]  checkpoint_ptr,
   input  address_t    checkpoint_top,
+  input  logic        checkpoint_reset,
 
   // Override from the check
   input  logic        override,
@@ -90,6 +91,8 @@ module ftb_target
   logic        override_pop_q;
   address_t    override_push_value_q;
 
+  logic        take_checkpoint;
+  logic        take_override;
   logic [4:0]  checkpoint_ptr_any;
   address_t    checkpoint_top_any;
   logic        push_any;
@@ -171,10 +174,14 @@ module ftb_target
   end
 
   // Pick the checkpoint and the restarting block's own push or pop
-  assign checkpoint_ptr_any = from_redirect_q ? checkpoint_ptr : override_ptr_q;
-  assign checkpoint_top_any = from_redirect_q ? checkpoint_top : override_top_q;
-  assign push_any = from_redirect_q ? (redirect_kind_q == EXIT_CALL) : override_push_q;
-  assign pop_any = from_redirect_q ? (redirect_kind_q == EXIT_RETURN) : override_pop_q;
+  // Slot 63 holds no checkpoint before its first write, so a redirect naming it selects neither source, which
+  // gives the reset state, and neither pushes nor pops. The selects come from flops, ahead of the copy data.
+  assign take_checkpoint = from_redirect_q & ~checkpoint_reset;
+  assign take_override = ~from_redirect_q;
+  assign checkpoint_ptr_any = ({5{take_checkpoint}} & checkpoint_ptr) | ({5{take_override}} & override_ptr_q);
+  assign checkpoint_top_any = ({47{take_checkpoint}} & checkpoint_top) | ({47{take_override}} & override_top_q);
+  assign push_any = from_redirect_q ? (take_checkpoint & (redirect_kind_q == EXIT_CALL)) : override_push_q;
+  assign pop_any = from_redirect_q ? (take_checkpoint & (redirect_kind_q == EXIT_RETURN)) : override_pop_q;
   assign push_value_any = from_redirect_q ? fall_through(checkpoint_start, redirect_length_q) : override_push_value_q;
 
   always_comb begin

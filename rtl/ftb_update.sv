@@ -30,6 +30,7 @@ module ftb_update
   input  logic [1:0]   copy_ftb_way,
   input  descriptor_t  copy_descriptor,
   input  logic [1:0]   copy_victim,
+  input  logic         copy_displaced,
 
   // FTB write
   input  logic [3:0]   bank_busy,
@@ -82,6 +83,7 @@ module ftb_update
   logic [1:0]  c3_way_q;
   descriptor_t c3_descriptor_q;
   logic [1:0]  c3_victim_q;
+  logic        c3_displaced_q;
 
   logic [9:0]  set;
   logic [11:0] tag;
@@ -159,6 +161,7 @@ module ftb_update
       c3_way_q <= copy_ftb_way;
       c3_descriptor_q <= copy_descriptor;
       c3_victim_q <= copy_victim;
+      c3_displaced_q <= copy_displaced;
     end
   end
 
@@ -197,14 +200,15 @@ module ftb_update
     end
   end
 
-  // Write the hit way on a change, or allocate the victim on a miss
-  assign insert = c3_valid_q & ~far & (c3_hit_q ? (merged != stored) : (~sequential & ~duplicate));
+  // Write the hit way on a change or invalid for a far target, or allocate the victim on a miss.
+  // A lookup that a write displaced learns nothing, so that forced writes cannot feed each other.
+  assign insert = c3_valid_q & ~c3_displaced_q & (c3_hit_q ? (far | (merged != stored)) : (~far & ~sequential & ~duplicate));
 
   assign insert_entry.bank = set[1:0];
   assign insert_entry.row = set[9:2];
   assign insert_entry.way = c3_hit_q ? c3_way_q : c3_victim_q;
   assign insert_entry.allocate = ~c3_hit_q;
-  assign insert_entry.data = merged;
+  assign insert_entry.data = {~far, merged[62:0]};
 
   for (genvar i = 0; i < 4; i++) begin : g_buffer
     gated_register #(

@@ -19,6 +19,7 @@ module ftq
   input  logic [1:0]  enqueue_ftb_way,
   input  descriptor_t enqueue_descriptor,
   input  logic [1:0]  enqueue_victim,
+  input  logic        enqueue_displaced,
   input  logic [4:0]  enqueue_stack_ptr,
   input  address_t    enqueue_stack_top,
   input  logic [5:0]  enqueue_tag,
@@ -30,6 +31,7 @@ module ftq
   output address_t    checkpoint_start,
   output logic [4:0]  checkpoint_ptr,
   output address_t    checkpoint_top,
+  output logic        checkpoint_reset,
   output logic        redirect_apply,
   output logic [5:0]  redirect_apply_index,
 
@@ -42,6 +44,7 @@ module ftq
   output logic [1:0]  copy_ftb_way,
   output descriptor_t copy_descriptor,
   output logic [1:0]  copy_victim,
+  output logic        copy_displaced,
 
   // Fetch output
   output logic        fetch_valid,
@@ -82,6 +85,10 @@ module ftq
   logic [5:0]   tag_q [64];
   logic         redirect_apply_q;
   logic [5:0]   redirect_apply_index_q;
+  logic         commit_passes;
+  logic [5:0]   named_index;
+  logic         reserved_unwritten_q;
+  logic         checkpoint_reset_q;
 
   logic [127:0] fetch_write;
   logic [127:0] fetch_read;
@@ -110,7 +117,7 @@ module ftq
   // Pack the copies
   assign fetch_write = {23'd0, enqueue_page_cross, enqueue_way_hint, enqueue_next, enqueue_taken, enqueue_exit_type, enqueue_length, enqueue_start};
   assign prefetch_write = {22'd0, enqueue_start[46:5]};
-  assign update_write = {12'd0, enqueue_victim, enqueue_descriptor, enqueue_ftb_way, enqueue_ftb_hit, enqueue_start};
+  assign update_write = {11'd0, enqueue_displaced, enqueue_victim, enqueue_descriptor, enqueue_ftb_way, enqueue_ftb_hit, enqueue_start};
   assign redirect_write = {29'd0, enqueue_stack_top, enqueue_stack_ptr, enqueue_start};
 
   // Copies, each written once at enqueue and read by its own reader
@@ -170,7 +177,7 @@ module ftq
     .write_address (enqueue_q),
     .write_data    (redirect_write[63:0]),
     .read_enable   (redirect_valid),
-    .read_address  (redirect_index),
+    .read_address  (named_index),
     .read_data     (redirect_read[63:0])
   );
 
@@ -180,7 +187,7 @@ module ftq
     .write_address (enqueue_q),
     .write_data    (redirect_write[127:64]),
     .read_enable   (redirect_valid),
-    .read_address  (redirect_index),
+    .read_address  (named_index),
     .read_data     (redirect_read[127:64])
   );
 
@@ -191,9 +198,11 @@ module ftq
   assign copy_ftb_way = update_read[49:48];
   assign copy_descriptor = update_read[113:50];
   assign copy_victim = update_read[115:114];
+  assign copy_displaced = update_read[116];
   assign checkpoint_start = redirect_read[46:0];
   assign checkpoint_ptr = redirect_read[51:47];
   assign checkpoint_top = redirect_read[98:52];
+  assign checkpoint_reset = checkpoint_reset_q;
 
   // Keep each slot's predictor tag in flops, since the flush tag leaves a flop one cycle after the redirect register
   for (genvar s = 0; s < 63; s++) begin : g_tag
@@ -213,10 +222,32 @@ module ftq
     end
   end
 
-  assign redirect_flush_tag = tag_q[redirect_index];
-
   // Retire the head; a commit that names another slot, or an empty queue, is ignored
   assign commit_accept = commit_valid & (commit_index == head_q) & (head_q != enqueue_q);
+
+  // A redirect that names the last committed slot in the cycle of a commit names the committed slot.
+  // That commit is accepted here, one cycle after both handshakes, so both tags are read and the late
+  // decision only picks one of them.
+  assign commit_passes = commit_accept & (redirect_index == head_q - 6'd1);
+  assign named_index = commit_passes ? head_q : redirect_index;
+  assign redirect_flush_tag = commit_passes ? tag_q[head_q] : tag_q[redirect_index];
+
+  // Mark slot 63's redirect copy unwritten until its first enqueue, so that it reads as the reset checkpoint
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserved_unwritten_q <= 1'b1;
+    end else if (enqueue & (enqueue_q == 6'd63)) begin
+      reserved_unwritten_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checkpoint_reset_q <= 1'b0;
+    end else if (redirect_valid) begin
+      checkpoint_reset_q <= reserved_unwritten_q & (named_index == 6'd63);
+    end
+  end
 
   // Measure the named slot from the last committed one and fetch's slot from the head.
   // A full queue's enqueue slot is its last committed slot, so one base for both would wrap.
@@ -238,8 +269,8 @@ module ftq
 
   always_ff @(posedge clk) begin
     if (redirect_valid) begin
-      redirect_apply_index_q <= redirect_index;
-      fetch_flush_index <= redirect_index;
+      redirect_apply_index_q <= named_index;
+      fetch_flush_index <= named_index;
     end
   end
 
@@ -297,15 +328,16 @@ module ftq
   stream_buffer #(
     .WIDTH (FETCH_WIDTH)
   ) u_fetch_buffer (
-    .clk       (clk),
-    .reset     (reset),
-    .flush     (redirect_valid),
-    .push      (inflight_q & ~redirect_valid),
-    .push_data (arrival),
-    .ready     (fetch_ready),
-    .valid     (fetch_valid),
-    .data      (head_entry),
-    .count     (buffered)
+    .clk          (clk),
+    .reset        (reset),
+    .flush        (redirect_valid),
+    .drop_waiting (1'b0),
+    .push         (inflight_q & ~redirect_valid),
+    .push_data    (arrival),
+    .ready        (fetch_ready),
+    .valid        (fetch_valid),
+    .data         (head_entry),
+    .count        (buffered)
   );
 
   assign fetch_ftq_index = head_entry[110:105];

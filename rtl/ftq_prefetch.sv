@@ -38,6 +38,7 @@ module ftq_prefetch
   logic [5:0]  distance_walk;
   logic [5:0]  distance_fetch;
   logic [5:0]  distance_index;
+  logic        pull_back;
   logic [5:0]  walk;
   logic [5:0]  ahead;
   logic        inflight_q;
@@ -66,13 +67,14 @@ module ftq_prefetch
   assign read_enable = prefetch_enable & room & (walk != enqueue_pointer) & (ahead < distance) & ~redirect_apply;
   assign read_index = walk;
 
-  // Pull the walker back to the slot after a redirect's slot
+  // Pull the walker back to the slot after a redirect's slot, also when it stands at the fetch pointer
   assign distance_index = redirect_apply_index - head + 6'd1;
+  assign pull_back = redirect_apply & ((distance_walk > distance_index) | (distance_fetch > distance_index));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       walk_q <= 6'd0;
-    end else if (redirect_apply & (distance_walk > distance_index)) begin
+    end else if (pull_back) begin
       walk_q <= redirect_apply_index + 6'd1;
     end else begin
       walk_q <= walk + {5'd0, read_enable};
@@ -87,7 +89,7 @@ module ftq_prefetch
     end
   end
 
-  // Drop lines that the filter has seen
+  // Drop the read in flight on a redirect, and lines that the filter has seen
   assign arrival = inflight_q & ~redirect_apply;
 
   for (genvar f = 0; f < 8; f++) begin : g_filter
@@ -121,18 +123,20 @@ module ftq_prefetch
     end
   end
 
+  // Keep the offered line across a redirect, but drop the one behind it, which can be of a discarded slot
   stream_buffer #(
     .WIDTH (42)
   ) u_output (
-    .clk       (clk),
-    .reset     (reset),
-    .flush     (1'b0),
-    .push      (send),
-    .push_data (read_line),
-    .ready     (l2_ready),
-    .valid     (l2_valid),
-    .data      (l2_line_addr),
-    .count     (buffered)
+    .clk          (clk),
+    .reset        (reset),
+    .flush        (1'b0),
+    .drop_waiting (redirect_apply),
+    .push         (send),
+    .push_data    (read_line),
+    .ready        (l2_ready),
+    .valid        (l2_valid),
+    .data         (l2_line_addr),
+    .count        (buffered)
   );
 
   // Events

@@ -140,6 +140,7 @@ module hallway_ftb
   logic [1:0]   ftb_way;
   descriptor_t  ftb_descriptor;
   logic [1:0]   ftb_victim;
+  logic         ftb_displaced;
   logic [3:0]   bank_busy;
   logic         sweep_done;
   logic         write_valid;
@@ -161,6 +162,7 @@ module hallway_ftb
   logic [1:0]   enqueue_ftb_way;
   descriptor_t  enqueue_descriptor;
   logic [1:0]   enqueue_victim;
+  logic         enqueue_displaced;
   logic [4:0]   enqueue_stack_ptr;
   address_t     enqueue_stack_top;
   logic [5:0]   enqueue_tag;
@@ -169,6 +171,7 @@ module hallway_ftb
   address_t     checkpoint_start;
   logic [4:0]   checkpoint_ptr;
   address_t     checkpoint_top;
+  logic         checkpoint_reset;
   logic         redirect_apply;
   logic [5:0]   redirect_apply_index;
   logic         commit_valid;
@@ -179,6 +182,7 @@ module hallway_ftb
   logic [1:0]   copy_ftb_way;
   descriptor_t  copy_descriptor;
   logic [1:0]   copy_victim;
+  logic         copy_displaced;
   logic         fetch_valid_q;
   logic         fetch_flush_q;
   logic         prefetch_read;
@@ -337,6 +341,7 @@ module hallway_ftb
     .checkpoint_start    (checkpoint_start),
     .checkpoint_ptr      (checkpoint_ptr),
     .checkpoint_top      (checkpoint_top),
+    .checkpoint_reset    (checkpoint_reset),
     .override            (override),
     .override_next       (override_next),
     .override_ptr        (override_ptr),
@@ -397,6 +402,7 @@ module hallway_ftb
     .ftb_way        (ftb_way),
     .ftb_descriptor (ftb_descriptor),
     .ftb_victim     (ftb_victim),
+    .ftb_displaced  (ftb_displaced),
     .event_ftb_hit  (event_ftb_hit)
   );
 
@@ -411,6 +417,7 @@ module hallway_ftb
     .ftb_way             (ftb_way),
     .ftb_descriptor      (ftb_descriptor),
     .ftb_victim          (ftb_victim),
+    .ftb_displaced       (ftb_displaced),
     .dp_rsp_valid        (dp_rsp_valid),
     .dp_rsp_tag          (dp_rsp_tag),
     .dp_rsp_taken        (dp_rsp_taken),
@@ -435,6 +442,7 @@ module hallway_ftb
     .enqueue_ftb_way     (enqueue_ftb_way),
     .enqueue_descriptor  (enqueue_descriptor),
     .enqueue_victim      (enqueue_victim),
+    .enqueue_displaced   (enqueue_displaced),
     .enqueue_stack_ptr   (enqueue_stack_ptr),
     .enqueue_stack_top   (enqueue_stack_top),
     .enqueue_tag         (enqueue_tag),
@@ -458,6 +466,7 @@ module hallway_ftb
     .enqueue_ftb_way      (enqueue_ftb_way),
     .enqueue_descriptor   (enqueue_descriptor),
     .enqueue_victim       (enqueue_victim),
+    .enqueue_displaced    (enqueue_displaced),
     .enqueue_stack_ptr    (enqueue_stack_ptr),
     .enqueue_stack_top    (enqueue_stack_top),
     .enqueue_tag          (enqueue_tag),
@@ -467,6 +476,7 @@ module hallway_ftb
     .checkpoint_start     (checkpoint_start),
     .checkpoint_ptr       (checkpoint_ptr),
     .checkpoint_top       (checkpoint_top),
+    .checkpoint_reset     (checkpoint_reset),
     .redirect_apply       (redirect_apply),
     .redirect_apply_index (redirect_apply_index),
     .commit_valid         (commit_valid),
@@ -477,6 +487,7 @@ module hallway_ftb
     .copy_ftb_way         (copy_ftb_way),
     .copy_descriptor      (copy_descriptor),
     .copy_victim          (copy_victim),
+    .copy_displaced       (copy_displaced),
     .fetch_valid          (fetch_valid_q),
     .fetch_ftq_index      (fetch_ftq_index),
     .fetch_start_addr     (fetch_start_addr),
@@ -553,6 +564,7 @@ module hallway_ftb
     .copy_ftb_way        (copy_ftb_way),
     .copy_descriptor     (copy_descriptor),
     .copy_victim         (copy_victim),
+    .copy_displaced      (copy_displaced),
     .bank_busy           (bank_busy),
     .write_valid         (write_valid),
     .write_bank          (write_bank),

@@ -6,6 +6,7 @@ module stream_buffer #(
   input  logic             clk,
   input  logic             reset,
   input  logic             flush,
+  input  logic             drop_waiting,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             ready,
@@ -16,14 +17,18 @@ module stream_buffer #(
 
   logic             skid_valid_q;
   logic [WIDTH-1:0] skid_q;
+  logic             waiting;
   logic             head_free;
   logic             head_load;
   logic             skid_load;
 
+  // Drop the entry behind the head on request; the head stays offered
+  assign waiting = skid_valid_q & ~drop_waiting;
+
   // Free the head when it hands over
   assign head_free = ~valid | ready;
-  assign head_load = head_free & (skid_valid_q | push);
-  assign skid_load = push & ~(head_free & ~skid_valid_q);
+  assign head_load = head_free & (waiting | push);
+  assign skid_load = push & ~(head_free & ~waiting);
   assign count = {1'b0, valid} + {1'b0, skid_valid_q};
 
   // Track occupancy
@@ -32,15 +37,15 @@ module stream_buffer #(
       valid <= 1'b0;
       skid_valid_q <= 1'b0;
     end else begin
-      valid <= ~head_free | skid_valid_q | push;
-      skid_valid_q <= skid_load | (skid_valid_q & ~head_free);
+      valid <= ~head_free | waiting | push;
+      skid_valid_q <= skid_load | (waiting & ~head_free);
     end
   end
 
   // Move data toward the head
   always_ff @(posedge clk) begin
     if (head_load) begin
-      data <= skid_valid_q ? skid_q : push_data;
+      data <= waiting ? skid_q : push_data;
     end
     if (skid_load) begin
       skid_q <= push_data;

@@ -1,0 +1,77 @@
+# HALLWAY-FTB build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+TOP := hallway_ftb
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CORES ?= 8
+CELL_DIR ?= build/synth/cells
+
+.PHONY: all test ci-function ci-flow ci-early ci-equiv ci-checks signoff signoff-only \
+	cells check-cells check-floorplan model handoff clean
+
+all: handoff
+
+include tools/synth.mk
+include tools/eqcheck.mk
+include tools/sim.mk
+include tools/layout.mk
+include tools/route.mk
+include tools/checks.mk
+
+# Generate the yield-approved cell list
+cells: $(CELL_DIR)/dont_use_cells.txt
+
+$(CELL_DIR)/dont_use_cells.txt $(CELL_DIR)/allowed_cells.txt &: scripts/cell_list.py
+	$(PYTHON) scripts/cell_list.py --out $(CELL_DIR)
+
+# Regenerate the directed cases from the reference model
+model:
+	$(PYTHON) model/gen_cases.py
+
+# Hold a netlist to the cell list and the SLVT share
+CHECK_NETLIST ?= $(LAYOUT_DIR)/6_final.v
+check-cells: $(CELL_DIR)/allowed_cells.txt
+	$(PYTHON) scripts/check_cells.py --allowed $(CELL_DIR)/allowed_cells.txt $(CHECK_NETLIST)
+
+# Hold the placed design and the settings to the floorplan and scan targets
+CHECK_DEF ?= $(LAYOUT_DIR)/3_repair.def
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --layout-dir $(LAYOUT_DIR)
+
+# Continuous integration
+test: ci-function ci-flow ci-early ci-equiv ci-checks
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/function -j $(SIGNOFF_CORES)
+
+ci-flow: $(LAYOUT_DIR)/5_route.odb
+
+ci-early: $(LAYOUT_DIR)/3_repair.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_repair.def --out build/ci/early -j $(SIGNOFF_CORES)
+
+ci-equiv:
+	$(MAKE) eqcheck EQ_NETLIST=$(LAYOUT_DIR)/5_route.v EQ_NAME=route
+
+ci-checks:
+	$(MAKE) check-floorplan CHECK_DEF=$(LAYOUT_DIR)/3_repair.def
+	$(MAKE) check-cells CHECK_NETLIST=$(LAYOUT_DIR)/5_route.v
+
+# Full sign-off from a clean checkout
+signoff: $(LAYOUT_DIR)/6_final.gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+# Hand-off views
+handoff: $(LAYOUT_DIR)/6_final.gds layout-views
+
+clean:
+	rm -rf build/*
+
+# Show that the cell check fails on both bad cases
+check-cells-cases: $(CELL_DIR)/allowed_cells.txt
+	for case in outside slvt; do \
+		echo "check-cells-cases: bad_cells_$$case.v must fail"; \
+		$(PYTHON) scripts/check_cells.py --allowed $(CELL_DIR)/allowed_cells.txt tests/cases/bad_cells_$$case.v; \
+		test $$? -eq 1 || exit 1; \
+	done

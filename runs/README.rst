@@ -1,0 +1,15 @@
+Runs
+====
+
+Each row is one run of the layout flow or of sign-off that decided something.
+Slack is in ps at the slow corner (SS) for setup and the fast corner (FF) for
+hold. Layout-tool figures use its own parasitic estimate; sign-off figures use
+extracted parasitics. Area is the standard-cell area without fill, in um2.
+
+=== =============================== ============ ======== ======== ======== ======== ========= ======== ============================
+Run Date and input                  Stage        WNS      TNS      Hold     Overflow DRC       Area     Record
+=== =============================== ============ ======== ======== ======== ======== ========= ======== ============================
+1   2026-12-20, RTL e8f796b         3_repair     +33.1    0        n/a      0        n/a       9,583    ``01_first_placement.rst``
+2   2026-12-20, RTL e8f796b         6_final      +11.0    0        +10.0    0        0         10,649   ``02_first_route.rst``
+2s  sign-off of run 2               extracted    +23.3    0        +9.2     n/a      0         10,649   ``02_first_route.rst``
+=== =============================== ============ ======== ======== ======== ======== ========= ======== ============================

@@ -1,0 +1,109 @@
+include = "signoff/hallway_ftb.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/hallway_ftb.v"
+def = "build/layout/6_final.def"
+gds = "build/layout/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# scan ports in the functional mode: the pclk chain at the APB budget, the others at the L2 budget of the west edge
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# drivers and loads on every other port; scan shift budgets at 40% of the 10 ns cycle
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# address bits below the word are not decoded
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is ignored"
+
+# clock-domain crossings of the APB handshake and the resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "presetn"]
+to = ["u_core_reset_sync.stage1_q", "u_apb_reset_sync.stage1_q"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and is synchronized in its own domain before it resets any flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_slave.request_q", "u_apb.u_core.acknowledge_q", "u_apb.u_core.reset_flag_q"]
+reason = "four-phase request and acknowledge between pclk and clk_core, and the core's reset flag seen from pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_slave.hold_address_q", "u_apb.u_slave.hold_write_q", "u_apb.u_slave.hold_data_q", "u_apb.u_slave.hold_clear_q"]
+reason = "the command is held stable in pclk from before the request rises until the acknowledge returns, and the core captures it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_core.response_data_q", "u_apb.u_core.response_error_q"]
+reason = "the response is held stable in clk_core while the acknowledge is high, and the slave captures it on the synchronized acknowledge"
+
+# memories, with the project's own simulation models
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+# scan, stitched in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained by location after placement"
+
+# power of the sustained workload
+[power]
+# bump feed points on M9, as written by the power-grid stage (reports/power_sources.toml)
+sources.VDD = [["M9", 47.160, 21.242], ["M9", 47.160, 26.575], ["M9", 47.160, 31.908], ["M9", 39.160, 21.242], ["M9", 39.160, 26.575], ["M9", 39.160, 31.908], ["M9", 127.160, 21.242], ["M9", 127.160, 26.575], ["M9", 127.160, 31.908], ["M9", 119.160, 21.242], ["M9", 119.160, 26.575], ["M9", 119.160, 31.908], ["M9", 207.160, 21.242], ["M9", 207.160, 26.575], ["M9", 207.160, 31.908], ["M9", 199.160, 21.242], ["M9", 199.160, 26.575], ["M9", 199.160, 31.908], ["M9", 287.160, 21.242], ["M9", 287.160, 26.575], ["M9", 287.160, 31.908], ["M9", 279.160, 21.242], ["M9", 279.160, 26.575], ["M9", 279.160, 31.908], ["M9", 367.160, 21.242], ["M9", 367.160, 26.575], ["M9", 367.160, 31.908], ["M9", 359.160, 21.242], ["M9", 359.160, 26.575], ["M9", 359.160, 31.908], ["M9", 87.160, 61.242], ["M9", 87.160, 66.575], ["M9", 87.160, 71.908], ["M9", 79.160, 61.242], ["M9", 79.160, 66.575], ["M9", 79.160, 71.908], ["M9", 167.160, 61.242], ["M9", 167.160, 66.575], ["M9", 167.160, 71.908], ["M9", 159.160, 61.242], ["M9", 159.160, 66.575], ["M9", 159.160, 71.908], ["M9", 247.160, 61.242], ["M9", 247.160, 66.575], ["M9", 247.160, 71.908], ["M9", 239.160, 61.242], ["M9", 239.160, 66.575], ["M9", 239.160, 71.908], ["M9", 327.160, 61.242], ["M9", 327.160, 66.575], ["M9", 327.160, 71.908], ["M9", 319.160, 61.242], ["M9", 319.160, 66.575], ["M9", 319.160, 71.908]]
+sources.VSS = [["M9", 83.160, 21.242], ["M9", 83.160, 26.575], ["M9", 83.160, 31.908], ["M9", 75.160, 21.242], ["M9", 75.160, 26.575], ["M9", 75.160, 31.908], ["M9", 163.160, 21.242], ["M9", 163.160, 26.575], ["M9", 163.160, 31.908], ["M9", 155.160, 21.242], ["M9", 155.160, 26.575], ["M9", 155.160, 31.908], ["M9", 243.160, 21.242], ["M9", 243.160, 26.575], ["M9", 243.160, 31.908], ["M9", 235.160, 21.242], ["M9", 235.160, 26.575], ["M9", 235.160, 31.908], ["M9", 323.160, 21.242], ["M9", 323.160, 26.575], ["M9", 323.160, 31.908], ["M9", 315.160, 21.242], ["M9", 315.160, 26.575], ["M9", 315.160, 31.908], ["M9", 43.160, 61.242], ["M9", 43.160, 66.575], ["M9", 43.160, 71.908], ["M9", 35.160, 61.242], ["M9", 35.160, 66.575], ["M9", 35.160, 71.908], ["M9", 123.160, 61.242], ["M9", 123.160, 66.575], ["M9", 123.160, 71.908], ["M9", 115.160, 61.242], ["M9", 115.160, 66.575], ["M9", 115.160, 71.908], ["M9", 203.160, 61.242], ["M9", 203.160, 66.575], ["M9", 203.160, 71.908], ["M9", 195.160, 61.242], ["M9", 195.160, 66.575], ["M9", 195.160, 71.908], ["M9", 283.160, 61.242], ["M9", 283.160, 66.575], ["M9", 283.160, 71.908], ["M9", 275.160, 61.242], ["M9", 275.160, 66.575], ["M9", 275.160, 71.908], ["M9", 363.160, 61.242], ["M9", 363.160, 66.575], ["M9", 363.160, 71.908], ["M9", 355.160, 61.242], ["M9", 355.160, 66.575], ["M9", 355.160, 71.908]]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -20,7 +20,7 @@ EQ_SUB = equiv_$(EQ_NAME)
 EQ_REFERENCE = $(EQ_WORK)/equiv_reference/reference.v
 
 # Write the RTL as the reference, without the ports that only layout drives
-$(EQ_REFERENCE): $(SYNTH_RTL)
+$(EQ_REFERENCE): $(call content,$(SYNTH_RTL))
 	@mkdir -p $(dir $@)
 	$(GATESYN) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(EQ_LIBERTY)) $(addprefix --remove-port ,$(EQ_REMOVED_PORTS)) \
 		$(addprefix -I,$(SYNTH_INCLUDES)) --threads $(EQ_THREADS) --findings $@.findings -o $@ $(SYNTH_RTL)
@@ -28,7 +28,7 @@ $(EQ_REFERENCE): $(SYNTH_RTL)
 # Copy the netlist with those ports turned into plain wires, then fill in the job and prove
 .PHONY: eqcheck
 eqcheck: SHELL := /bin/bash
-eqcheck: $(EQ_REFERENCE) $(EQ_NETLIST) tools/eqcheck.job
+eqcheck: $(EQ_REFERENCE) $(EQ_NETLIST) $(call content,tools/eqcheck.job)
 	@mkdir -p $(EQ_WORK)/$(EQ_SUB)
 	perl -0pe 'for $$port (qw($(EQ_REMOVED_PORTS))) { s/^(module\s+\S+\s*\()(.*?)(\)\s*;)/$$1 . join(", ", grep { $$_ ne $$port } split(m{\s*,\s*}, $$2 =~ s{^\s+|\s+$$}{}gr)) . $$3/mse; s/^(\s*)output(\s+(?:\[[^\]]*\]\s*)?$$port\s*;)/$${1}wire$$2/m }' \
 		$(EQ_NETLIST) > $(EQ_WORK)/$(EQ_SUB)/netlist.v

@@ -11,7 +11,7 @@ LAYOUT_IMAGE ?= build/hallway_ftb_layout.png
 
 LAYOUT_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) LAYOUT_NETLIST=$(abspath $(LAYOUT_NETLIST)) \
 	LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) LAYOUT_DONT_USE=$(abspath $(LAYOUT_DONT_USE))
-LAYOUT_COMMON = flow/config.tcl flow/setup.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_DONT_USE)
+LAYOUT_COMMON = $(call content,flow/config.tcl flow/setup.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_DONT_USE))
 
 # Run one stage script; the log keeps what the tool printed
 define layout_stage
@@ -21,33 +21,33 @@ endef
 
 $(LAYOUT_DIR)/%.odb: SHELL := /bin/bash
 
-$(LAYOUT_DIR)/2_floorplan.odb: flow/floorplan.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/2_floorplan.odb: $(call content,flow/floorplan.tcl) $(LAYOUT_COMMON)
 	$(call layout_stage,flow/floorplan.tcl,floorplan,2_floorplan)
 
-$(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/2_floorplan.odb
+$(LAYOUT_DIR)/2_pdn.odb: $(call content,flow/pdn.tcl) $(LAYOUT_DIR)/2_floorplan.odb
 	$(call layout_stage,flow/pdn.tcl,pdn,2_pdn)
 
-$(LAYOUT_DIR)/3_scan_swap.odb: flow/scan.tcl $(LAYOUT_DIR)/2_pdn.odb
+$(LAYOUT_DIR)/3_scan_swap.odb: $(call content,flow/scan.tcl) $(LAYOUT_DIR)/2_pdn.odb
 	$(call layout_stage,flow/scan.tcl,swap,3_scan_swap)
 
-$(LAYOUT_DIR)/3_global_place.odb: flow/place.tcl $(LAYOUT_DIR)/3_scan_swap.odb
+$(LAYOUT_DIR)/3_global_place.odb: $(call content,flow/place.tcl) $(LAYOUT_DIR)/3_scan_swap.odb
 	$(call layout_stage,flow/place.tcl,global,3_global_place)
 
-$(LAYOUT_DIR)/3_scan_stitch.odb: flow/scan.tcl $(LAYOUT_DIR)/3_global_place.odb
+$(LAYOUT_DIR)/3_scan_stitch.odb: $(call content,flow/scan.tcl) $(LAYOUT_DIR)/3_global_place.odb
 	$(call layout_stage,flow/scan.tcl,stitch,3_scan_stitch)
 
-$(LAYOUT_DIR)/3_place.odb: flow/place.tcl $(LAYOUT_DIR)/3_scan_stitch.odb
+$(LAYOUT_DIR)/3_place.odb: $(call content,flow/place.tcl) $(LAYOUT_DIR)/3_scan_stitch.odb
 	$(call layout_stage,flow/place.tcl,detail,3_place)
 
-$(LAYOUT_DIR)/3_repair.odb: flow/place.tcl $(LAYOUT_DIR)/3_place.odb
+$(LAYOUT_DIR)/3_repair.odb: $(call content,flow/place.tcl) $(LAYOUT_DIR)/3_place.odb
 	$(call layout_stage,flow/place.tcl,repair,3_repair)
 
 $(LAYOUT_DIR)/reports/ir.rpt: SHELL := /bin/bash
-$(LAYOUT_DIR)/reports/ir.rpt: flow/ir.tcl $(LAYOUT_DIR)/3_repair.odb
+$(LAYOUT_DIR)/reports/ir.rpt: $(call content,flow/ir.tcl) $(LAYOUT_DIR)/3_repair.odb
 	$(call layout_stage,flow/ir.tcl,ir,ir)
 
 # Draw the placed layout from its DEF
-$(LAYOUT_IMAGE): flow/image.tcl $(LAYOUT_DIR)/3_repair.odb
+$(LAYOUT_IMAGE): $(call content,flow/image.tcl) $(LAYOUT_DIR)/3_repair.odb
 	$(LAYOUT_ENV) LAYOUT_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -exit flow/image.tcl > $(LAYOUT_DIR)/logs/image.log 2>&1 \
 		|| (tail -20 $(LAYOUT_DIR)/logs/image.log; exit 1)

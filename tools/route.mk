@@ -21,39 +21,39 @@ define layout_gds
 		--black-boxes '$(GDS_BLACK_BOXES)' 2>&1 | tee $(LAYOUT_DIR)/logs/$(3).log
 endef
 
-$(LAYOUT_DIR)/4_cts.odb: flow/cts.tcl $(LAYOUT_DIR)/3_repair.odb
+$(LAYOUT_DIR)/4_cts.odb: $(call content,flow/cts.tcl) $(LAYOUT_DIR)/3_repair.odb
 	$(call layout_stage,flow/cts.tcl,cts,4_cts)
 
-$(LAYOUT_DIR)/5_grt.odb $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.v &: flow/route.tcl $(LAYOUT_DIR)/4_cts.odb
+$(LAYOUT_DIR)/5_grt.odb $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.v &: $(call content,flow/route.tcl) $(LAYOUT_DIR)/4_cts.odb
 	$(call layout_stage,flow/route.tcl,route,5_route)
 
-$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.v &: flow/finish.tcl $(LAYOUT_DIR)/5_route.odb
+$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.v &: $(call content,flow/finish.tcl) $(LAYOUT_DIR)/5_route.odb
 	$(call layout_stage,flow/finish.tcl,finish,6_final)
 
 $(LAYOUT_DIR)/6_final.gds: SHELL := /bin/bash
-$(LAYOUT_DIR)/6_final.gds: scripts/merge_gds.py $(LAYOUT_DIR)/6_final.odb
+$(LAYOUT_DIR)/6_final.gds: $(call content,scripts/merge_gds.py) $(LAYOUT_DIR)/6_final.odb
 	$(call layout_gds,$(LAYOUT_DIR)/6_final.def,$@,6_final_gds)
 
 # One session for each view, so that no corner sees another's libraries
 $(LAYOUT_VIEWS)/%: SHELL := /bin/bash
-$(LAYOUT_VIEWS)/$(LAYOUT_TOP).lef: flow/views.tcl $(LAYOUT_DIR)/6_final.odb
+$(LAYOUT_VIEWS)/$(LAYOUT_TOP).lef: $(call content,flow/views.tcl) $(LAYOUT_DIR)/6_final.odb
 	$(call layout_stage,flow/views.tcl,abstract,views_abstract)
 
-$(LAYOUT_VIEWS)/$(LAYOUT_TOP)_SS.lib: flow/views.tcl $(LAYOUT_DIR)/6_final.odb
+$(LAYOUT_VIEWS)/$(LAYOUT_TOP)_SS.lib: $(call content,flow/views.tcl) $(LAYOUT_DIR)/6_final.odb
 	$(call layout_stage,flow/views.tcl,slow,views_slow)
 
-$(LAYOUT_VIEWS)/$(LAYOUT_TOP)_FF.lib: flow/views.tcl $(LAYOUT_DIR)/6_final.odb
+$(LAYOUT_VIEWS)/$(LAYOUT_TOP)_FF.lib: $(call content,flow/views.tcl) $(LAYOUT_DIR)/6_final.odb
 	$(call layout_stage,flow/views.tcl,fast,views_fast)
 
 # ECO on the routed layout: ECO_SPEF_DIR names sign-off's parasitics (SS.spef, FF.spef),
 # ECO_EDITS a Tcl file of edits that takes the place of timing repair
 $(LAYOUT_DIR)/7_eco.odb: export LAYOUT_ECO_SPEF_DIR = $(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR)))
 $(LAYOUT_DIR)/7_eco.odb: export LAYOUT_ECO_EDITS = $(if $(ECO_EDITS),$(abspath $(ECO_EDITS)))
-$(LAYOUT_DIR)/7_eco.odb: flow/eco.tcl $(LAYOUT_DIR)/6_final.odb $(ECO_EDITS)
+$(LAYOUT_DIR)/7_eco.odb: $(call content,flow/eco.tcl) $(LAYOUT_DIR)/6_final.odb $(ECO_EDITS)
 	$(call layout_stage,flow/eco.tcl,eco,7_eco)
 
 $(LAYOUT_DIR)/7_eco.gds: SHELL := /bin/bash
-$(LAYOUT_DIR)/7_eco.gds: scripts/merge_gds.py $(LAYOUT_DIR)/7_eco.odb
+$(LAYOUT_DIR)/7_eco.gds: $(call content,scripts/merge_gds.py) $(LAYOUT_DIR)/7_eco.odb
 	$(call layout_gds,$(LAYOUT_DIR)/7_eco.def,$@,7_eco_gds)
 
 .PHONY: layout-cts layout-route layout-final layout-gds layout-views layout-eco layout-eco-gds

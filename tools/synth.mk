@@ -15,7 +15,7 @@ SYNTH_RTL ?= $(call design_field,files)
 SYNTH_INCLUDES ?= $(call design_field,inc)
 
 $(SYNTH_NETLIST): SHELL := /bin/bash
-$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_RTL) $(SYNTH_SDC) $(CELL_DIR)/dont_use_cells.txt
+$(SYNTH_NETLIST): $(call content,tools/synth.tcl $(SYNTH_RTL) $(SYNTH_SDC) $(CELL_DIR)/dont_use_cells.txt)
 	@test -n "$(SYNTH_TOP)" -a -n "$(SYNTH_RTL)" || { echo "synth: no top or sources (design.json)"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
 	set -o pipefail; SYNTH_TOP="$(SYNTH_TOP)" SYNTH_DIR="$(SYNTH_DIR)" SYNTH_RTL="$(SYNTH_RTL)" \

@@ -13,6 +13,19 @@ CELL_DIR ?= build/synth/cells
 
 all: handoff
 
+# Stages rerun when an input's content changes, not its date: each input is seen
+# through a stamp that is rewritten only when the file's checksum changes
+STAMP_DIR := build/stamps
+content = $(patsubst %,$(STAMP_DIR)/%.sha,$(1))
+
+$(STAMP_DIR)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 include tools/synth.mk
 include tools/eqcheck.mk
 include tools/sim.mk
@@ -23,7 +36,7 @@ include tools/checks.mk
 # Generate the yield-approved cell list
 cells: $(CELL_DIR)/dont_use_cells.txt
 
-$(CELL_DIR)/dont_use_cells.txt $(CELL_DIR)/allowed_cells.txt &: scripts/cell_list.py
+$(CELL_DIR)/dont_use_cells.txt $(CELL_DIR)/allowed_cells.txt &: $(call content,scripts/cell_list.py)
 	$(PYTHON) scripts/cell_list.py --out $(CELL_DIR)
 
 # Regenerate the directed cases from the reference model

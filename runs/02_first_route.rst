@@ -47,6 +47,11 @@ macros, routing, clocks and drc. These failed:
   ``be_commit_ready``, which the RTL must not do.
 * ``sdc``: the scan ports had no budget in the functional mode. They now have
   the L2 budget (chain 15 the APB budget).
+* ``equiv`` and ``rtl``: the layout was made from the netlist of RTL e8f796b,
+  while synthesis and the RTL had moved on by the time sign-off ran (162
+  registers differ from the newer synthesized netlist, 2,652 from the newer
+  RTL). These need a layout rebuilt from one commit, not a design change.
+* ``record``: ``runs/signoff.csv`` had no row yet.
 * ``ir``::
 
     fail drop/VDD: 4.7993 % (at most 2), 33.6 mV at u_ftq.u_redirect_lo.u_ram (153.748, 16.08)

@@ -59,7 +59,9 @@ test: ci-function ci-flow ci-early ci-equiv ci-checks
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/function -j $(SIGNOFF_CORES)
 
-ci-flow: $(LAYOUT_DIR)/5_route.odb
+ci-flow: layout-gate
+	$(PYTHON) scripts/check_flow.py --report $(LAYOUT_DIR)/reports/5_route_gate.rpt \
+		--log $(LAYOUT_DIR)/logs/5_route_gate.log
 
 ci-early: $(LAYOUT_DIR)/3_repair.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_repair.def --out build/ci/early -j $(SIGNOFF_CORES)
@@ -71,9 +73,17 @@ ci-checks:
 	$(MAKE) check-floorplan CHECK_DEF=$(LAYOUT_DIR)/3_repair.def
 	$(MAKE) check-cells CHECK_NETLIST=$(LAYOUT_DIR)/5_route.v
 
-# Full sign-off from a clean checkout
-signoff: $(LAYOUT_DIR)/6_final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+# Full sign-off from a clean checkout, then the project's own checks; every step runs,
+# and the target fails if any of them failed
+signoff: $(LAYOUT_DIR)/6_final.gds layout-views
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) check-scan NETLIST=$(CHECKS_DIR)/netlists/6_final.v || status=1; \
+	$(MAKE) check-reset RESET_NETLIST=$(CHECKS_DIR)/netlists/6_final.v || status=1; \
+	$(MAKE) check-cells CHECK_NETLIST=$(LAYOUT_DIR)/6_final.v || status=1; \
+	$(MAKE) check-floorplan CHECK_DEF=$(LAYOUT_DIR)/6_final.def || status=1; \
+	$(MAKE) eqcheck EQ_NETLIST=$(LAYOUT_DIR)/6_final.v EQ_NAME=final || status=1; \
+	echo "signoff: own checks and sign-off ended with status $$status"; exit $$status
 
 # Hand-off views
 handoff: $(LAYOUT_DIR)/6_final.gds layout-views

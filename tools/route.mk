@@ -64,3 +64,19 @@ layout-gds: $(LAYOUT_DIR)/6_final.gds
 layout-views: $(LAYOUT_VIEWS)/$(LAYOUT_TOP).lef $(LAYOUT_VIEWS)/$(LAYOUT_TOP)_SS.lib $(LAYOUT_VIEWS)/$(LAYOUT_TOP)_FF.lib
 layout-eco: $(LAYOUT_DIR)/7_eco.odb
 layout-eco-gds: $(LAYOUT_DIR)/7_eco.gds
+
+# Gate the routed database for continuous integration
+$(LAYOUT_DIR)/reports/5_route_gate.rpt: SHELL := /bin/bash
+$(LAYOUT_DIR)/reports/5_route_gate.rpt: export LAYOUT_GATE_STAGE = 5_route
+$(LAYOUT_DIR)/reports/5_route_gate.rpt: $(call content,flow/gate.tcl) $(LAYOUT_DIR)/5_route.odb
+	$(call layout_stage,flow/gate.tcl,gate,5_route_gate)
+
+# Draw the routed layout from its DEF
+$(LAYOUT_DIR)/hallway_ftb_routed.png: $(call content,flow/image.tcl) $(LAYOUT_DIR)/6_final.odb
+	$(LAYOUT_ENV) LAYOUT_IMAGE=$(abspath $@) LAYOUT_IMAGE_DEF=$(abspath $(LAYOUT_DIR))/6_final.def QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -exit flow/image.tcl > $(LAYOUT_DIR)/logs/image_routed.log 2>&1 \
+		|| (tail -20 $(LAYOUT_DIR)/logs/image_routed.log; exit 1)
+
+.PHONY: layout-gate layout-image-routed
+layout-gate: $(LAYOUT_DIR)/reports/5_route_gate.rpt
+layout-image-routed: $(LAYOUT_DIR)/hallway_ftb_routed.png

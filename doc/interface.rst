@@ -818,17 +818,26 @@ Requests that meet
        the FTB. A far target is still allocated in the micro-buffer.
    * - A lookup of a set with a write in the buffer
      - The lookup sees the SRAM, without the buffered write.
-   * - Two commits of new blocks in one set, back to back, same block (same
-       set and tag)
-     - The second allocation is dropped while the first write is in flight
-       or buffered. If the first write has reached the SRAM before the
-       second block's lookup, the second lookup hits and updates that way.
-       If it reached the SRAM after that lookup but before the second
-       commit, the block is allocated again, may be held in two ways, and
-       the lowest way wins on every lookup.
-   * - Two commits of new blocks in one set, back to back, different blocks
-     - Each allocates its recorded victim way, in commit order. When both
-       recorded the same way, the second replaces the first.
+   * - Two commits that allocate the same block (same set and start tag)
+     - The update unit remembers the last 8 FTB writes that it put into
+       its write buffer (set, way and start tag), buffered, being written
+       or already written. A write that invalidates a way for a far target
+       is one of the 8 but matches nothing. The second allocation is
+       dropped while the first write is among the 8. If the first write
+       reached the SRAM before the second block's lookup, that lookup hits
+       and updates the way. A block allocated again after 8 more writes can
+       be held in two ways, and the lowest way wins on every lookup.
+   * - Two commits of new blocks in one set, different blocks, close
+       together
+     - Both blocks are kept. Each lookup that misses records a victim way
+       (the lowest invalid way of the set, else the bank's round-robin
+       way). An allocation takes its recorded victim way when none of the
+       last 8 writes wrote that way of its set, else the lowest way of its
+       set that none of them wrote. Only when all four ways of the set were
+       written among the last 8 does it take the recorded victim and
+       replace the block there. So two blocks that both recorded the same
+       victim, because both looked up before either was written, go into
+       two ways.
    * - A commit during the initialization sweep
      - Not accepted, because ``be_commit_ready`` is low. Lookups in the sweep
        report FTB misses and record the round-robin victim. Redirects are

@@ -727,7 +727,7 @@ what the lookup saw, and merges it with the commit into a new descriptor:
    * - miss, fall-through block of the default length
      - no write (nothing to learn)
    * - miss, any other block
-     - allocate the recorded victim way
+     - allocate a way by the allocation rule below
 
 A micro-buffer allocation from a commit fills the entry from the commit. Its
 counter is 2 when the commit was taken and 1 otherwise.
@@ -751,12 +751,30 @@ displaced lookup neither allocates nor writes the FTB. Otherwise, while every
 lookup goes to one bank, each forced write would displace a lookup whose
 commit allocates its block again and forces the next write.
 
-Newer updates see the newest data. A commit whose set has a write in flight
-or in the buffer searches them, and a matching write replaces the update
-copy's data. An allocation of a block that is already being allocated (same
-set and tag) is dropped. Lookups do not see buffered writes. They see the SRAM.
+Newer updates see the newest data. When the hit way of a commit has a write
+in the buffer, or had one that left the buffer in the cycle before, the
+newest such write's data replaces the update copy's. Lookups do not see
+buffered writes. They see the SRAM.
 
-The delay from a commit to its FTB write is not fixed.
+Allocation rule. The update unit remembers the last 8 FTB writes that it put
+into the write buffer (set, way and start tag), whether they are still
+buffered, being written or already in the SRAM. A write that invalidates a
+way for a far target takes a place among the 8 but matches nothing. An
+allocation is dropped when one of the 8 has its set and start tag. Otherwise
+it takes the recorded victim way when none of the 8 wrote that way of its
+set, else the lowest way of its set that none of them wrote. When all four
+ways of the set were written among them, it takes the recorded victim. Two
+new blocks of one set that looked up before either was written record the
+same victim, and this rule puts them into different ways. It also keeps one
+block from being allocated twice within 8 writes, so a double hit is rare,
+and then the lowest way wins.
+
+The compare with the 8 writes is made in the stage before the write buffer
+and registered. In the buffer's input stage only the write that entered the
+buffer in between is compared, so the compare adds nothing to the commit's
+path. A commit reaches the write buffer at the end of the 4th cycle after its
+handshake, and the earliest FTB write is in the 5th. The delay from a commit
+to its FTB write is not fixed otherwise.
 
 
 Initialization sweep
@@ -849,7 +867,12 @@ into the enable of every clock gate whose flops reset.
 The raw reset pin also gates the valid and ready outputs of its domain low at
 once, and keeps them low until the synchronized reset has released. So no port
 accepts or offers a transfer while the logic behind it is in reset, including
-the synchronizer's latency. This path has a written timing exception.
+the synchronizer's latency. This path has a written timing exception. Inside
+the block every handshake is taken from the registered valid or ready without
+the pin, so the pin reaches no flop but the first stage of its synchronizer.
+A transfer captured that way as the pin falls is harmless, because the
+synchronized reset follows within two cycles and clears everything that it
+could have started.
 
 Core reset alone
    All core state returns to reset: the FTQ is empty, the pointers are 0 with

@@ -6,7 +6,6 @@ module ftb_update
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
-  input  logic         port_enable,
 
   // Backend commit
   input  logic         be_commit_valid,
@@ -60,6 +59,15 @@ module ftb_update
     descriptor_t data;
   } buffered_t;
 
+  // Recent write, kept for allocations
+  typedef struct packed {
+    logic [9:0]  set;
+    logic [11:0] tag;
+    logic [1:0]  way;
+  } recent_t;
+
+  localparam int RECENT = 8;
+
   logic        c1_valid_q;
   logic [2:0]  c1_exit_q;
   logic        c1_taken_q;
@@ -79,6 +87,8 @@ module ftb_update
   address_t    c3_target_q;
   logic [1:0]  c3_hint_q;
   address_t    c3_start_q;
+  logic [9:0]  c3_set_q;
+  logic [11:0] c3_tag_q;
   logic        c3_hit_q;
   logic [1:0]  c3_way_q;
   descriptor_t c3_descriptor_q;
@@ -93,7 +103,36 @@ module ftb_update
   descriptor_t stored;
   logic        far;
   logic        sequential;
+  logic        older_duplicate;
+  logic        oldest_duplicate;
+  logic [3:0]  older_written;
+  logic [3:0]  oldest_written;
+
+  logic        c4_hit_q;
+  logic        c4_allocate_q;
+  logic        c4_far_q;
+  logic        c4_changed_q;
+  logic [9:0]  c4_set_q;
+  logic [1:0]  c4_way_q;
+  logic [1:0]  c4_victim_q;
+  descriptor_t c4_data_q;
+  logic        c4_older_duplicate_q;
+  logic        c4_oldest_duplicate_q;
+  logic [3:0]  c4_older_written_q;
+  logic [3:0]  c4_oldest_written_q;
+  logic        shifted_q;
+
+  logic [RECENT-1:0] recent_valid_q;
+  recent_t     recent_q [RECENT];
+  logic        newest_same_set;
   logic        duplicate;
+  logic [3:0]  written;
+  logic [3:0]  free;
+  logic [1:0]  lowest_free;
+  logic [1:0]  allocate_way;
+  logic        buffered_match;
+  descriptor_t buffered_data;
+  logic        changed;
   logic        insert;
 
   buffered_t   entry [4];
@@ -110,11 +149,13 @@ module ftb_update
   logic        due;
 
   // Accept a commit at the east edge
+  // The registered ready leaves out the raw reset pin, which gates only the port. A commit taken as the pin
+  // falls is cleared by the synchronized reset two cycles later.
   always_ff @(posedge clk) begin
     if (reset) begin
       c1_valid_q <= 1'b0;
     end else begin
-      c1_valid_q <= be_commit_valid & be_commit_ready & port_enable;
+      c1_valid_q <= be_commit_valid & be_commit_ready;
     end
   end
 
@@ -153,10 +194,12 @@ module ftb_update
     c3_hint_q <= c2_hint_q;
   end
 
-  // Capture the update copy as it arrives
+  // Capture the update copy as it arrives, with its set and tag
   always_ff @(posedge clk) begin
     if (c2_valid_q) begin
       c3_start_q <= copy_start;
+      c3_set_q <= set_index(copy_start);
+      c3_tag_q <= start_tag(copy_start);
       c3_hit_q <= copy_ftb_hit;
       c3_way_q <= copy_ftb_way;
       c3_descriptor_q <= copy_descriptor;
@@ -166,8 +209,8 @@ module ftb_update
   end
 
   // Merge the commit into a descriptor; returns and fall-throughs keep no target
-  assign set = set_index(c3_start_q);
-  assign tag = start_tag(c3_start_q);
+  assign set = c3_set_q;
+  assign tag = c3_tag_q;
   assign exit_type = c3_exit_q;
   assign no_target = (exit_type == EXIT_FALL) | (exit_type == EXIT_RETURN);
 
@@ -182,33 +225,109 @@ module ftb_update
   assign far = ~no_target & (c3_target_q[46:41] != c3_start_q[46:41]);
   assign sequential = (exit_type == EXIT_FALL) & (c3_length_q == default_length(c3_start_q[4:0]));
 
-  // See the newest buffered write to the hit way, and allocations of the same block
+  // See the newest buffered write to the hit way
   always_comb begin
     stored = c3_descriptor_q;
-    duplicate = 1'b0;
     for (int p = 0; p < 4; p++) begin
       logic [1:0] slot;
-      logic       same_set;
       slot = head_q + 2'(p);
-      same_set = (3'(p) < count_q) & (entry[slot].bank == set[1:0]) & (entry[slot].row == set[9:2]);
-      if (same_set & (entry[slot].way == c3_way_q)) begin
+      if ((3'(p) < count_q) & (entry[slot].bank == set[1:0]) & (entry[slot].row == set[9:2])
+          & (entry[slot].way == c3_way_q)) begin
         stored = entry[slot].data;
-      end
-      if (same_set & entry[slot].data.valid & (entry[slot].data.tag == tag)) begin
-        duplicate = 1'b1;
       end
     end
   end
 
-  // Write the hit way on a change or invalid for a far target, or allocate the victim on a miss.
-  // A lookup that a write displaced learns nothing, so that forced writes cannot feed each other.
-  assign insert = c3_valid_q & ~c3_displaced_q & (c3_hit_q ? (far | (merged != stored)) : (~far & ~sequential & ~duplicate));
+  // Compare the set and tag with the recent writes; the oldest is kept apart for a shift in between
+  always_comb begin
+    older_duplicate = 1'b0;
+    oldest_duplicate = 1'b0;
+    older_written = 4'd0;
+    oldest_written = 4'd0;
+    for (int k = 0; k < RECENT; k++) begin
+      logic same_set;
+      same_set = recent_valid_q[k] & (recent_q[k].set == set);
+      if (k < RECENT - 1) begin
+        older_duplicate = older_duplicate | (same_set & (recent_q[k].tag == tag));
+        older_written[recent_q[k].way] = older_written[recent_q[k].way] | same_set;
+      end else begin
+        oldest_duplicate = same_set & (recent_q[k].tag == tag);
+        oldest_written[recent_q[k].way] = same_set;
+      end
+    end
+  end
 
-  assign insert_entry.bank = set[1:0];
-  assign insert_entry.row = set[9:2];
-  assign insert_entry.way = c3_hit_q ? c3_way_q : c3_victim_q;
-  assign insert_entry.allocate = ~c3_hit_q;
-  assign insert_entry.data = {~far, merged[62:0]};
+  // Register the commit's decision inputs
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      c4_hit_q <= 1'b0;
+      c4_allocate_q <= 1'b0;
+    end else begin
+      c4_hit_q <= c3_valid_q & ~c3_displaced_q & c3_hit_q;
+      c4_allocate_q <= c3_valid_q & ~c3_displaced_q & ~c3_hit_q & ~far & ~sequential;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c3_valid_q) begin
+      c4_far_q <= far;
+      c4_changed_q <= merged != stored;
+      c4_set_q <= set;
+      c4_way_q <= c3_way_q;
+      c4_victim_q <= c3_victim_q;
+      c4_data_q <= {~far, merged[62:0]};
+      c4_older_duplicate_q <= older_duplicate;
+      c4_oldest_duplicate_q <= oldest_duplicate;
+      c4_older_written_q <= older_written;
+      c4_oldest_written_q <= oldest_written;
+    end
+  end
+
+  // Add the write inserted last cycle, which has pushed the oldest recent write out
+  assign newest_same_set = recent_valid_q[0] & (recent_q[0].set == c4_set_q);
+
+  always_comb begin
+    if (shifted_q) begin
+      duplicate = c4_older_duplicate_q | (newest_same_set & (recent_q[0].tag == c4_data_q.tag));
+      written = c4_older_written_q;
+      written[recent_q[0].way] = written[recent_q[0].way] | newest_same_set;
+    end else begin
+      duplicate = c4_older_duplicate_q | c4_oldest_duplicate_q;
+      written = c4_older_written_q | c4_oldest_written_q;
+    end
+  end
+
+  // Take the recorded victim unless a recent write holds it, else the lowest way free of them
+  assign free = ~written;
+  assign lowest_free = free[0] ? 2'd0 : (free[1] ? 2'd1 : (free[2] ? 2'd2 : 2'd3));
+  assign allocate_way = (free[c4_victim_q] | (free == 4'd0)) ? c4_victim_q : lowest_free;
+
+  // See a write buffered since, which is newer still
+  always_comb begin
+    buffered_match = 1'b0;
+    buffered_data = c4_data_q;
+    for (int p = 0; p < 4; p++) begin
+      logic [1:0] slot;
+      slot = head_q + 2'(p);
+      if ((3'(p) < count_q) & (entry[slot].bank == c4_set_q[1:0]) & (entry[slot].row == c4_set_q[9:2])
+          & (entry[slot].way == c4_way_q)) begin
+        buffered_match = 1'b1;
+        buffered_data = entry[slot].data;
+      end
+    end
+  end
+
+  assign changed = buffered_match ? (c4_data_q != buffered_data) : c4_changed_q;
+
+  // Write the hit way on a change or invalid for a far target, or allocate a way on a miss.
+  // A lookup that a write displaced learns nothing, so that forced writes cannot feed each other.
+  assign insert = (c4_hit_q & (c4_far_q | changed)) | (c4_allocate_q & ~duplicate);
+
+  assign insert_entry.bank = c4_set_q[1:0];
+  assign insert_entry.row = c4_set_q[9:2];
+  assign insert_entry.way = c4_hit_q ? c4_way_q : allocate_way;
+  assign insert_entry.allocate = ~c4_hit_q;
+  assign insert_entry.data = c4_data_q;
 
   for (genvar i = 0; i < 4; i++) begin : g_buffer
     gated_register #(
@@ -220,6 +339,30 @@ module ftb_update
       .d       (insert_entry),
       .q       (entry[i])
     );
+  end
+
+  // Remember every write put into the buffer; a write that invalidates a way matches nothing
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      shifted_q <= 1'b0;
+      recent_valid_q <= '0;
+    end else begin
+      shifted_q <= insert;
+      if (insert) begin
+        recent_valid_q <= {recent_valid_q[RECENT-2:0], c4_data_q.valid};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (insert) begin
+      recent_q[0].set <= c4_set_q;
+      recent_q[0].tag <= c4_data_q.tag;
+      recent_q[0].way <= insert_entry.way;
+      for (int k = 1; k < RECENT; k++) begin
+        recent_q[k] <= recent_q[k - 1];
+      end
+    end
   end
 
   // Write the head when its bank is free, when it has waited long enough, or when the buffer is full

@@ -253,11 +253,13 @@ module hallway_ftb
   assign be_redirect_ready = redirect_ready_q & port_enable;
 
   // Register the backend redirect at the east edge
+  // The registered ready leaves out the raw reset pin, which gates only the port. A redirect taken as the pin
+  // falls is cleared by the synchronized reset two cycles later.
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       redirect_valid_q <= 1'b0;
     end else begin
-      redirect_valid_q <= be_redirect_valid & be_redirect_ready;
+      redirect_valid_q <= be_redirect_valid & redirect_ready_q;
     end
   end
 
@@ -545,7 +547,6 @@ module hallway_ftb
     .clk                 (clk_core),
     .reset               (core_reset),
     .scan_en             (scan_en),
-    .port_enable         (port_enable),
     .be_commit_valid     (be_commit_valid),
     .be_commit_ftq_index (be_commit_ftq_index),
     .be_commit_exit_type (be_commit_exit_type),

@@ -14,7 +14,7 @@ if {$step eq "abstract"} {
     read_db $layout_dir/6_final.odb
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
     puts "views: wrote $views_dir/$design.lef"
-    return
+    exit
 }
 if {![dict exists $corners $step]} {
     error "views: LAYOUT_STEP is $step, neither abstract nor one of the corners [dict keys $corners]"

@@ -4,10 +4,11 @@
 
 Addresses are held as halfword numbers, that is address bits [47:1] as an
 integer.  The model covers the hashes, the descriptor, the default block, the
-line cut, the page-cross rule, the update merge rule, the true program path
-and an idealized micro-buffer and FTB that predict the steady-state outcome of
-a loop: which blocks are overridden, which need a backend redirect, and how
-many cycles lie between consecutive lookups.
+line cut, the page-cross rule, the update unit with its write buffer, the
+4-way FTB with its victim rules, the micro-buffer with its round-robin
+replacement, the circular return stack, the true program path, and predicts
+the outcome of each block of that path: which blocks are overridden, which
+need a backend redirect, and how many cycles lie between consecutive lookups.
 """
 
 MASK47 = (1 << 47) - 1
@@ -43,7 +44,16 @@ GAP_HIT = 1
 GAP_MISS = 2
 GAP_OVERRIDE = 5
 
+# Sizes and register defaults
 RAS_DEPTH = 32
+MICRO_ENTRIES = 96
+FTB_WAYS = 4
+WRITE_BUFFER = 4
+RECENT_WRITES = 8
+WB_TIMEOUT_RESET = 8
+
+# Cycles from a commit's handshake to the first cycle in which its write can leave the buffer
+UPDATE_LATENCY = 5
 
 
 def hw(byte_address):
@@ -102,8 +112,13 @@ def way_of(target):
     return (line ^ (line >> 2)) & 3
 
 
+def normal_exit(exit_type):
+    """Exit codes 6 and 7 are handled as indirect."""
+    return EXIT_INDIRECT if exit_type in (6, 7) else exit_type
+
+
 def is_far(start, exit_type, target):
-    if exit_type in (EXIT_FALL, EXIT_RETURN):
+    if normal_exit(exit_type) in (EXIT_FALL, EXIT_RETURN):
         return False
     return region_of(target) != region_of(start)
 
@@ -133,22 +148,33 @@ class Descriptor:
     def target(self, start):
         return (region_of(start) << 41) | self.target41
 
+    def invalidated(self):
+        return Descriptor(0, self.tag, self.length, self.exit_type, self.target41, self.way, self.page)
+
+    def __eq__(self, other):
+        return isinstance(other, Descriptor) and self.encode() == other.encode()
+
+    def __ne__(self, other):
+        return not self.__eq__(other)
+
 
 def merge_commit(start, length, exit_type, target, way):
-    """Apply the update rule to one commit.
+    """Form the descriptor that a commit would write, and classify the commit.
 
-    Returns ("ftb", descriptor), ("micro", None) for a far target, or
-    ("none", None) for a fall-through block of the default length.
+    Returns ("ftb", descriptor), ("far", descriptor) for a far target, whose
+    descriptor only matters for invalidating a hit way, or ("none",
+    descriptor) for a fall-through block of the default length.
     """
-    if exit_type in (6, 7):
-        exit_type = EXIT_INDIRECT
-    if exit_type == EXIT_FALL and length == default_length(start):
-        return ("none", None)
+    exit_type = normal_exit(exit_type)
+    no_target = exit_type in (EXIT_FALL, EXIT_RETURN)
+    target41 = 0 if no_target else target & MASK41
+    page = 0 if no_target else int(page_of(target) != page_of(start))
+    descriptor = Descriptor(1, ftb_tag(start), length, exit_type, target41, way, page)
     if is_far(start, exit_type, target):
-        return ("micro", None)
-    target41 = 0 if exit_type == EXIT_RETURN else target & MASK41
-    page = 1 if page_of(target) != page_of(start) else 0
-    return ("ftb", Descriptor(1, ftb_tag(start), length, exit_type, target41, way, page))
+        return ("far", descriptor)
+    if exit_type == EXIT_FALL and length == default_length(start):
+        return ("none", descriptor)
+    return ("ftb", descriptor)
 
 
 class Block:
@@ -207,8 +233,9 @@ class Branch:
 
 
 class Program:
-    def __init__(self, entry):
+    def __init__(self, entry, underflow=None):
         self.entry = entry
+        self.underflow = underflow
         self.branches = {}
 
     def add(self, branch):
@@ -236,7 +263,11 @@ class TrueStep:
 
 
 class TruthWalker:
-    """The program's true path, block by block (the testbench walks it the same way)."""
+    """The program's true path, block by block (the testbench walks it the same way).
+
+    A return with nothing on the program's own stack goes to the program's
+    underflow address, as if its caller lay outside the program.
+    """
 
     def __init__(self, program):
         self.program = program
@@ -255,9 +286,12 @@ class TruthWalker:
             occurrence = self.occurrences.get(branch.address, 0)
             self.occurrences[branch.address] = occurrence + 1
             if branch.exit_type == EXIT_RETURN:
-                if not self.stack:
+                if self.stack:
+                    target = self.stack.pop()
+                elif self.program.underflow is not None:
+                    target = self.program.underflow
+                else:
                     raise ValueError("return with an empty stack at %x" % branch.address)
-                target = self.stack.pop()
                 taken = True
             else:
                 target = branch.target_at(occurrence)
@@ -274,13 +308,230 @@ class TruthWalker:
         return [self.step() for _ in range(count)]
 
 
+class ReturnStack:
+    """Circular stack of 32 addresses; the top is the entry at the pointer.
+
+    Entries that no push or restore has written since the model started are
+    None, because the specification leaves them open after a reset.
+    """
+
+    def __init__(self):
+        self.entries = [None] * RAS_DEPTH
+        self.pointer = 0
+        self.entries[0] = 0
+
+    def top(self):
+        return self.entries[self.pointer]
+
+    def push(self, value):
+        self.pointer = (self.pointer + 1) % RAS_DEPTH
+        self.entries[self.pointer] = value
+
+    def pop(self):
+        self.pointer = (self.pointer - 1) % RAS_DEPTH
+
+    def checkpoint(self):
+        return (self.pointer, self.top())
+
+    def restore(self, checkpoint):
+        self.pointer, top = checkpoint
+        self.entries[self.pointer] = top
+
+    def act(self, exit_type, push_value):
+        if exit_type == EXIT_CALL:
+            self.push(push_value)
+        elif exit_type == EXIT_RETURN:
+            self.pop()
+
+
 class MicroEntry:
-    def __init__(self, owner, length, exit_type, counter, target):
-        self.owner = owner
+    def __init__(self, ptag, length, exit_type, counter, target):
+        self.ptag = ptag
         self.length = length
         self.exit_type = exit_type
         self.counter = counter
         self.target = target
+
+
+class MicroBuffer:
+    """Fully associative entries: a write overwrites its partial tag's entry,
+    else takes the lowest invalid entry, else the round-robin one."""
+
+    def __init__(self, size=MICRO_ENTRIES):
+        self.entries = [None] * size
+        self.round_robin = 0
+        self.writes = 0
+
+    def find(self, ptag):
+        for entry in self.entries:
+            if entry is not None and entry.ptag == ptag:
+                return entry
+        return None
+
+    def write(self, entry):
+        self.writes += 1
+        for index, old in enumerate(self.entries):
+            if old is not None and old.ptag == entry.ptag:
+                self.entries[index] = entry
+                return
+        for index, old in enumerate(self.entries):
+            if old is None:
+                self.entries[index] = entry
+                return
+        self.entries[self.round_robin] = entry
+        self.round_robin = (self.round_robin + 1) % len(self.entries)
+
+
+class Lookup:
+    """What a lookup saw, as the update copy keeps it."""
+
+    def __init__(self, hit, way, descriptor, victim, displaced):
+        self.hit = hit
+        self.way = way
+        self.descriptor = descriptor
+        self.victim = victim
+        self.displaced = displaced
+
+
+class FtbArray:
+    """1,024 sets of 4 ways, with a 2-bit round-robin counter per bank."""
+
+    def __init__(self):
+        self.sets = {}
+        self.round_robin = [0] * 4
+
+    def ways(self, index):
+        return self.sets.setdefault(index, [None] * FTB_WAYS)
+
+    def lookup(self, start):
+        ways = self.ways(ftb_set(start))
+        tag = ftb_tag(start)
+        hit_way = None
+        invalid_way = None
+        for way in range(FTB_WAYS):
+            word = ways[way]
+            if word is not None and word.valid and word.tag == tag and hit_way is None:
+                hit_way = way
+            if (word is None or not word.valid) and invalid_way is None:
+                invalid_way = way
+        victim = invalid_way if invalid_way is not None else self.round_robin[ftb_set(start) & 3]
+        if hit_way is None:
+            return Lookup(False, 0, None, victim, False)
+        return Lookup(True, hit_way, ways[hit_way], victim, False)
+
+    def displaced(self, start):
+        return Lookup(False, 0, None, self.round_robin[ftb_set(start) & 3], True)
+
+    def write(self, index, way, descriptor, allocate):
+        self.ways(index)[way] = descriptor
+        if allocate:
+            self.round_robin[index & 3] = (self.round_robin[index & 3] + 1) % 4
+
+
+class BufferedWrite:
+    def __init__(self, index, way, descriptor, allocate):
+        self.index = index
+        self.way = way
+        self.descriptor = descriptor
+        self.allocate = allocate
+
+
+class UpdateUnit:
+    """Commit merge, write buffer and the record of the last 8 writes.
+
+    A commit is merged when its write would enter the buffer, so it sees the
+    buffer and the recent writes as they stand then.
+    """
+
+    def __init__(self, ftb, wb_timeout=WB_TIMEOUT_RESET):
+        self.ftb = ftb
+        self.timeout = max(1, wb_timeout)
+        self.incoming = []
+        self.buffer = []
+        self.waited = 0
+        self.recent = []
+        self.cycle = -1
+        self.ftb_writes = 0
+        self.forced = 0
+        self.far_allocations = []
+        self.last_written = None
+
+    def schedule(self, ready_cycle, start, lookup, length, exit_type, taken, target, way):
+        self.incoming.append((ready_cycle, (start, lookup, length, exit_type, taken, target, way)))
+
+    def step(self, busy_bank):
+        """Run one cycle; returns True when a forced write displaced the lookup in busy_bank."""
+        self.cycle += 1
+        while self.incoming and self.incoming[0][0] <= self.cycle:
+            self.commit(*self.incoming.pop(0)[1])
+        if not self.buffer:
+            self.waited = 0
+            return False
+        head = self.buffer[0]
+        bank_free = busy_bank is None or (head.index & 3) != busy_bank
+        if bank_free or self.waited >= self.timeout or len(self.buffer) >= WRITE_BUFFER:
+            self.buffer.pop(0)
+            self.ftb.write(head.index, head.way, head.descriptor, head.allocate)
+            self.last_written = (self.cycle, head)
+            self.ftb_writes += 1
+            self.waited = 0
+            if not bank_free:
+                self.forced += 1
+                return True
+            return False
+        self.waited += 1
+        return False
+
+    def advance(self, cycle):
+        """Run the cycles before cycle, in which no lookup takes a bank."""
+        while self.cycle < cycle - 1:
+            self.step(None)
+
+    def drain(self):
+        while self.incoming or self.buffer:
+            self.step(None)
+
+    def insert(self, write):
+        self.buffer.append(write)
+        self.recent.insert(0, write)
+        del self.recent[RECENT_WRITES:]
+
+    def commit(self, start, lookup, length, exit_type, taken, target, way):
+        """Apply one commit whose lookup is recorded in lookup."""
+        kind, merged = merge_commit(start, length, exit_type, target, way)
+        index = ftb_set(start)
+        if kind == "far":
+            self.far_allocations.append((self.cycle, MicroEntry(partial_tag(start), length, normal_exit(exit_type),
+                                                                2 if taken else 1, target)))
+        if lookup.displaced:
+            return
+        if lookup.hit:
+            # Take the newest write to the hit way that is buffered or left the buffer in the cycle before
+            stored = lookup.descriptor
+            if self.last_written is not None and self.last_written[0] == self.cycle - 1:
+                write = self.last_written[1]
+                if write.index == index and write.way == lookup.way:
+                    stored = write.descriptor
+            for write in self.buffer:
+                if write.index == index and write.way == lookup.way:
+                    stored = write.descriptor
+            if kind == "far":
+                self.insert(BufferedWrite(index, lookup.way, merged.invalidated(), False))
+            elif merged != stored:
+                self.insert(BufferedWrite(index, lookup.way, merged, False))
+            return
+        if kind != "ftb":
+            return
+        held = set()
+        for write in self.recent:
+            if write.index == index and write.descriptor.valid:
+                if write.descriptor.tag == merged.tag:
+                    return
+                held.add(write.way)
+        victim = lookup.victim
+        if victim in held and len(held) < FTB_WAYS:
+            victim = min(w for w in range(FTB_WAYS) if w not in held)
+        self.insert(BufferedWrite(index, victim, merged, True))
 
 
 class Outcome:
@@ -291,36 +542,51 @@ class Outcome:
         self.fetched = None
         self.micro_hit = False
         self.ftb_hit = False
+        self.displaced = False
         self.override = False
         self.redirect = False
         self.gap = None
         self.page_cross = 0
         self.way = 0
         self.request_cycle = None
+        self.checkpoint = None
+        self.unknown = False
 
 
 class FrontEndModel:
-    """Idealized micro-buffer, FTB and return stack along the true path.
+    """Micro-buffer, FTB, update unit and return stack along the true path.
 
-    Commits land a fixed number of lookups after their block, micro-buffer
-    writes become visible one cycle after the block's L4 stage, and a backend
-    redirect restarts the chain with the true state.  These idealizations hold
-    in the steady state of a loop, which is where the generated checks look.
+    The model follows the true path only: blocks on a wrong path are neither
+    looked up nor allowed to move the return stack, and a backend redirect
+    restarts the chain with the state that the redirect restores.  A commit
+    lands commit_delay blocks after its own block, a micro-buffer write from
+    the check hits lookups from micro_latency cycles after the block's own,
+    and a write can leave the write buffer UPDATE_LATENCY cycles after its
+    commit.
+    These idealizations hold in the steady state of a loop, which is where
+    the generated checks look.  The specification fixes neither the commit
+    delay nor the cycle in which a micro-buffer write first hits, so the
+    generator runs the model with several of each and keeps only checks on
+    which all of them agree.
     """
 
-    COMMIT_DELAY = 8
     REDIRECT_CYCLES = 12
 
-    def __init__(self, program, dp_plan=None):
+    def __init__(self, program, dp_plan=None, commit_delay=8, wb_timeout=WB_TIMEOUT_RESET, commit_limit=None,
+                 micro_latency=5):
         self.program = program
+        self.micro_latency = micro_latency
+        self.commit_limit = commit_limit
+        self.check_writes = []
         self.walker = TruthWalker(program)
         self.dp_plan = dp_plan or []
-        self.ftb = {}
-        self.micro = {}
+        self.commit_delay = commit_delay
+        self.ftb = FtbArray()
+        self.micro = MicroBuffer()
+        self.update = UpdateUnit(self.ftb, wb_timeout)
+        self.stack = ReturnStack()
         self.pending_micro = []
         self.pending_commits = []
-        self.return_stack = []
-        self.cycle = 0
         self.outcomes = []
 
     def dp_mode(self, position):
@@ -329,53 +595,41 @@ class FrontEndModel:
                 return mode
         return DP_ON_TIME
 
-    def land_writes(self, position, cycle):
+    def land_micro(self, cycle):
         still = []
-        for due, ptag, entry in self.pending_micro:
+        for due, entry in self.pending_micro:
             if due <= cycle:
-                self.micro[ptag] = entry
+                self.micro.write(entry)
             else:
-                still.append((due, ptag, entry))
+                still.append((due, entry))
         self.pending_micro = still
+
+    def land_commits(self, position, cycle, everything=False):
         still = []
-        for due, step in self.pending_commits:
-            if due <= position:
-                self.apply_commit(step, cycle)
+        for due, outcome in self.pending_commits:
+            if self.commit_limit is not None and outcome.step.position >= self.commit_limit:
+                continue
+            if everything or due <= position:
+                step = outcome.step
+                block = step.block
+                self.update.schedule(cycle + UPDATE_LATENCY, block.start, outcome.lookup, block.length,
+                                     block.exit_type, block.taken, step.commit_target, step.commit_way)
             else:
-                still.append((due, step))
+                still.append((due, outcome))
         self.pending_commits = still
 
-    def apply_commit(self, step, cycle):
-        block = step.block
-        kind, descriptor = merge_commit(block.start, block.length, block.exit_type,
-                                        step.commit_target, step.commit_way)
-        if kind == "ftb":
-            self.ftb[(ftb_set(block.start), ftb_tag(block.start))] = descriptor
-        elif kind == "micro":
-            entry = MicroEntry(block.start, block.length, block.exit_type,
-                               2 if block.taken else 1, step.commit_target)
-            self.micro[partial_tag(block.start)] = entry
-
-    def flush_commits(self, cycle):
-        for _, step in self.pending_commits:
-            self.apply_commit(step, cycle)
-        self.pending_commits = []
-        for _, ptag, entry in self.pending_micro:
-            self.micro[ptag] = entry
-        self.pending_micro = []
-
-    def stack_top(self):
-        return self.return_stack[-1] if self.return_stack else 0
+    def collect_far(self):
+        for cycle, entry in self.update.far_allocations:
+            self.pending_micro.append((cycle + 2, entry))
+        self.update.far_allocations = []
 
     def confirm(self, start, entry, descriptor, direction_used, response):
         """Form the block written into the queue (the rules of the check stage)."""
+        top = self.stack.top()
         if descriptor is not None:
             exit_type = descriptor.exit_type
             length = descriptor.length
-            if exit_type == EXIT_RETURN:
-                target = self.stack_top()
-            else:
-                target = descriptor.target(start)
+            target = top if exit_type == EXIT_RETURN else descriptor.target(start)
             if exit_type == EXIT_FALL:
                 taken = False
             elif exit_type == EXIT_COND:
@@ -389,7 +643,7 @@ class FrontEndModel:
         elif entry is not None:
             exit_type = entry.exit_type
             length = entry.length
-            target = self.stack_top() if exit_type == EXIT_RETURN else entry.target
+            target = top if exit_type == EXIT_RETURN else entry.target
             if exit_type == EXIT_FALL:
                 taken = False
             elif exit_type == EXIT_COND:
@@ -400,16 +654,19 @@ class FrontEndModel:
         else:
             length = default_length(start)
             block = Block(start, length, EXIT_FALL, False, 0)
-            return block, int(page_of(block.next) != page_of(start)), 0
+            return block, int(page_of(block.next) != page_of(start)), 0, False
         if crosses_line(start, length):
             block = Block(start, 31 - line_offset(start), EXIT_FALL, False, 0)
             page_cross = 1 if page_of(block.next) != page_of(start) else 0
-            return block, page_cross, way
+            return block, page_cross, way, False
+        unknown = taken and target is None
+        if unknown:
+            target = 0
         block = Block(start, length, exit_type, taken, target)
         page_cross = 1 if page_of(block.next) != page_of(start) else 0
         if descriptor is not None and taken and exit_type != EXIT_RETURN and descriptor.page:
             page_cross = 1
-        return block, page_cross, way
+        return block, page_cross, way, unknown
 
     def chain_guess(self, start, entry):
         """Length and next address that the micro-buffer chain used."""
@@ -425,7 +682,9 @@ class FrontEndModel:
         if not taken:
             return entry.length, fall_through(start, entry.length)
         if entry.exit_type == EXIT_RETURN:
-            return entry.length, self.stack_top()
+            # An entry that no push wrote reads as 0 here and in the check, so the two agree as in the design
+            top = self.stack.top()
+            return entry.length, 0 if top is None else top
         return entry.length, entry.target
 
     def run(self, count):
@@ -435,56 +694,70 @@ class FrontEndModel:
             position = step.position
             truth = step.block
             outcome = Outcome(step)
-            self.land_writes(position, cycle)
+            self.land_commits(position, cycle)
             outcome.request_cycle = cycle
             start = truth.start
             ptag = partial_tag(start)
-            entry = self.micro.get(ptag)
-            descriptor = self.ftb.get((ftb_set(start), ftb_tag(start)))
+
+            # Look up the FTB in the cycle of the request, unless a forced write takes the bank
+            self.update.advance(cycle)
+            displaced = self.update.step(ftb_bank(start))
+            self.collect_far()
+            self.land_micro(cycle)
+            entry = self.micro.find(ptag)
+            if displaced:
+                lookup = self.ftb.displaced(start)
+            else:
+                lookup = self.ftb.lookup(start)
+            outcome.lookup = lookup
+            outcome.displaced = lookup.displaced
+            descriptor = lookup.descriptor if lookup.hit else None
             mode = self.dp_mode(position)
             response = truth.taken if mode == DP_ON_TIME else not truth.taken
             direction_used = mode in (DP_ON_TIME, DP_ON_TIME_WRONG)
-            fetched, page_cross, way = self.confirm(start, entry, descriptor, direction_used, response)
+            outcome.checkpoint = self.stack.checkpoint()
+            fetched, page_cross, way, unknown = self.confirm(start, entry, descriptor, direction_used, response)
             guess_length, guess_next = self.chain_guess(start, entry)
             outcome.micro_hit = entry is not None
             outcome.ftb_hit = descriptor is not None
             outcome.fetched = fetched
             outcome.page_cross = page_cross
             outcome.way = way
+            outcome.unknown = unknown
             outcome.override = (fetched.length, fetched.next) != (guess_length, guess_next)
             outcome.redirect = not fetched.same_path(truth)
 
             # Write the micro-buffer as the check stage does
             entry_written = None
+            stepped = None
+            if entry is not None and direction_used and entry.exit_type == EXIT_COND \
+                    and fetched.exit_type == EXIT_COND:
+                stepped = min(3, entry.counter + 1) if response else max(0, entry.counter - 1)
             if outcome.override or (descriptor is not None and entry is None):
-                entry_written = MicroEntry(start, fetched.length, fetched.exit_type,
-                                           2 if fetched.taken else 1, fetched.target)
-            elif entry is not None and direction_used and entry.exit_type == EXIT_COND:
-                if response:
-                    entry.counter = min(3, entry.counter + 1)
-                else:
-                    entry.counter = max(0, entry.counter - 1)
+                counter = stepped if stepped is not None else (2 if fetched.taken else 1)
+                entry_written = MicroEntry(ptag, fetched.length, fetched.exit_type, counter, fetched.target)
+            elif stepped is not None and stepped != entry.counter:
+                entry_written = MicroEntry(ptag, entry.length, entry.exit_type, stepped, entry.target)
             if entry_written is not None:
-                self.pending_micro.append((cycle + 5, ptag, entry_written))
+                self.pending_micro.append((cycle + self.micro_latency, entry_written))
+                self.check_writes.append(position)
 
             # Move the return stack along the path that continues
             if outcome.redirect:
-                self.return_stack = list(self.walker.stack)
+                self.stack.restore(outcome.checkpoint)
+                self.stack.act(truth.exit_type, fall_through(start, truth.length))
             else:
-                if fetched.exit_type == EXIT_CALL:
-                    self.return_stack.append(fall_through(start, fetched.length))
-                elif fetched.exit_type == EXIT_RETURN and self.return_stack:
-                    self.return_stack.pop()
-                if len(self.return_stack) > RAS_DEPTH:
-                    self.return_stack = self.return_stack[-RAS_DEPTH:]
+                self.stack.act(fetched.exit_type, fall_through(start, fetched.length))
 
             # Count the cycles to the next lookup
             if outcome.redirect:
                 outcome.gap = None
                 cycle += self.REDIRECT_CYCLES
-                self.pending_commits.append((position, step))
-                self.land_writes(position, cycle)
-                self.flush_commits(cycle)
+                self.pending_commits.append((position, outcome))
+                self.land_commits(position, cycle - self.REDIRECT_CYCLES, everything=True)
+                self.update.advance(cycle)
+                self.collect_far()
+                self.land_micro(cycle)
             else:
                 if outcome.override:
                     outcome.gap = GAP_OVERRIDE
@@ -493,7 +766,7 @@ class FrontEndModel:
                 else:
                     outcome.gap = GAP_HIT
                 cycle += outcome.gap
-                self.pending_commits.append((position + self.COMMIT_DELAY, step))
+                self.pending_commits.append((position + self.commit_delay, outcome))
             self.outcomes.append(outcome)
         return self.outcomes
 
@@ -506,4 +779,3 @@ def window_summary(outcomes, first, last):
         return overrides, redirects, None
     cycles = sum(o.gap for o in outcomes[first:last])
     return overrides, redirects, cycles
-

@@ -6,6 +6,10 @@ Each case file holds 4-word records of 64 bits, readable by $readmemh.
 Word 0 of every record is {kind[63:60], spare[59:56], check[55:48], address[46:0]}.
 
   kind 1  header        w1[31:0] commits to run, w1[47:32] commit batch
+                        w2 {entry length[54:51], entry kind[50:48], underflow valid[47],
+                            underflow address[46:0]}: the first redirect's kind and
+                            length, and where a return goes that finds the program's
+                            own stack empty
   kind 2  branch        address = the branch's last halfword
                         w1 {direction[53:51], exit[50:48], target1[46:0]}
                         w2 {count[62:47], target2[46:0]}, w3[15:0] target switch
@@ -15,7 +19,14 @@ Word 0 of every record is {kind[63:60], spare[59:56], check[55:48], address[46:0
   kind 4  window        w1 {last[63:32], first[31:0]}
                         w2 {cycles[63:32], redirects[31:16], overrides[15:0]}
   kind 5  predictor     w1 {last[63:32], first[31:0]}, w2[3:0] mode
-  kind 6  action        w1[31:0] position, w2[3:0] action
+  kind 6  action        w1[31:0] position, w2[3:0] action, w3 value
+                        1 redirect to the last committed slot after the commit
+                        2 commit and redirect naming the committed slot, in one cycle
+                        3 commit with a wrong index, to be ignored
+                        4 commit and redirect naming the last committed slot, in one cycle
+  kind 7  counts        w1 {micro-buffer writes[63:32], FTB writes[31:0]},
+                        w2 {micro-buffer writes fixed[32], forced writes[31:0]}, at the end
+                        of the case
   kind 15 end
 
 Block check mask bits: 0 length, 1 exit, 2 taken, 3 next, 4 page_cross,
@@ -35,8 +46,8 @@ from ftb_model import (  # noqa: E402
     DIR_TAKEN, DIR_NOT_TAKEN, DIR_LOOP, DIR_TAKEN_FIRST, DIR_NOT_TAKEN_FIRST,
     DP_LATE_WRONG, DP_MISSING, DP_ON_TIME_WRONG, DP_WRONG_TAG, DP_EARLY_WRONG,
     Branch, Program, FrontEndModel, TruthWalker,
-    partial_tag, ftb_set, ftb_tag, page_of, line_offset, default_length,
-    region_of, way_of, window_summary,
+    partial_tag, ftb_set, ftb_tag, ftb_bank, page_of, line_of, line_offset, default_length, fall_through,
+    region_of, way_of, window_summary, WB_TIMEOUT_RESET,
 )
 
 GENERATOR = "model/gen_cases.py"
@@ -48,6 +59,7 @@ KIND_CHECK = 3
 KIND_WINDOW = 4
 KIND_PREDICTOR = 5
 KIND_ACTION = 6
+KIND_COUNTS = 7
 KIND_END = 15
 
 MASK_LENGTH = 1 << 0
@@ -63,13 +75,25 @@ MASK_BLOCK = MASK_LENGTH | MASK_EXIT | MASK_TAKEN | MASK_NEXT
 ACTION_LAST_COMMITTED = 1
 ACTION_SAME_CYCLE = 2
 ACTION_BAD_INDEX = 3
+ACTION_LAST_SAME_CYCLE = 4
 
 NO_CYCLES = 0xFFFFFFFF
+
+# Records of each kind that the bench holds
+BENCH_LIMITS = {3: 128, 4: 64, 5: 64, 6: 32}
+
+# Commit delays, in blocks, that every check must hold for
+COMMIT_DELAYS = (8, 5, 12, 20)
+
+# Commit delays and cycles from a block's lookup to the first lookup that hits its
+# micro-buffer write, that every check must hold for
+VARIANTS = [(delay, 5) for delay in COMMIT_DELAYS] + [(8, 7), (20, 7)]
 
 # Check numbers that the bench prints by name
 CHECK = {
     "R1": 1, "R2": 2, "R3": 3, "R4": 4, "R6": 6, "R14": 14, "R16": 16, "R17": 17,
-    "C1": 21, "C2": 22, "C3": 23, "C4": 24, "C5": 25, "WORKLOAD": 30, "RANDOM": 31,
+    "C1": 21, "C2": 22, "C3": 23, "C4": 24, "C5": 25, "C6": 26, "C7": 27, "C8": 28, "C9": 29, "C10": 20, "SWEEP": 36, "C11": 19,
+    "WORKLOAD": 30, "RANDOM": 31, "R18": 18, "COUNTS": 32, "PREFETCH": 33, "WB": 34, "CAPACITY": 35,
 }
 
 REGION_BASE = {0x15: 0x15 << 41, 0x1F: 0x1F << 41, 0x2A: 0x2A << 41}
@@ -81,11 +105,13 @@ def place(region, page, line, offset):
 
 
 class Case:
-    def __init__(self, name, entry, commits, batch=1):
+    def __init__(self, name, entry, commits, batch=1, underflow=None, entry_kind=0, entry_length=0):
         self.name = name
-        self.program = Program(entry)
+        self.program = Program(entry, underflow)
         self.commits = commits
         self.batch = batch
+        self.entry_kind = entry_kind
+        self.entry_length = entry_length
         self.records = []
         self.dp_plan = []
         self.starts = []
@@ -96,9 +122,17 @@ class Case:
         self.starts.append(start)
         return start
 
-    def run_model(self, count):
-        self.model = FrontEndModel(self.program, self.dp_plan)
-        self.outcomes = self.model.run(count)
+    def run_model(self, count, wb_timeout=WB_TIMEOUT_RESET):
+        """Run the model once for each timing variant; checks must not depend on it."""
+        self.wb_timeout = wb_timeout
+        self.variants = []
+        self.models = []
+        for delay, latency in VARIANTS:
+            model = FrontEndModel(self.program, self.dp_plan, commit_delay=delay, wb_timeout=wb_timeout,
+                                  micro_latency=latency)
+            self.variants.append(model.run(count))
+            self.models.append(model)
+        self.outcomes = self.variants[0]
         return self.outcomes
 
     def occurrence(self, start, index):
@@ -110,17 +144,36 @@ class Case:
                 seen += 1
         raise ValueError("%s: block %x has no occurrence %d" % (self.name, start, index))
 
-    def check_block(self, check, position, mask):
-        outcome = self.outcomes[position]
+    def block_fields(self, outcome, mask):
         fetched = outcome.fetched
         fields = (fetched.length | fetched.exit_type << 4 | int(fetched.taken) << 7
                   | outcome.page_cross << 8 | outcome.way << 9
                   | int(outcome.override) << 11 | int(outcome.redirect) << 12)
-        self.records.append((KIND_CHECK, CHECK[check], fetched.start,
-                             position | mask << 32, fields, fetched.next))
+        field_mask = ((0xF if mask & MASK_LENGTH else 0) | (0x70 if mask & MASK_EXIT else 0)
+                      | (0x80 if mask & MASK_TAKEN else 0) | (0x100 if mask & MASK_PAGE else 0)
+                      | (0x600 if mask & MASK_WAY else 0) | (0x800 if mask & MASK_OVERRIDE else 0)
+                      | (0x1000 if mask & MASK_REDIRECT else 0))
+        next_address = fetched.next if mask & MASK_NEXT else 0
+        return fields, fields & field_mask, next_address
+
+    def check_block(self, check, position, mask):
+        outcome = self.outcomes[position]
+        fields, compared, next_address = self.block_fields(outcome, mask)
+        for variant in self.variants[1:]:
+            require(self.block_fields(variant[position], mask)[1:] == (compared, next_address),
+                    "%s: the check at position %d depends on the model's timing" % (self.name, position))
+        require(not (mask & MASK_NEXT and outcome.unknown),
+                "%s: position %d predicts from a return stack entry that no push wrote" % (self.name, position))
+        self.records.append((KIND_CHECK, CHECK[check], outcome.fetched.start,
+                             position | mask << 32, fields, outcome.fetched.next))
 
     def check_window(self, check, first, last, cycles=True):
         overrides, redirects, count = window_summary(self.outcomes, first, last)
+        for variant in self.variants[1:]:
+            other = window_summary(variant, first, last)
+            require(other[:2] == (overrides, redirects) and (not cycles or other[2] == count),
+                    "%s: window %d to %d depends on the model's timing (%s against %s)"
+                    % (self.name, first, last, other, (overrides, redirects, count)))
         if count is None or not cycles:
             count = NO_CYCLES
         self.records.append((KIND_WINDOW, CHECK[check], 0, first | last << 32,
@@ -131,11 +184,40 @@ class Case:
         self.dp_plan.append((first, last, mode))
         self.records.append((KIND_PREDICTOR, 0, 0, first | last << 32, mode, 0))
 
-    def action(self, position, code):
-        self.records.append((KIND_ACTION, 0, 0, position, code, 0))
+    def action(self, position, code, value=0):
+        self.records.append((KIND_ACTION, 0, 0, position, code, value))
+
+    def expect_counts(self, check):
+        """Expect the update counters after exactly the case's commits, where every commit delay agrees.
+
+        The loop runs on after the last commit until the queue is full, so no
+        block in the 64 positions after it may write the micro-buffer.
+        """
+        totals = set()
+        for delay, latency in VARIANTS:
+            model = FrontEndModel(self.program, self.dp_plan, commit_delay=delay, wb_timeout=self.wb_timeout,
+                                  commit_limit=self.commits, micro_latency=latency)
+            model.run(self.commits + 64)
+            model.land_commits(self.commits + 64, model.update.cycle + 1, everything=True)
+            model.update.drain()
+            model.collect_far()
+            model.land_micro(model.update.cycle + 100)
+            late = [p for p in model.check_writes if p >= self.commits]
+            require(not late, "%s: blocks after the last commit write the micro-buffer at %s" % (self.name, late[:4]))
+            totals.add((model.update.ftb_writes, model.update.forced, model.micro.writes))
+        require(len(set(t[:2] for t in totals)) == 1,
+                "%s: FTB write counts depend on the model's timing: %s" % (self.name, sorted(totals)))
+        writes, forced, micro_writes = sorted(totals)[0]
+        micro_fixed = len(set(t[2] for t in totals)) == 1
+        self.records.append((KIND_COUNTS, CHECK[check], 0, writes | micro_writes << 32,
+                             forced | int(micro_fixed) << 32, 0))
+        return writes, forced, micro_writes if micro_fixed else None
 
     def words(self):
-        rows = [(KIND_HEADER, 0, self.program.entry, self.commits | self.batch << 32, 0, 0)]
+        underflow = self.program.underflow
+        header = ((underflow if underflow is not None else 0) | int(underflow is not None) << 47
+                  | self.entry_kind << 48 | self.entry_length << 51)
+        rows = [(KIND_HEADER, 0, self.program.entry, self.commits | self.batch << 32, header, 0)]
         for address in sorted(self.program.branches):
             branch = self.program.branches[address]
             rows.append((KIND_BRANCH, 0, address,
@@ -150,6 +232,10 @@ class Case:
         return words
 
     def write(self):
+        kinds = [record[0] for record in self.records]
+        for kind, limit in BENCH_LIMITS.items():
+            require(kinds.count(kind) <= limit, "%s: more than %d records of kind %d" % (self.name, limit, kind))
+        require(len(self.program.branches) <= 512 and len(self.words()) <= 8192, "%s: too large for the bench" % self.name)
         path = os.path.join(OUT_DIR, self.name + ".hex")
         with open(path, "w") as handle:
             handle.write("// generated by %s; do not edit\n" % GENERATOR)
@@ -165,13 +251,13 @@ def require(condition, message):
         raise SystemExit("gen_cases: " + message)
 
 
-def require_alias_free(case, starts):
+def require_alias_free(case, starts, ways=2):
     tags = [partial_tag(s) for s in starts]
     require(len(set(tags)) == len(tags), "%s: partial tags alias" % case.name)
     sets = {}
     for s in starts:
         sets.setdefault(ftb_set(s), []).append(s)
-    require(max(len(v) for v in sets.values()) <= 2, "%s: more than two blocks in one FTB set" % case.name)
+    require(max(len(v) for v in sets.values()) <= ways, "%s: more than %d blocks in one FTB set" % (case.name, ways))
 
 
 def require_no_redirects(case, first, last):
@@ -267,6 +353,7 @@ def c5_case():
     require(overrides == 0 and cycles == last - first, "C5 model is not one block per cycle")
     for position in range(first, first + 3):
         case.check_block("C5", position, MASK_BLOCK | MASK_PAGE | MASK_WAY | MASK_OVERRIDE | MASK_REDIRECT)
+    case.expect_counts("C5")
     return case
 
 
@@ -294,6 +381,7 @@ def r3_case():
     first = case.occurrence(b, 5)
     last = case.occurrence(b, 40)
     case.check_window("R3", first, last)
+    case.expect_counts("R3")
     return case
 
 
@@ -317,6 +405,7 @@ def r4_case():
     last = case.occurrence(c0, 90)
     overrides, redirects, cycles = case.check_window("R4", first, last)
     require(overrides == 0 and redirects == 0, "R4 steady state is not clean in the model")
+    case.expect_counts("R4")
     return case
 
 
@@ -434,6 +523,7 @@ def c4_case():
     last = case.occurrence(i, 60)
     overrides, redirects, cycles = case.check_window("C4", first, last)
     require(redirects == 0, "C4 model redirects after the move")
+    case.expect_counts("C4")
     return case
 
 
@@ -525,6 +615,7 @@ def r17_case():
     case.check_window("R17", first, last)
     position = case.occurrence(ft, 5)
     case.check_block("R17", position, MASK_BLOCK | MASK_PAGE | MASK_WAY | MASK_OVERRIDE | MASK_REDIRECT)
+    case.expect_counts("R17")
     return case
 
 
@@ -566,6 +657,7 @@ def r2_case():
     outcome = case.outcomes[position]
     require(outcome.override and outcome.redirect, "R2 used wrong response has no effect in the model")
     case.check_block("R2", position, MASK_BLOCK | MASK_OVERRIDE | MASK_REDIRECT)
+    case.expect_counts("R2")
     return case
 
 
@@ -584,6 +676,574 @@ def c2_case():
     first = case.occurrence(blocks[0], 5)
     last = case.occurrence(blocks[0], 18)
     case.check_window("C2", first, last)
+    case.expect_counts("C2")
+    return case
+
+
+def c6_case():
+    """C6: commits that meet a redirect naming the committed slot or the last committed slot."""
+    a = place(0x15, 150, 2, 0)
+    f = place(0x15, 151, 9, 4)
+    g = place(0x15, 152, 5, 8)
+    case = Case("c6_commit_redirect", a, commits=600)
+    case.block(a, 3, EXIT_CALL, f)
+    case.block(f, 2, EXIT_RETURN)
+    case.block(a + 4, 5, EXIT_CALL, g)
+    case.block(g, 4, EXIT_RETURN)
+    case.block(a + 10, 2, EXIT_JUMP, a)
+    require_alias_free(case, [a, f, a + 4, g, a + 10])
+    case.run_model(600)
+    mask = MASK_BLOCK | MASK_OVERRIDE | MASK_REDIRECT
+    plan = ((a, 20, ACTION_SAME_CYCLE), (a + 4, 30, ACTION_LAST_SAME_CYCLE), (a, 40, ACTION_LAST_SAME_CYCLE),
+            (f, 50, ACTION_SAME_CYCLE), (g, 60, ACTION_LAST_SAME_CYCLE), (a + 10, 70, ACTION_LAST_SAME_CYCLE))
+    for start, index, code in plan:
+        position = case.occurrence(start, index)
+        case.action(position, code)
+        for after in (position + 1, position + 2):
+            require(not case.outcomes[after].redirect, "C6 model redirects after an action")
+            case.check_block("C6", after, mask)
+    first = case.occurrence(a, 10)
+    last = case.occurrence(a, 80)
+    overrides, redirects, _ = case.check_window("C6", first, last, cycles=False)
+    require(overrides == 0 and redirects == 0, "C6 steady state is not clean in the model")
+    case.expect_counts("C6")
+    return case
+
+
+def c7_case(kind):
+    """C7: the first redirect after reset carries a call or return kind and must not move the stack."""
+    e = place(0x15, 160, 3, 2)
+    a = place(0x15, 160, 10, 0)
+    f = place(0x15, 161, 6, 4)
+    b = place(0x15, 162, 2, 6)
+    name = "c7_reset_call" if kind == EXIT_CALL else "c7_reset_return"
+    case = Case(name, e, commits=300, underflow=e, entry_kind=kind, entry_length=4)
+    case.block(e, 4, EXIT_JUMP, a)
+    case.block(a, 3, EXIT_CALL, f)
+    case.block(f, 5, EXIT_RETURN)
+    case.block(a + 4, 2, EXIT_COND, e, direction=DIR_TAKEN_FIRST, count=8)
+    case.block(a + 7, 3, EXIT_JUMP, b)
+    case.block(b, 1, EXIT_JUMP, f)
+    require_alias_free(case, [e, a, f, a + 4, a + 7, b])
+    case.run_model(300)
+    position = None
+    for outcome in case.outcomes[1:]:
+        previous = case.outcomes[outcome.step.position - 1]
+        if outcome.step.block.start == f and previous.step.block.start == b:
+            position = outcome.step.position
+            break
+    outcome = case.outcomes[position]
+    require(outcome.ftb_hit and outcome.fetched.next == 0 and outcome.redirect,
+            "C7 model does not predict the first underflowing return from the reset top")
+    case.check_block("C7", position, MASK_BLOCK | MASK_PAGE | MASK_REDIRECT)
+    case.check_block("C7", position - 1, MASK_BLOCK | MASK_REDIRECT)
+    first = case.occurrence(e, 4)
+    last = case.occurrence(e, 8)
+    case.check_window("C7", first, last)
+    return case
+
+
+def ras_overflow_case():
+    """R18: calls nested 34 deep wrap the 32-entry return stack and overwrite its oldest entries."""
+    depth = 33
+    main = place(0x15, 170, 4, 0)
+    callers = [place(0x15, 171 + k // 16, 3 * (k % 16) + 1, 2 * (k % 7)) for k in range(depth + 1)]
+    case = Case("ras_overflow", main, commits=1500)
+    case.block(main, 2, EXIT_CALL, callers[0])
+    case.block(main + 3, 1, EXIT_JUMP, main)
+    # Vary the call offsets and the return lengths, so that a wrong entry never passes for the right one
+    for k in range(depth):
+        case.block(callers[k], 1 + k % 3, EXIT_CALL, callers[k + 1])
+        case.block(callers[k] + 2 + k % 3, 2 + k % 5, EXIT_RETURN)
+    case.block(callers[depth], 3, EXIT_RETURN)
+    starts = [main, main + 3] + callers + [c + 2 + k % 3 for k, c in enumerate(callers[:depth])]
+    require_alias_free(case, starts)
+    iteration = 2 * (depth + 1) + 1
+    case.run_model(iteration * 24)
+    first = case.occurrence(main, 12)
+    last = case.occurrence(main, 18)
+    overrides, redirects, _ = case.check_window("R18", first, last)
+    require(redirects == 2 * 6, "R18 model does not mispredict exactly two returns an iteration")
+    returns = [o.step.position for o in case.outcomes[first:first + iteration]
+               if o.step.block.exit_type == EXIT_RETURN]
+    for index in (0, 30, 31, 32, 33):
+        case.check_block("R18", returns[index], MASK_BLOCK | MASK_OVERRIDE | MASK_REDIRECT)
+
+    # Time the calls and the first 32 returns of several iterations, which hold no redirect
+    for index in range(12, 18):
+        start = case.occurrence(main, index)
+        end = [o.step.position for o in case.outcomes[start:] if o.redirect][0]
+        overrides, redirects, cycles = case.check_window("R18", start, end)
+        require(redirects == 0 and cycles == end - start, "R18 calls and returns are not one block per cycle")
+    case.expect_counts("R18")
+    return case
+
+
+def ras_underflow_case():
+    """R18: returns beyond the calls underflow, wrap the pointer and read what earlier calls left."""
+    main = place(0x15, 175, 8, 4)
+    callee = place(0x15, 176, 12, 0)
+    case = Case("ras_underflow", main, commits=1500, underflow=main)
+    case.block(main, 2, EXIT_CALL, callee)
+    case.block(callee, 3, EXIT_RETURN)
+    case.block(main + 3, 4, EXIT_RETURN)
+    require_alias_free(case, [main, callee, main + 3])
+    case.run_model(900)
+    first = case.occurrence(main, 120)
+    last = case.occurrence(main, 150)
+    case.check_window("R18", first, last)
+    for index in (120, 121, 122, 140):
+        for start in (callee, main + 3):
+            case.check_block("R18", case.occurrence(start, index), MASK_BLOCK | MASK_OVERRIDE | MASK_REDIRECT)
+    case.expect_counts("R18")
+    return case
+
+
+def c8_case():
+    """C8: an indirect jump whose target becomes far is removed from the FTB by its commit."""
+    h = place(0x15, 180, 3, 0)
+    i = place(0x15, 180, 10, 12)
+    t1 = place(0x15, 181, 4, 6)
+    t2 = place(0x1F, 7, 9, 2)
+    case = Case("c8_far_move", h, commits=300)
+    case.block(h, 2, EXIT_JUMP, i)
+    case.block(i, 5, EXIT_INDIRECT, t1, target2=t2, switch=10)
+    case.block(t1, 3, EXIT_JUMP, h)
+    case.block(t2, 4, EXIT_JUMP, h)
+    require(region_of(t1) == region_of(i) and region_of(t2) != region_of(i), "C8 targets misplaced")
+    require_alias_free(case, [h, i, t1, t2])
+    case.run_model(300)
+    moved = case.occurrence(i, 10)
+    require(case.outcomes[moved].redirect and case.outcomes[moved].ftb_hit, "C8 move is not an FTB hit in the model")
+    for index in (9, 10, 14, 15, 30):
+        position = case.occurrence(i, index)
+        case.check_block("C8", position, MASK_BLOCK | MASK_WAY | MASK_OVERRIDE | MASK_REDIRECT)
+    first = case.occurrence(i, 13)
+    last = case.occurrence(i, 60)
+    overrides, redirects, _ = case.check_window("C8", first, last)
+    require(overrides == 0 and redirects == 0, "C8 far target is not predicted in the model")
+    case.expect_counts("C8")
+    return case
+
+
+def ring_case(name, count, page, check, commits, line_step=5, spread_pages=False):
+    """A ring of jump blocks, each in its own line, with alias-free partial tags."""
+    starts = []
+    for k in range(count):
+        if spread_pages:
+            starts.append(place(0x15, page + k, 7 + (k % 40), (3 * k) % 16))
+        else:
+            starts.append(place(0x15, page + (k * line_step) // 60, (k * line_step) % 60 + 1, (3 * k) % 16))
+    case = Case(name, starts[0], commits=commits)
+    for k in range(count):
+        case.block(starts[k], 1 + k % 5, EXIT_JUMP, starts[(k + 1) % count])
+    require_alias_free(case, starts)
+    require(len(set(s >> 5 for s in starts)) == count, "%s: two blocks share a line" % name)
+    return case, starts
+
+
+def counts_case():
+    """Exact update counters: 20 cold jump blocks learned once, then steady."""
+    case, starts = ring_case("counts_cold", 20, 240, "COUNTS", commits=600, spread_pages=True)
+    banks = set(ftb_bank(s) for s in starts)
+    require(len(banks) >= 3, "counts_cold: blocks crowd into few banks")
+    require(len(set(ftb_set(s) for s in starts)) == 20, "counts_cold: two blocks share a set")
+    # Keep the sequential wrong path of every block off the program
+    for s in starts:
+        address = s
+        for _ in range(40):
+            address = address + default_length(address) + 1
+            require(address not in starts, "counts_cold: a sequential wrong path reaches a block")
+    case.run_model(600)
+    writes, forced, micro_writes = case.expect_counts("COUNTS")
+    require(writes == 20 and forced == 0 and micro_writes == 20,
+            "counts_cold model gives %d FTB writes, %d forced, %d micro-buffer writes" % (writes, forced, micro_writes))
+    first = case.occurrence(starts[0], 3)
+    last = case.occurrence(starts[0], 25)
+    overrides, redirects, cycles = case.check_window("COUNTS", first, last)
+    require(overrides == 0 and redirects == 0, "counts_cold steady state is not clean")
+    return case
+
+
+def prefetch_case(count):
+    """A ring of jump blocks in count lines for the prefetch filter and distance."""
+    case, starts = ring_case("prefetch_lines_%d" % count, count, 200 + count, "PREFETCH", commits=100000)
+    case.run_model(count * 60)
+    first = case.occurrence(starts[0], 20)
+    last = case.occurrence(starts[0], 50)
+    overrides, redirects, cycles = case.check_window("PREFETCH", first, last)
+    require(overrides == 0 and redirects == 0 and cycles == last - first,
+            "prefetch ring of %d is not one block per cycle" % count)
+    return case
+
+
+def wb_case():
+    """A block looping on itself, for the write buffer's timeout, with a way hint that a flip cannot zero."""
+    entry = place(0x15, 210, 2, 0)
+    loop = None
+    for line in range(10, 60):
+        candidate = place(0x15, 211, line, 6)
+        if way_of(candidate) == 2:
+            loop = candidate
+            break
+    case = Case("wb_self_loop", entry, commits=1000000)
+    case.block(entry, 3, EXIT_JUMP, loop)
+    case.block(loop, 4, EXIT_JUMP, loop)
+    require_alias_free(case, [entry, loop])
+    case.run_model(400)
+    first = case.occurrence(loop, 50)
+    last = case.occurrence(loop, 300)
+    overrides, redirects, cycles = case.check_window("WB", first, last)
+    require(cycles == last - first, "wb_self_loop is not one block per cycle")
+    case.check_block("WB", first, MASK_BLOCK | MASK_WAY | MASK_OVERRIDE | MASK_REDIRECT)
+    return case
+
+
+def four_way_case():
+    """R14: four new blocks of one set in each bank, committed close together, fill all four ways; a fifth evicts one."""
+    sets = []
+    for bank in range(4):
+        base = place(0x15, 220 + bank, 4 + 3 * bank, 3)
+        while ftb_bank(base) != bank:
+            base += 1
+        sets.append([base ^ (k << 5 | k << 15) for k in range(5)])
+    order = [sets[bank][k] for k in range(4) for bank in range(4)]
+    extra = [sets[bank][4] for bank in range(4)]
+    case = Case("r14_four_ways", order[0], commits=1400)
+    for index, start in enumerate(order[:-1]):
+        case.block(start, 2, EXIT_JUMP, order[index + 1])
+    case.block(order[-1], 2, EXIT_COND, order[0], direction=DIR_TAKEN_FIRST, count=25)
+    case.block(order[-1] + 3, 1, EXIT_JUMP, extra[0])
+    for index, start in enumerate(extra):
+        case.block(start, 4, EXIT_JUMP, extra[(index + 1) % 4])
+    for bank in range(4):
+        require(len(set(ftb_set(s) for s in sets[bank])) == 1 and len(set(ftb_tag(s) for s in sets[bank])) == 5,
+                "R14 four-way blocks of bank %d are not one set" % bank)
+    require_alias_free(case, order + extra + [order[-1] + 3], ways=5)
+    case.run_model(1400)
+    for index in (8, 12, 20):
+        for start in order:
+            position = case.occurrence(start, index)
+            require(case.outcomes[position].ftb_hit, "R14 four-way model misses block %x" % start)
+            case.check_block("R14", position, MASK_BLOCK | MASK_WAY | MASK_OVERRIDE | MASK_REDIRECT)
+    first = case.occurrence(order[0], 8)
+    last = case.occurrence(order[0], 24)
+    overrides, redirects, cycles = case.check_window("R14", first, last)
+    require(overrides == 0 and redirects == 0, "R14 four-way steady state is not clean in the model")
+    for start in extra:
+        case.check_block("R14", case.occurrence(start, 60), MASK_BLOCK | MASK_WAY | MASK_OVERRIDE | MASK_REDIRECT)
+    first = case.occurrence(extra[0], 50)
+    last = case.occurrence(extra[0], 70)
+    case.check_window("R14", first, last)
+    case.expect_counts("R14")
+    return case
+
+
+def spread_blocks(count, page, avoid):
+    """Block starts one to a line over several pages, alias-free and at most two to an FTB set."""
+    starts = []
+    sets = {}
+    tags = set(partial_tag(a) for a in avoid)
+    for a in avoid:
+        sets[ftb_set(a)] = sets.get(ftb_set(a), 0) + 1
+    k = 0
+    while len(starts) < count:
+        candidate = place(0x15, page + k // 30, 2 * (k % 30) + 1, (5 * k) % 16)
+        k += 1
+        if partial_tag(candidate) in tags or sets.get(ftb_set(candidate), 0) >= 2:
+            continue
+        starts.append(candidate)
+        tags.add(partial_tag(candidate))
+        sets[ftb_set(candidate)] = sets.get(ftb_set(candidate), 0) + 1
+    return starts
+
+
+def micro_capacity_case():
+    """96 blocks fill every micro-buffer entry and hit; then a ring of 100 thrashes the round-robin pointer."""
+    held = spread_blocks(96, 300, [])
+    thrash = spread_blocks(100, 310, held)
+    case = Case("micro_capacity", held[0], commits=1250)
+    for index, start in enumerate(held[:-1]):
+        case.block(start, 1 + index % 4, EXIT_JUMP, held[index + 1])
+    case.block(held[-1], 2, EXIT_COND, held[0], direction=DIR_TAKEN_FIRST, count=6)
+    case.block(held[-1] + 3, 1, EXIT_JUMP, thrash[0])
+    for index, start in enumerate(thrash):
+        case.block(start, 1 + index % 3, EXIT_JUMP, thrash[(index + 1) % len(thrash)])
+    require_alias_free(case, held + thrash + [held[-1] + 3])
+    case.run_model(1250)
+    first = case.occurrence(held[0], 3)
+    last = case.occurrence(held[0], 6)
+    overrides, redirects, cycles = case.check_window("CAPACITY", first, last)
+    require(overrides == 0 and redirects == 0 and cycles == last - first,
+            "micro_capacity: 96 blocks do not all hit in the model")
+    for index in (0, 40, 95):
+        case.check_block("CAPACITY", case.occurrence(held[index], 4), MASK_BLOCK | MASK_OVERRIDE | MASK_REDIRECT)
+    first = case.occurrence(thrash[0], 4)
+    last = case.occurrence(thrash[0], 5)
+    overrides, redirects, cycles = case.check_window("CAPACITY", first, last)
+    require(redirects == 0 and overrides == 100, "micro_capacity: the thrashing ring does not miss every block")
+    return case
+
+
+def c9_case():
+    """C9: a mispredicted conditional in a callee restores the top pushed by callers on distant pages."""
+    f = place(0x15, 400, 5, 2)
+    a = place(0x15, 401, 9, 0)
+    b = place(0x15, 1900, 20, 6)
+    case = Case("c9_restore_top", a, commits=600)
+    case.block(a, 3, EXIT_CALL, f)
+    case.block(a + 4, 2, EXIT_JUMP, b)
+    case.block(b, 5, EXIT_CALL, f)
+    case.block(b + 6, 1, EXIT_JUMP, a)
+    case.block(f, 2, EXIT_COND, f + 10, direction=DIR_NOT_TAKEN)
+    case.block(f + 3, 4, EXIT_RETURN)
+    case.block(f + 10, 3, EXIT_RETURN)
+    require_alias_free(case, [a, a + 4, b, b + 6, f, f + 3, f + 10])
+    require(page_of(fall_through(a, 3)) >> 8 != page_of(fall_through(b, 5)) >> 8, "C9 callers are too close")
+    walker = TruthWalker(case.program)
+    steps = walker.walk(600)
+    conditionals = [st.position for st in steps if st.block.start == f]
+    for index in range(20, 120, 3):
+        case.predictor(conditionals[index], conditionals[index] + 1, DP_ON_TIME_WRONG)
+    case.run_model(600)
+    mask = MASK_BLOCK | MASK_OVERRIDE | MASK_REDIRECT
+    for index in (20, 21, 23, 24, 50, 51):
+        position = conditionals[index]
+        case.check_block("C9", position, mask)
+        case.check_block("C9", position + 1, mask)
+        require(not case.outcomes[position + 1].redirect, "C9 model mispredicts the return after a restore")
+    first = case.occurrence(a, 15)
+    last = case.occurrence(a, 55)
+    overrides, redirects, cycles = case.check_window("C9", first, last)
+    require(redirects == sum(1 for p in conditionals if first <= p < last and case.outcomes[p].redirect),
+            "C9 model redirects at more than the wrong responses")
+    return case
+
+
+def c10_case():
+    """C10: two blocks share a partial tag and jump to one target from different offsets, so only the length differs."""
+    a = place(0x15, 410, 4, 2)
+    b = a ^ (0x60 | 0x60 << 16)
+    t = place(0x15, 411, 10, 0)
+    u = place(0x15, 412, 7, 5)
+    case = Case("c10_alias_length", a, commits=500)
+    case.block(a, 3, EXIT_JUMP, t)
+    case.block(b, 7, EXIT_JUMP, t)
+    case.block(t, 2, EXIT_COND, u, direction=DIR_LOOP, count=2)
+    case.block(t + 3, 1, EXIT_JUMP, a)
+    case.block(u, 4, EXIT_JUMP, b)
+    require(partial_tag(a) == partial_tag(b) and line_offset(b) + 7 <= 31, "C10 blocks do not alias")
+    require_alias_free(case, [a, t, t + 3, u])
+    require_alias_free(case, [b, t, t + 3, u])
+    case.run_model(500)
+    first = case.occurrence(t, 20)
+    last = case.occurrence(t, 60)
+    overrides, redirects, cycles = case.check_window("C10", first, last)
+    require(overrides > 0, "C10 model does not override on the length")
+    for start in (a, b):
+        case.check_block("C10", case.occurrence(start, 15), MASK_BLOCK | MASK_OVERRIDE | MASK_REDIRECT)
+    return case
+
+
+def ras_drift_case():
+    """R18: calls 20 deep and one underflowing return an iteration move every stack entry through every depth."""
+    depth = 20
+    main = place(0x15, 430, 3, 1)
+    callers = [place(0x15, 431 + k // 12, 4 * (k % 12) + 2, (3 * k) % 9) for k in range(depth + 1)]
+    case = Case("ras_drift", main, commits=2600, underflow=main)
+    case.block(main, 2, EXIT_CALL, callers[0])
+    case.block(main + 3, 3, EXIT_RETURN)
+    for k in range(depth):
+        case.block(callers[k], 1 + k % 4, EXIT_CALL, callers[k + 1])
+        case.block(callers[k] + 2 + k % 4, 1 + (3 * k) % 7, EXIT_RETURN)
+    case.block(callers[depth], 2, EXIT_RETURN)
+    starts = [main, main + 3] + callers + [c + 2 + k % 4 for k, c in enumerate(callers[:depth])]
+    require_alias_free(case, starts)
+    iteration = 2 * (depth + 1) + 1
+    case.run_model(iteration * 60)
+
+    # Redirect at calls in a few iterations, which restore the partial-tag copy under a push
+    for index, k in ((31, 3), (37, 11), (43, 19), (49, 7)):
+        case.action(case.occurrence(callers[k], index), ACTION_SAME_CYCLE)
+
+    # Time every iteration's calls and returns up to its underflowing return
+    for index in range(20, 58, 3):
+        start = case.occurrence(main, index)
+        end = case.occurrence(main + 3, index)
+        overrides, redirects, cycles = case.check_window("R18", start, end)
+        require(redirects == 0 and overrides == 0 and cycles == end - start,
+                "R18 drifting calls and returns are not one block per cycle")
+    case.expect_counts("R18")
+    return case
+
+
+def micro_fill_case(variant):
+    """96 blocks of calls, returns, jumps and conditionals fill every micro-buffer entry and hit.
+
+    The second variant shifts each entry's exit by one place and complements its length.
+    """
+    groups = 32 if variant == 0 else 31
+    lead = 0 if variant == 0 else 3
+    order = []
+    k = 0
+    lines = []
+    while len(lines) < 3 * groups + lead:
+        candidate = place(0x15, 440 + 20 * variant + k // 20, 3 * (k % 20) + 2, 0)
+        lines.append(candidate)
+        k += 1
+
+    def length(entry):
+        value = (7 * entry + 3) % 16
+        return value if variant == 0 else 15 - value
+
+    case = Case("micro_fill_%s" % "ab"[variant], lines[0], commits=1100)
+    starts = []
+    entry = 0
+    if lead:
+        for j in range(lead):
+            starts.append((lines[j], length(entry), EXIT_JUMP))
+            entry += 1
+    for g in range(groups):
+        call = lines[lead + 3 * g]
+        callee = lines[lead + 3 * g + 1]
+        offset = length(entry)
+        starts.append((call, offset, EXIT_CALL))
+        starts.append((callee, length(entry + 1), EXIT_RETURN))
+        starts.append((call + offset + 1, min(length(entry + 2), 30 - offset), EXIT_COND if g % 2 else EXIT_JUMP))
+        entry += 3
+    if variant:
+        while len(starts) < 96:
+            line = lines[-1] + 32 * (96 - len(starts))
+            starts.append((line, length(len(starts)), EXIT_JUMP))
+    addresses = [start for start, _, _ in starts]
+    for index, (start, size, exit_type) in enumerate(starts):
+        follow = addresses[(index + 1) % len(addresses)]
+        if exit_type == EXIT_CALL:
+            case.block(start, size, EXIT_CALL, addresses[index + 1])
+        elif exit_type == EXIT_RETURN:
+            case.block(start, size, EXIT_RETURN)
+        elif exit_type == EXIT_COND:
+            case.block(start, size, EXIT_COND, follow, direction=DIR_TAKEN)
+        else:
+            case.block(start, size, EXIT_JUMP, follow)
+    require(len(addresses) == 96, "micro_fill: %d blocks" % len(addresses))
+    require_alias_free(case, addresses)
+    case.run_model(1100)
+    for index in (4, 7, 9):
+        first = case.occurrence(addresses[0], index)
+        last = case.occurrence(addresses[0], index + 1)
+        overrides, redirects, cycles = case.check_window("CAPACITY", first, last)
+        require(overrides == 0 and redirects == 0 and cycles == last - first,
+                "micro_fill: 96 blocks do not all hit in the model")
+    case.expect_counts("CAPACITY")
+    return case
+
+
+def sweep_case():
+    """Four ways of rows 0x00 and 0xff in every bank, learned from cold; run twice, the sweep must clear them."""
+    starts = []
+    for way in range(4):
+        for row in (0x00, 0xFF):
+            for bank in range(4):
+                index = row << 2 | bank
+                for v in range(37 * way + 3 * bank + row % 5 + 1, 4096):
+                    a = (0x15 << 41) | (0x2B5 << 20) | (v << 10) | (index ^ (v & 0x3FF))
+                    if line_offset(a) <= 28 and partial_tag(a) not in [partial_tag(x) for x in starts] \
+                            and all(abs(line_of(a) - line_of(x)) > 1 for x in starts) \
+                            and ftb_tag(a) not in [ftb_tag(x) for x in starts if ftb_set(x) == index]:
+                        starts.append(a)
+                        break
+    case = Case("sweep_rows", starts[0], commits=500)
+    for k, start in enumerate(starts):
+        case.block(start, 1 + k % 3, EXIT_JUMP, starts[(k + 1) % len(starts)])
+    require(len(set(ftb_set(a) for a in starts)) == 8, "sweep_rows: not 8 sets")
+    require_alias_free(case, starts, ways=4)
+    case.run_model(500)
+    case.expect_counts("SWEEP")
+    first = case.occurrence(starts[0], 0)
+    last = case.occurrence(starts[0], 1)
+    overrides, redirects, cycles = case.check_window("SWEEP", first, last)
+    require(redirects == 32, "sweep_rows: the cold pass does not redirect at every block")
+    first = case.occurrence(starts[0], 4)
+    last = case.occurrence(starts[0], 8)
+    overrides, redirects, cycles = case.check_window("SWEEP", first, last)
+    require(overrides == 0 and redirects == 0, "sweep_rows steady state is not clean")
+    return case
+
+
+def dup_case():
+    """R14: a cold block looping on itself is looked up again before its first write lands; the second allocation is dropped."""
+    entry = place(0x15, 450, 6, 3)
+    loop = place(0x15, 451, 12, 9)
+    case = Case("dup_self_loop", entry, commits=300)
+    case.block(entry, 2, EXIT_JUMP, loop)
+    case.block(loop, 5, EXIT_JUMP, loop)
+    require_alias_free(case, [entry, loop])
+    case.run_model(300)
+    writes, forced, micro_writes = case.expect_counts("R14")
+    require(writes == 2 and micro_writes is None, "dup_self_loop model writes the FTB %d times" % writes)
+    first = case.occurrence(loop, 20)
+    last = case.occurrence(loop, 200)
+    overrides, redirects, cycles = case.check_window("R14", first, last)
+    require(cycles == last - first, "dup_self_loop is not one block per cycle")
+    return case
+
+
+def c11_case():
+    """C11: a call aliases a return in the micro-buffer, so its wrong path pops and pushes before the override
+    restores it; an underflowing return an iteration moves this through every stack entry."""
+    a = place(0x15, 460, 2, 0)
+    f = place(0x15, 461, 8, 4)
+    g = place(0x15, 462, 14, 2)
+    c = f
+    r = c ^ (0x1A0 | 0x1A0 << 16)
+    case = Case("c11_alias_call", a, commits=2600, underflow=a)
+    case.block(a, 3, EXIT_CALL, f)
+    case.block(c, 2, EXIT_CALL, g)
+    case.block(g, 4, EXIT_RETURN)
+    case.block(c + 3, 1, EXIT_RETURN)
+    case.block(a + 4, 2, EXIT_CALL, r)
+    case.block(r, 3, EXIT_RETURN)
+    case.block(a + 7, 5, EXIT_RETURN)
+    require(partial_tag(r) == partial_tag(c), "C11 blocks do not alias")
+    require_alias_free(case, [a, c, g, c + 3, a + 4, a + 7])
+    require_alias_free(case, [a, r, g, c + 3, a + 4, a + 7])
+    case.run_model(2600)
+    for index in range(40, 72):
+        start = case.occurrence(a, index)
+        end = case.occurrence(a + 7, index)
+        overrides, redirects, cycles = case.check_window("C11", start, end)
+        require(redirects == 0 and cycles is not None, "C11 iteration redirects before its underflowing return")
+    return case
+
+
+def four_cold_case():
+    """R14: four new blocks of one set in a row, each looked up before the one ahead of it is written,
+    go into four different ways."""
+    base = place(0x15, 470, 6, 2)
+    same = [base ^ (k << 5 | k << 15) for k in range(4)]
+    other = place(0x15, 471, 20, 4)
+    while ftb_bank(other) == ftb_bank(base):
+        other += 1
+    case = Case("r14_four_cold", same[0], commits=300)
+    for k in range(3):
+        case.block(same[k], 3, EXIT_JUMP, same[k + 1])
+    case.block(same[3], 3, EXIT_JUMP, other)
+    case.block(other, 2, EXIT_JUMP, same[0])
+    require(len(set(ftb_set(a) for a in same)) == 1 and len(set(ftb_tag(a) for a in same)) == 4,
+            "R14 cold blocks are not one set")
+    require_alias_free(case, same + [other], ways=4)
+    case.run_model(300)
+    for index in (10, 20):
+        for start in same:
+            position = case.occurrence(start, index)
+            require(case.outcomes[position].ftb_hit, "R14 cold model misses block %x" % start)
+            case.check_block("R14", position, MASK_BLOCK | MASK_WAY | MASK_OVERRIDE | MASK_REDIRECT)
+    first = case.occurrence(same[0], 10)
+    last = case.occurrence(same[0], 40)
+    overrides, redirects, cycles = case.check_window("R14", first, last)
+    require(overrides == 0 and redirects == 0, "R14 cold steady state is not clean in the model")
+    case.expect_counts("R14")
     return case
 
 
@@ -765,6 +1425,10 @@ def main():
     cases = [
         workload_case(), c5_case(), r3_case(), r4_case(), r6_case(), c1_case(), c3_case(),
         c4_case(), r14_case(), r16_case(), r17_case(), r2_case(), c2_case(), reset_traffic_case(),
+        c6_case(), c7_case(EXIT_CALL), c7_case(EXIT_RETURN), ras_overflow_case(), ras_underflow_case(),
+        c8_case(), counts_case(), prefetch_case(8), prefetch_case(9), wb_case(), four_way_case(),
+        micro_capacity_case(), c9_case(), c10_case(), ras_drift_case(), micro_fill_case(0), micro_fill_case(1),
+        sweep_case(), dup_case(), c11_case(), four_cold_case(),
         random_case(1, 101, functions=6, blocks_per_function=(2, 7), commits=2500),
         random_alias_case(2, 202, commits=2500),
         random_case(3, 303, functions=8, blocks_per_function=(3, 9), commits=2500),

@@ -39,6 +39,7 @@ module hallway_ftb_tb;
   localparam int KIND_WINDOW = 4;
   localparam int KIND_PREDICTOR = 5;
   localparam int KIND_ACTION = 6;
+  localparam int KIND_COUNTS = 7;
   localparam int KIND_END = 15;
 
   // Predictor modes
@@ -53,20 +54,24 @@ module hallway_ftb_tb;
   localparam int ACTION_LAST_COMMITTED = 1;
   localparam int ACTION_SAME_CYCLE = 2;
   localparam int ACTION_BAD_INDEX = 3;
+  localparam int ACTION_LAST_SAME_CYCLE = 4;
 
   // Table sizes
   localparam int MAX_WORDS = 8192;
   localparam int MAX_BRANCHES = 512;
   localparam int MAX_CHECKS = 128;
-  localparam int MAX_WINDOWS = 32;
-  localparam int MAX_PLANS = 32;
-  localparam int MAX_ACTIONS = 16;
+  localparam int MAX_WINDOWS = 64;
+  localparam int MAX_PLANS = 64;
+  localparam int MAX_ACTIONS = 32;
   localparam int TRUTH_SIZE = 4096;
   localparam int REQ_SIZE = 128;
   localparam int RECENT_LINES = 256;
   localparam longint MASK47 = 64'h0000_7FFF_FFFF_FFFF;
   localparam int WATCHDOG_CYCLES = 4000;
   localparam longint RUN_LIMIT_CYCLES = 400000;
+
+  // A commit's FTB write has landed by then: the write buffer holds 4 writes, each waiting at most WB_TIMEOUT (8)
+  localparam longint WRITE_LANDED_CYCLES = 60;
 
   // ------------------------------------------------------------------ clocks and resets
 
@@ -242,13 +247,25 @@ module hallway_ftb_tb;
       15: return "R15 commit during the sweep";
       16: return "R16 alias pair";
       17: return "R17 micro-buffer miss costs";
+      18: return "R18 return stack overflow and underflow";
       21: return "C1 page alias";
       22: return "C2 redirect to the last committed slot";
       23: return "C3 line cut";
       24: return "C4 far indirect moves";
       25: return "C5 one-block callee";
+      26: return "C6 commit meets a redirect";
+      27: return "C7 first redirect after reset";
+      28: return "C8 far target leaves the FTB";
+      29: return "C9 restore of a distant top";
+      20: return "C10 alias differing only in length";
+      19: return "C11 call aliasing a return";
       30: return "workload";
       31: return "random traffic";
+      32: return "exact update counters";
+      33: return "prefetch filter and distance";
+      34: return "WB write buffer";
+      35: return "micro-buffer capacity";
+      36: return "initialization sweep";
       default: return "check";
     endcase
   endfunction
@@ -280,6 +297,15 @@ module hallway_ftb_tb;
     return (31 - offset < 15) ? 31 - offset : 15;
   endfunction
 
+  // FTB set and start tag of a block, as one key
+  function automatic longint ftb_key(input longint start);
+    longint set_index;
+    longint start_tag;
+    set_index = (start ^ (start >> 10)) & 10'h3FF;
+    start_tag = ((start >> 10) ^ (start >> 22) ^ (start >> 34) ^ (start >> 46)) & 12'hFFF;
+    return (set_index << 12) | start_tag;
+  endfunction
+
   function automatic int way_of(input longint target);
     longint line;
     line = target >> 5;
@@ -291,6 +317,9 @@ module hallway_ftb_tb;
   logic [63:0] case_words [0:MAX_WORDS-1];
   string case_name = "";
   longint case_entry = 0;
+  longint case_underflow = -1;
+  int case_entry_kind = 0;
+  int case_entry_length = 0;
   int case_commits = 0;
   int case_batch = 1;
   int branch_count = 0;
@@ -330,7 +359,14 @@ module hallway_ftb_tb;
   int action_count = 0;
   int ac_position [MAX_ACTIONS];
   int ac_code [MAX_ACTIONS];
+  int ac_value [MAX_ACTIONS];
   bit ac_done [MAX_ACTIONS];
+  bit counts_expected = 1'b0;
+  int counts_id = 0;
+  longint counts_ftb_write = 0;
+  longint counts_micro_alloc = 0;
+  longint counts_forced = 0;
+  bit counts_micro_fixed = 1'b0;
 
   // True path ring
   int truth_count = 0;
@@ -364,6 +400,7 @@ module hallway_ftb_tb;
     window_count = 0;
     plan_count = 0;
     action_count = 0;
+    counts_expected = 1'b0;
     branch_index.delete();
     case_entry = -1;
     for (record = 0; record < MAX_WORDS / 4; record++) begin
@@ -375,11 +412,18 @@ module hallway_ftb_tb;
       if (kind == KIND_END || kind == 0) begin
         break;
       end
+      if (branch_count >= MAX_BRANCHES || check_count >= MAX_CHECKS || window_count >= MAX_WINDOWS
+          || plan_count >= MAX_PLANS || action_count >= MAX_ACTIONS) begin
+        fail($sformatf("case %s has more records of one kind than the bench holds", name));
+      end
       case (kind)
         KIND_HEADER: begin
           case_entry = longint'(w0[46:0]);
           case_commits = int'(w1[31:0]);
           case_batch = int'(w1[47:32]);
+          case_underflow = w2[47] ? longint'(w2[46:0]) : -1;
+          case_entry_kind = int'(w2[50:48]);
+          case_entry_length = int'(w2[54:51]);
         end
         KIND_BRANCH: begin
           br_address[branch_count] = longint'(w0[46:0]);
@@ -419,7 +463,16 @@ module hallway_ftb_tb;
         KIND_ACTION: begin
           ac_position[action_count] = int'(w1[31:0]);
           ac_code[action_count] = int'(w2[3:0]);
+          ac_value[action_count] = int'(w3[31:0]);
           action_count++;
+        end
+        KIND_COUNTS: begin
+          counts_expected = 1'b1;
+          counts_id = int'(w0[55:48]);
+          counts_ftb_write = longint'(w1[31:0]);
+          counts_micro_alloc = longint'(w1[63:32]);
+          counts_forced = longint'(w2[31:0]);
+          counts_micro_fixed = w2[32];
         end
         default: fail($sformatf("case %s: unknown record kind %0d", name, kind));
       endcase
@@ -504,10 +557,14 @@ module hallway_ftb_tb;
         br_occurrence[index]++;
         tr_exit[slot] = br_exit[index];
         if (br_exit[index] == EXIT_RETURN) begin
-          if (walk_stack.size() == 0) begin
+          // A return that finds the program's own stack empty goes to the case's underflow address
+          if (walk_stack.size() != 0) begin
+            tr_target[slot] = walk_stack.pop_back();
+          end else if (case_underflow >= 0) begin
+            tr_target[slot] = case_underflow;
+          end else begin
             fail($sformatf("program error: return with an empty stack at %h", start << 1));
           end
-          tr_target[slot] = walk_stack.pop_back();
           tr_taken[slot] = 1'b1;
         end else begin
           if (br_switch[index] != 16'hFFFF && occurrence >= br_switch[index]) begin
@@ -600,6 +657,7 @@ module hallway_ftb_tb;
   // Redirect driver: 0 idle, 1 waiting to drive, 2 driving, 3 accepted
   int rd_state = 0;
   int rd_slot = 0;
+  int rd_named = 0;
   longint rd_address = 0;
   int rd_kind = 0;
   int rd_length = 0;
@@ -609,6 +667,12 @@ module hallway_ftb_tb;
   bit entry_needed = 1'b0;
 
   // Commit driver
+  bit pair_check = 1'b0;
+  int hint_plan [$];
+  bit hint_commit_pending = 1'b0;
+  longint hint_commit_cycle = -1;
+  bit stop_at_commits = 1'b0;
+  bit force_resteer = 1'b0;
   bit cm_driving = 1'b0;
   bit cm_bogus = 1'b0;
   bit cm_burst = 1'b0;
@@ -652,6 +716,17 @@ module hallway_ftb_tb;
   longint n_enqueue_high = 0;
   longint n_committed_requests = 0;
   longint n_case_commits = 0;
+  longint n_expected_ftb_hits = 0;
+  bit wb_watch = 1'b0;
+  longint n_zero_hints = 0;
+  longint last_zero_hint_cycle = -1;
+  longint wb_first_delay = -1;
+  longint n_ready_low = 0;
+  longint last_l2_line = -1;
+  longint first_l2_line = -1;
+  longint n_ambiguous_lookups = 0;
+  longint first_commit_cycle [longint];
+  logic [3:0] hints_committed [longint];
   longint n_positions = 0;
   longint last_commit_cycle = 0;
   longint watchdog_base = 0;
@@ -774,6 +849,15 @@ module hallway_ftb_tb;
     n_enqueue_high = 0;
     n_committed_requests = 0;
     n_case_commits = 0;
+    n_expected_ftb_hits = 0;
+    n_ambiguous_lookups = 0;
+    first_commit_cycle.delete();
+    hints_committed.delete();
+    hint_plan.delete();
+    force_resteer = 1'b0;
+    hint_commit_pending = 1'b0;
+    hint_commit_cycle = -1;
+    pair_check = 1'b0;
     entry_needed = 1'b1;
     sweep_ready_cycle = -1;
     first_ready_cycle = -1;
@@ -789,12 +873,19 @@ module hallway_ftb_tb;
     return exit_type;
   endfunction
 
+  // Name the check that a commit meeting a redirect belongs to
+  function automatic string pair_label();
+    return case_name == "c2_last_committed" ? "C2 redirect to the last committed slot"
+         : case_name == "ras_drift" ? "R18 return stack overflow and underflow" : "C6 commit meets a redirect";
+  endfunction
+
   // Decide a redirect naming slot with the true resolution of position
   function automatic void decide_redirect(input int slot, input int position, input longint release_cycle);
     int t;
     t = tslot(position);
     rd_state = 1;
     rd_slot = slot;
+    rd_named = slot;
     rd_address = tr_next[t];
     rd_kind = exit_code(tr_exit[t]);
     rd_length = tr_length[t];
@@ -906,6 +997,7 @@ module hallway_ftb_tb;
     bit drive_commit;
     bit next_fetch_ready;
     bit next_l2_ready;
+    int hint_xor;
 
     now = cyc;
     pin = rst_core_n;
@@ -934,8 +1026,8 @@ module hallway_ftb_tb;
       be_redirect_valid <= entry_in_reset && case_active && !hold_entry ? 1'b1 : offer_in_reset && core_edges_since_rise < 2;
       be_redirect_ftq_index <= 6'd63;
       be_redirect_addr <= case_entry[46:0];
-      be_redirect_kind <= 3'd0;
-      be_redirect_length <= 4'd0;
+      be_redirect_kind <= 3'(case_entry_kind);
+      be_redirect_length <= 4'(case_entry_length);
       be_commit_valid <= offer_in_reset && core_edges_since_rise < 2;
       be_commit_ftq_index <= 6'd0;
       dp_rsp_valid <= offer_in_reset && core_edges_since_rise < 2;
@@ -945,9 +1037,10 @@ module hallway_ftb_tb;
       if (entry_in_reset && case_active && !hold_entry) begin
         rd_state = 2;
         rd_slot = 63;
+        rd_named = 63;
         rd_address = case_entry;
-        rd_kind = 0;
-        rd_length = 0;
+        rd_kind = case_entry_kind;
+        rd_length = case_entry_length;
         rd_base_position = -1;
         entry_needed = 1'b0;
       end
@@ -978,6 +1071,11 @@ module hallway_ftb_tb;
           || fetch_flush === 1'bx || be_commit_ready === 1'bx) begin
         fail($sformatf("a valid, flush or ready output is unknown out of reset: fetch_valid %b dp_req_valid %b dp_flush %b l2_valid %b fetch_flush %b be_commit_ready %b",
                        fetch_valid, dp_req_valid, dp_flush, l2_valid, fetch_flush, be_commit_ready));
+      end
+
+      // Count cycles in which a full write buffer holds commits back
+      if (wb_watch && sweep_ready_cycle >= 0 && be_commit_ready === 1'b0) begin
+        n_ready_low++;
       end
 
       // Watch the initialization sweep (R15)
@@ -1016,6 +1114,19 @@ module hallway_ftb_tb;
           any_commit = 1'b1;
           cm_driving = 1'b0;
           position = slot_position[commit_head];
+          if (hint_commit_pending) begin
+            hint_commit_cycle = now;
+            hint_commit_pending = 1'b0;
+          end
+          if (position >= 0 && !first_commit_cycle.exists(tr_start[tslot(position)])) begin
+            first_commit_cycle[tr_start[tslot(position)]] = now;
+          end
+          if (position >= 0) begin
+            if (!hints_committed.exists(ftb_key(tr_start[tslot(position)]))) begin
+              hints_committed[ftb_key(tr_start[tslot(position)])] = 4'b0000;
+            end
+            hints_committed[ftb_key(tr_start[tslot(position)])][be_commit_way_hint] = 1'b1;
+          end
           for (int i = 0; i < action_count; i++) begin
             if (!ac_done[i] && ac_position[i] == position && ac_code[i] == ACTION_LAST_COMMITTED && rd_state == 0) begin
               ac_done[i] = 1'b1;
@@ -1032,6 +1143,14 @@ module hallway_ftb_tb;
       if (redirect_accepted) begin
         if (rd_state != 2) begin
           fail("be_redirect_valid handshake without a driven redirect");
+        end
+        if (pair_check) begin
+          if (!commit_accepted) begin
+            fail($sformatf("%s: the redirect naming slot %0d was taken without the commit of slot %0d in the same cycle (be_commit_ready %b), so the case cannot be made",
+                           pair_label(), rd_named, rd_slot, be_commit_ready));
+          end
+          $display("  %s: commit and redirect taken together in cycle %0d", pair_label(), now);
+          pair_check = 1'b0;
         end
         rd_state = 3;
         rd_accept_cycle = now;
@@ -1060,6 +1179,15 @@ module hallway_ftb_tb;
         end
         last_request_tag = int'(dp_req_tag);
         last_request_cycle = now;
+
+        // Expect an FTB hit for a block whose first commit lies well behind, for the exact counter check
+        if (first_commit_cycle.exists(longint'(dp_req_addr))) begin
+          if (now - first_commit_cycle[longint'(dp_req_addr)] > WRITE_LANDED_CYCLES) begin
+            n_expected_ftb_hits++;
+          end else begin
+            n_ambiguous_lookups++;
+          end
+        end
         if (expect_request_cycle >= 0 && now == expect_request_cycle) begin
           if (expect_request_address >= 0 && longint'(dp_req_addr) != expect_request_address) begin
             fail($sformatf("R11 registered start address: lookup after the redirect is for %h, expected %h",
@@ -1272,6 +1400,22 @@ module hallway_ftb_tb;
                          rq_address[ring(e)] << 1));
         end
 
+        // Check a way hint from the FTB against the hints committed for blocks of its set and start tag
+        if (fetch_way_hint != 2'd0
+            && !(hints_committed.exists(ftb_key(start)) && hints_committed[ftb_key(start)][fetch_way_hint])) begin
+          fail($sformatf("fetched block %h has way hint %0d, which no commit of a block with its FTB set and start tag carried",
+                         start << 1, fetch_way_hint));
+        end
+
+        // Count blocks whose lookup a forced write displaced, which shows as way hint 0
+        if (wb_watch && fetch_way_hint == 2'd0) begin
+          n_zero_hints++;
+          last_zero_hint_cycle = now;
+          if (wb_first_delay < 0 && hint_commit_cycle >= 0 && rq_cycle[ring(e)] > hint_commit_cycle) begin
+            wb_first_delay = rq_cycle[ring(e)] - hint_commit_cycle;
+          end
+        end
+
         // Resolve the block against the true path
         if (!flush_wait && case_active) begin
           position = true_position;
@@ -1323,6 +1467,10 @@ module hallway_ftb_tb;
           fail($sformatf("l2_valid with line %h while prefetch is disabled", longint'(l2_line_addr) << 6));
         end
         n_l2++;
+        last_l2_line = longint'(l2_line_addr);
+        if (first_l2_line < 0) begin
+          first_l2_line = longint'(l2_line_addr);
+        end
         run = 0;
         for (int i = 0; i < RECENT_LINES && i < recent_fill; i++) begin
           if (recent_lines[i] == longint'(l2_line_addr)) begin
@@ -1374,10 +1522,15 @@ module hallway_ftb_tb;
           && (!entry_after_sweep || sweep_ready_cycle >= 0)) begin
         rd_state = 1;
         rd_slot = 63;
+        rd_named = 63;
         rd_address = case_entry;
-        rd_kind = 0;
-        rd_length = 0;
+        rd_kind = case_entry_kind;
+        rd_length = case_entry_length;
         rd_release = now + 1;
+        if (case_entry_kind != 0) begin
+          $display("  C7 first redirect after reset: names slot 63 with kind %0d and length %0d, which must move no stack entry",
+                   case_entry_kind, case_entry_length);
+        end
         rd_base_position = -1;
         entry_needed = 1'b0;
       end
@@ -1395,11 +1548,19 @@ module hallway_ftb_tb;
         end
       end
 
+      // Re-steer once at the last fetched slot when the sequencer asks
+      if (force_resteer && case_active && !hold_traffic && rd_state == 0 && !flush_wait && !cm_driving
+          && last_fetched_slot >= 0 && slot_resolved[last_fetched_slot]) begin
+        force_resteer = 1'b0;
+        $display("  PREFETCH: redirect naming slot %0d, which empties the filter", last_fetched_slot);
+        decide_redirect(last_fetched_slot, slot_position[last_fetched_slot], now + 1);
+      end
+
       // Drive a redirect that is due
       if (rd_state == 1 && now + 1 >= rd_release) begin
         rd_state = 2;
         be_redirect_valid <= 1'b1;
-        be_redirect_ftq_index <= rd_slot[5:0];
+        be_redirect_ftq_index <= rd_named[5:0];
         be_redirect_addr <= rd_address[46:0];
         be_redirect_kind <= rd_kind[2:0];
         be_redirect_length <= rd_length[3:0];
@@ -1409,6 +1570,7 @@ module hallway_ftb_tb;
       drive_commit = 1'b0;
       // Commit nothing younger than a redirect's slot, nor that slot before its redirect is taken
       if (!cm_driving && case_active && !hold_traffic && slot_resolved[commit_head]
+          && !(stop_at_commits && n_case_commits >= case_commits)
           && !(rd_state != 0 && slot_distance(commit_head, rd_slot) == 63)
           && !((rd_state == 1 || rd_state == 2) && rd_slot == commit_head)) begin
         run = 0;
@@ -1434,14 +1596,21 @@ module hallway_ftb_tb;
             ac_done[i] = 1'b1;
             cm_bogus = 1'b1;
           end
-          if (!ac_done[i] && ac_position[i] == position && ac_code[i] == ACTION_SAME_CYCLE && rd_state == 0) begin
+          if (!ac_done[i] && ac_position[i] == position && rd_state == 0
+              && (ac_code[i] == ACTION_SAME_CYCLE || ac_code[i] == ACTION_LAST_SAME_CYCLE)) begin
             ac_done[i] = 1'b1;
-            $display("  C2 redirect to the last committed slot: commit and redirect of slot %0d in one cycle",
-                     commit_head);
+
+            // Name the committed slot itself, or the last committed slot, which the commit then replaces
             decide_redirect(commit_head, position, now + 1);
+            if (ac_code[i] == ACTION_LAST_SAME_CYCLE) begin
+              rd_named = (commit_head + 63) % 64;
+            end
+            $display("  %s: commit of slot %0d and a redirect naming slot %0d offered in one cycle (kind %0d), to act on slot %0d",
+                     pair_label(), commit_head, rd_named, rd_kind, rd_slot);
             rd_state = 2;
+            pair_check = 1'b1;
             be_redirect_valid <= 1'b1;
-            be_redirect_ftq_index <= rd_slot[5:0];
+            be_redirect_ftq_index <= rd_named[5:0];
             be_redirect_addr <= rd_address[46:0];
             be_redirect_kind <= rd_kind[2:0];
             be_redirect_length <= rd_length[3:0];
@@ -1454,7 +1623,14 @@ module hallway_ftb_tb;
         be_commit_taken <= tr_taken[t];
         be_commit_length <= tr_length[t][3:0];
         be_commit_target <= tr_target[t][46:0];
-        be_commit_way_hint <= (tr_exit[t] == EXIT_FALL) ? 2'd0 : 2'(way_of(tr_target[t]));
+        // Change the way hint of planned commits, so that each writes the FTB
+        hint_xor = hint_plan.size() != 0 ? hint_plan.pop_front() : 0;
+        be_commit_way_hint <= ((tr_exit[t] == EXIT_FALL) ? 2'd0 : 2'(way_of(tr_target[t]))) ^ 2'(hint_xor);
+        if (hint_xor != 0 && hint_commit_cycle < 0 && !hint_commit_pending) begin
+          $display("  WB write buffer: commit of slot %0d carries way hint %0d, which the FTB does not hold",
+                   commit_head, ((tr_exit[t] == EXIT_FALL) ? 0 : way_of(tr_target[t])) ^ hint_xor);
+          hint_commit_pending = 1'b1;
+        end
       end else if (!cm_driving) begin
         be_commit_valid <= 1'b0;
       end
@@ -1729,9 +1905,13 @@ module hallway_ftb_tb;
       fail($sformatf("%s: CNT_PREFETCH %0d against enqueue %0d and l2_line %0d", what, prefetch, enqueue,
                      line_count));
     end
-    if (micro_hit > lookup || ftb_hit > lookup || ftb_write > commit_count || forced > ftb_write
+    // Each L0 hit goes on to a lookup unless a flush removes it from L0
+    if (micro_hit > lookup + override_count + redirect_count || ftb_hit > lookup || ftb_write > commit_count
+        || forced > ftb_write
         || micro_alloc > lookup + commit_count) begin
-      fail($sformatf("%s: hit, write or allocation counters out of range", what));
+      fail($sformatf("%s: counters out of range: micro_hit %0d against lookup %0d plus %0d flushes, ftb_hit %0d, ftb_write %0d against %0d commits, wb_forced %0d, micro_alloc %0d",
+                     what, micro_hit, lookup, override_count + redirect_count, ftb_hit, ftb_write, commit_count, forced,
+                     micro_alloc));
     end
   endtask
 
@@ -1748,14 +1928,63 @@ module hallway_ftb_tb;
     core_cycles(3);
   endtask
 
+  // Compare the update counters with the case's expectation after exactly its commits
+  task automatic check_case_counts();
+    longint ftb_write;
+    longint micro_alloc;
+    longint forced;
+    longint commits;
+    longint ftb_hit;
+    string what;
+    quiesce();
+    what = $sformatf("%s, case %s", check_name(counts_id), case_name);
+    read_counter(CNT_FTB_WRITE, ftb_write);
+    read_counter(CNT_MICRO_ALLOC, micro_alloc);
+    read_counter(CNT_WB_FORCED, forced);
+    read_counter(CNT_COMMIT, commits);
+    read_counter(CNT_FTB_HIT, ftb_hit);
+    $display("  %s: after %0d commits CNT_FTB_WRITE %0d, CNT_MICRO_ALLOC %0d, CNT_WB_FORCED %0d; the model expects %0d, %s, %0d",
+             what, commits, ftb_write, micro_alloc, forced, counts_ftb_write,
+             counts_micro_fixed ? $sformatf("%0d", counts_micro_alloc) : "a count that the specification leaves open",
+             counts_forced);
+    if (commits != case_commits) begin
+      fail($sformatf("%s: CNT_COMMIT %0d, the bench made exactly %0d commits", what, commits, case_commits));
+    end
+    if (ftb_write != counts_ftb_write || (counts_micro_fixed && micro_alloc != counts_micro_alloc)
+        || forced != counts_forced) begin
+      fail($sformatf("%s: CNT_FTB_WRITE %0d, CNT_MICRO_ALLOC %0d, CNT_WB_FORCED %0d; expected %0d, %0d, %0d",
+                     what, ftb_write, micro_alloc, forced, counts_ftb_write, counts_micro_alloc, counts_forced));
+    end
+
+    // Check FTB hits where every lookup of a committed block must hit and no other can
+    if (case_name == "counts_cold") begin
+      $display("  %s: CNT_FTB_HIT %0d; %0d lookups came more than %0d cycles after their block's first commit, %0d sooner",
+               what, ftb_hit, n_expected_ftb_hits, WRITE_LANDED_CYCLES, n_ambiguous_lookups);
+      if (n_ambiguous_lookups != 0) begin
+        fail($sformatf("%s: %0d lookups came within %0d cycles of their block's first commit, so the hit count is not fixed",
+                       what, n_ambiguous_lookups, WRITE_LANDED_CYCLES));
+      end
+      if (ftb_hit != n_expected_ftb_hits) begin
+        fail($sformatf("%s: CNT_FTB_HIT %0d, expected %0d (every lookup of a learned block, no other)", what, ftb_hit,
+                       n_expected_ftb_hits));
+      end
+    end
+    resume();
+  endtask
+
   // Run a list of directed cases with a core reset between them
   task automatic run_directed(input string names[]);
     entry_after_sweep = 1'b1;
+    stop_at_commits = 1'b1;
     foreach (names[i]) begin
       core_reset(6, names[i]);
       run_case();
+      if (counts_expected) begin
+        check_case_counts();
+      end
       close_case();
     end
+    stop_at_commits = 1'b0;
   endtask
 
   // Measure one workload window of exactly 909 pclk cycles, which is 10,000 cycles of 0.909 ns
@@ -1863,7 +2092,9 @@ module hallway_ftb_tb;
 
   task automatic test_directed_a();
     string names[] = '{"c5_one_block_callee", "r3_call_push", "r4_far_call", "r6_two_pages", "c1_page_alias",
-                       "c3_line_cut", "c4_far_indirect"};
+                       "c3_line_cut", "c4_far_indirect", "c8_far_move", "ras_overflow", "ras_underflow",
+                       "c7_reset_call", "c7_reset_return", "c9_restore_top", "c10_alias_length", "ras_drift",
+                       "c11_alias_call"};
     run_directed(names);
     quiesce();
     check_counters("directed");
@@ -1871,6 +2102,8 @@ module hallway_ftb_tb;
 
   task automatic test_directed_b();
     string names[] = '{"r16_alias_pair", "r17_miss_costs", "r2_predictor_timing", "c2_last_committed",
+                       "c6_commit_redirect", "counts_cold", "sweep_rows", "sweep_rows", "micro_capacity",
+                       "micro_fill_a", "micro_fill_b", "dup_self_loop", "r14_four_cold", "r14_four_ways",
                        "r14_same_set"};
     run_directed(names);
     quiesce();
@@ -1934,6 +2167,7 @@ module hallway_ftb_tb;
     realtime rise;
     logic [31:0] value;
     bit overlapped;
+    bit order_free;
     fork
       begin
         apb_access(1'b1, REG_PF_DISTANCE, 32'h11, ignored, error, completed);
@@ -1950,12 +2184,15 @@ module hallway_ftb_tb;
       end
     join
     overlapped = fall < apb_end_time && rise > apb_start_time;
+
+    // A fall within one pclk cycle before the edge that raised apb_pready, or after it, may end the access normally
+    order_free = fall > apb_end_time - 20.0;
     $display("  R8 core reset during an APB write: reset from %0t to %0t, access from %0t to %0t, pslverr %0d",
              fall, rise, apb_start_time, apb_end_time, error);
     if (!completed) begin
       fail("R8 core reset during an APB write: the write did not complete");
     end
-    if (overlapped && !error) begin
+    if (overlapped && !error && !order_free) begin
       fail("R8 core reset during an APB write: the write overlapped a core reset and completed without pslverr");
     end
     apb_settle();
@@ -2066,6 +2303,12 @@ module hallway_ftb_tb;
     core_cycles(400);
     overlap_write(2.0, 30);
     core_cycles(800);
+
+    // Sweep the reset's fall across the whole access in steps that walk through the clock phases
+    for (int k = 0; k < 40; k++) begin
+      overlap_write(0.3 + 1.7 * real'(k), 2 + k % 3);
+      core_cycles(150);
+    end
 
     // Reset the APB side alone in mid-traffic and during an access
     $display("APB reset alone in mid-traffic, during a read");
@@ -2184,6 +2427,251 @@ module hallway_ftb_tb;
     expect_write(CNT_FETCH, 32'(n_fetch), 1'b0, "CNT_FETCH write");
     check_counters("configuration");
     resume();
+    test_prefetch_exact();
+    test_write_buffer();
+  endtask
+
+  // Wait for some blocks of the true path to be fetched
+  task automatic wait_positions(input longint count);
+    longint start;
+    start = n_positions;
+    while (n_positions < start + count) begin
+      core_cycles(1);
+    end
+  endtask
+
+  // Stop fetch until the loop and the prefetch walker stand still, or let fetch run
+  task automatic freeze();
+    fetch_stall = 1'b1;
+    core_cycles(300);
+  endtask
+
+  task automatic release_fetch(input int cycles);
+    fetch_stall = 1'b0;
+    core_cycles(cycles);
+  endtask
+
+  // Line of the block in a queue slot
+  function automatic longint slot_line(input int slot);
+    int e;
+    e = entry_of_slot(slot % 64);
+    if (e < 0) begin
+      fail($sformatf("PREFETCH: slot %0d holds no block the bench knows", slot % 64));
+    end
+    return rq_address[ring(e)] >> 5;
+  endfunction
+
+  // Note the prefetch counts at a point where the walker stands still
+  task automatic prefetch_mark(output longint walked, output longint sent);
+    read_counter(CNT_PREFETCH, walked);
+    sent = n_l2;
+    first_l2_line = -1;
+  endtask
+
+  task automatic expect_prefetch(input string what, input longint walked0, input longint sent0,
+                                 input longint walked_expected, input longint sent_expected);
+    longint walked;
+    read_counter(CNT_PREFETCH, walked);
+    $display("  PREFETCH %s: %0d slots walked, %0d lines sent", what, walked - walked0, n_l2 - sent0);
+    if ((walked_expected >= 0 && walked - walked0 != walked_expected) || n_l2 - sent0 != sent_expected) begin
+      fail($sformatf("PREFETCH %s: %0d slots walked and %0d lines sent, expected %0d and %0d", what, walked - walked0,
+                     n_l2 - sent0, walked_expected, sent_expected));
+    end
+  endtask
+
+  // Exact effects of FILTER_EN, PREFETCH_EN and PF_DISTANCE on rings of 8 and 9 lines
+  task automatic test_prefetch_exact();
+    longint walked0;
+    longint sent0;
+    longint walked;
+    int fetch_slot;
+    core_reset(6, "prefetch_lines_8");
+    wait_positions(600);
+    freeze();
+
+    // Check that the 8-line filter drops every line of an 8-line ring
+    prefetch_mark(walked0, sent0);
+    release_fetch(1000);
+    freeze();
+    read_counter(CNT_PREFETCH, walked);
+    expect_prefetch("FILTER_EN 1, ring of 8 lines", walked0, sent0, -1, 0);
+    if (walked - walked0 < 900) begin
+      fail($sformatf("PREFETCH FILTER_EN 1: the walker took only %0d slots in 1,000 cycles of fetch", walked - walked0));
+    end
+
+    // Send every walked slot with the filter off
+    filter_enabled = 1'b0;
+    expect_write(REG_CTRL, 32'h1, 1'b0, "CTRL write (filter off)");
+    prefetch_mark(walked0, sent0);
+    release_fetch(1000);
+    freeze();
+    read_counter(CNT_PREFETCH, walked);
+    expect_prefetch("FILTER_EN 0, ring of 8 lines", walked0, sent0, walked - walked0, walked - walked0);
+
+    // Empty the filter with a redirect while it is off; it records the ring again meanwhile
+    release_fetch(100);
+    force_resteer = 1'b1;
+    while (force_resteer) begin
+      core_cycles(1);
+    end
+    release_fetch(1000);
+    freeze();
+
+    // The filter kept recording, so turning it on again sends nothing
+    expect_write(REG_CTRL, 32'h3, 1'b0, "CTRL write (filter on)");
+    filter_enabled = 1'b1;
+    prefetch_mark(walked0, sent0);
+    release_fetch(1000);
+    freeze();
+    expect_prefetch("FILTER_EN 1 again after recording while off", walked0, sent0, -1, 0);
+
+    // Walk exactly PF_DISTANCE slots ahead of fetch
+    filter_enabled = 1'b0;
+    expect_write(REG_CTRL, 32'h1, 1'b0, "CTRL write (filter off)");
+    expect_write(REG_PF_DISTANCE, 32'd4, 1'b0, "PF_DISTANCE write (4)");
+    release_fetch(300);
+    freeze();
+    fetch_slot = int'(fetch_ftq_index);
+    $display("  PREFETCH PF_DISTANCE 4: fetch offers slot %0d, the last line sent is %h, slot %0d's line is %h",
+             fetch_slot, last_l2_line << 6, (fetch_slot + 3) % 64, slot_line(fetch_slot + 3) << 6);
+    if (!fetch_valid || last_l2_line != slot_line(fetch_slot + 3) || l2_valid) begin
+      fail($sformatf("PREFETCH PF_DISTANCE 4: with fetch at slot %0d the last line sent is %h, expected slot %0d's line %h",
+                     fetch_slot, last_l2_line << 6, (fetch_slot + 3) % 64, slot_line(fetch_slot + 3) << 6));
+    end
+    prefetch_mark(walked0, sent0);
+    expect_write(REG_PF_DISTANCE, 32'd17, 1'b0, "PF_DISTANCE write (17)");
+    core_cycles(100);
+    expect_prefetch("PF_DISTANCE 4 to 17 with fetch stopped", walked0, sent0, 13, 13);
+    if (first_l2_line != slot_line(fetch_slot + 4) || last_l2_line != slot_line(fetch_slot + 16)) begin
+      fail($sformatf("PREFETCH PF_DISTANCE 17: lines %h to %h sent, expected the lines of slots %0d to %0d",
+                     first_l2_line << 6, last_l2_line << 6, (fetch_slot + 4) % 64, (fetch_slot + 16) % 64));
+    end
+
+    // Stop the walker with a distance of 0 while fetch runs
+    expect_write(REG_PF_DISTANCE, 32'd0, 1'b0, "PF_DISTANCE write (0)");
+    prefetch_mark(walked0, sent0);
+    release_fetch(300);
+    freeze();
+    expect_prefetch("PF_DISTANCE 0 while fetch runs", walked0, sent0, 0, 0);
+
+    // Leave the walker off while fetch passes it, then turn it on at the fetch pointer
+    expect_write(REG_CTRL, 32'h0, 1'b0, "CTRL write (prefetch off, filter off)");
+    expect_write(REG_PF_DISTANCE, 32'd10, 1'b0, "PF_DISTANCE write (10)");
+    expect_no_l2 = 1'b1;
+    prefetch_mark(walked0, sent0);
+    release_fetch(300);
+    freeze();
+    expect_no_l2 = 1'b0;
+    expect_prefetch("PREFETCH_EN 0 while fetch runs", walked0, sent0, 0, 0);
+    fetch_slot = int'(fetch_ftq_index);
+    prefetch_mark(walked0, sent0);
+    expect_write(REG_CTRL, 32'h1, 1'b0, "CTRL write (prefetch on, filter off)");
+    core_cycles(100);
+    expect_prefetch("PREFETCH_EN 1 again with fetch stopped at distance 10", walked0, sent0, 10, 10);
+    if (first_l2_line != slot_line(fetch_slot) || last_l2_line != slot_line(fetch_slot + 9)) begin
+      fail($sformatf("PREFETCH_EN 1 again: lines %h to %h sent, expected the lines of slots %0d to %0d from the fetch pointer",
+                     first_l2_line << 6, last_l2_line << 6, fetch_slot, (fetch_slot + 9) % 64));
+    end
+    expect_write(REG_CTRL, 32'h3, 1'b0, "CTRL write");
+    expect_write(REG_PF_DISTANCE, 32'h30, 1'b0, "PF_DISTANCE write");
+    filter_enabled = 1'b1;
+    fetch_stall = 1'b0;
+
+    // Check that a ring of 9 lines misses the 8-line filter every time
+    core_reset(6, "prefetch_lines_9");
+    wait_positions(600);
+    freeze();
+    prefetch_mark(walked0, sent0);
+    release_fetch(1000);
+    freeze();
+    read_counter(CNT_PREFETCH, walked);
+    expect_prefetch("FILTER_EN 1, ring of 9 lines", walked0, sent0, walked - walked0, walked - walked0);
+    fetch_stall = 1'b0;
+  endtask
+
+  // Measure how long a write waits for a lookup's bank, for several WB_TIMEOUT values
+  task automatic test_write_buffer();
+    int timeouts[] = '{1, 3, 8, 15, 0};
+    longint delays[5];
+    longint forced0;
+    longint forced1;
+    longint writes0;
+    longint writes1;
+    longint zeros0;
+    longint ready0;
+    longint start_cycle;
+    int effective;
+    core_reset(6, "wb_self_loop");
+    while (n_same_start < 300) begin
+      core_cycles(1);
+    end
+    wb_watch = 1'b1;
+    foreach (timeouts[i]) begin
+      expect_write(REG_WB_TIMEOUT, 32'(timeouts[i]), 1'b0, "WB_TIMEOUT write");
+      core_cycles(50);
+      read_counter(CNT_WB_FORCED, forced0);
+      read_counter(CNT_FTB_WRITE, writes0);
+      zeros0 = n_zero_hints;
+      ready0 = n_ready_low;
+      wb_first_delay = -1;
+      hint_commit_cycle = -1;
+      hint_plan.push_back(1);
+      start_cycle = cyc;
+      while (wb_first_delay < 0) begin
+        core_cycles(1);
+        if (cyc - start_cycle > 2000) begin
+          fail($sformatf("WB write buffer: no lookup displaced within 2,000 cycles of a write into the looping block's bank (WB_TIMEOUT %0d)",
+                         timeouts[i]));
+        end
+      end
+      while (cyc - last_zero_hint_cycle < 300) begin
+        core_cycles(1);
+      end
+      read_counter(CNT_WB_FORCED, forced1);
+      read_counter(CNT_FTB_WRITE, writes1);
+      delays[i] = wb_first_delay;
+      $display("  WB write buffer: WB_TIMEOUT %0d: the first displaced lookup came %0d cycles after the commit; %0d lookups displaced (way hint 0), CNT_WB_FORCED +%0d, CNT_FTB_WRITE +%0d",
+               timeouts[i], wb_first_delay, n_zero_hints - zeros0, forced1 - forced0, writes1 - writes0);
+      if (forced1 - forced0 != n_zero_hints - zeros0 || forced1 == forced0 || writes1 - writes0 < forced1 - forced0) begin
+        fail($sformatf("WB write buffer: WB_TIMEOUT %0d: CNT_WB_FORCED +%0d and CNT_FTB_WRITE +%0d, while %0d lookups were displaced",
+                       timeouts[i], forced1 - forced0, writes1 - writes0, n_zero_hints - zeros0));
+      end
+    end
+
+    // The write heads the buffer in the 5th cycle after its commit and then waits WB_TIMEOUT cycles, 0 acting as 1
+    foreach (timeouts[i]) begin
+      effective = timeouts[i] == 0 ? 1 : timeouts[i];
+      if (delays[i] != 5 + effective) begin
+        fail($sformatf("WB write buffer: with WB_TIMEOUT %0d the write displaced the lookup %0d cycles after its commit, expected %0d (5 to reach the buffer, then the timeout)",
+                       timeouts[i], delays[i], 5 + effective));
+      end
+    end
+    $display("  WB write buffer: each write displaced the lookup exactly 5 + WB_TIMEOUT cycles after its commit, and 0 acted as 1");
+
+    // Fill the buffer with four writes and see be_commit_ready fall
+    expect_write(REG_WB_TIMEOUT, 32'd15, 1'b0, "WB_TIMEOUT write");
+    core_cycles(50);
+    read_counter(CNT_WB_FORCED, forced0);
+    zeros0 = n_zero_hints;
+    ready0 = n_ready_low;
+    hint_commit_cycle = -1;
+    hint_plan = '{1, 0, 1, 0};
+    start_cycle = cyc;
+    while (cyc - start_cycle < 100 || cyc - last_zero_hint_cycle < 300) begin
+      core_cycles(1);
+    end
+    read_counter(CNT_WB_FORCED, forced1);
+    $display("  WB write buffer: four writes in a row: be_commit_ready low for %0d cycles, %0d lookups displaced, CNT_WB_FORCED +%0d",
+             n_ready_low - ready0, n_zero_hints - zeros0, forced1 - forced0);
+    if (n_ready_low == ready0) begin
+      fail("WB write buffer: four writes waited in the buffer but be_commit_ready never fell");
+    end
+    if (forced1 - forced0 != n_zero_hints - zeros0) begin
+      fail($sformatf("WB write buffer: CNT_WB_FORCED +%0d while %0d lookups were displaced", forced1 - forced0,
+                     n_zero_hints - zeros0));
+    end
+    wb_watch = 1'b0;
+    expect_write(REG_WB_TIMEOUT, 32'd8, 1'b0, "WB_TIMEOUT write");
   endtask
 
   task automatic test_random(input int seed);

@@ -87,29 +87,54 @@ set pin_groups {
 set tap_master_pattern TAPCELL_ASAP7_75t_%s
 set tap_distance 25
 
-# Power grid: rails, straps and the mesh on the power-only layers, as {layer width spacing pitch offset}
+# Power grid: rails, straps and the mesh on the power-only layers, as {layer width spacing pitch offset}.
+# M8 and M9 carry power alone, so they are filled with straps under 0.5 um, which the kit lets stand
+# 0.04 um apart (wider ones need 0.5 to 1 um): each net gets 46% of each layer.
 set rail_width 0.018
 set grid_straps {
     {M5 0.12 0.072 5.4 0.300}
     {M6 0.288 0.096 5.4 0.513}
     {M7 0.544 0.256 10.8 1.0}
-    {M8 1.6 2.4 8.0 1.0}
-    {M9 1.6 2.4 8.0 1.0}
+    {M8 0.46 0.04 1.0 1.0}
+    {M9 0.46 0.04 1.0 1.0}
 }
 set grid_cut_pitch {M6 0.078 M8 0.114}
 set grid_pin_layer M9
 
-# Power grid: bump model. Bumps sit on a square pitch, centred on the core, VDD and VSS in a
-# checkerboard; each bump feeds its net's M9 straps at points under its pad, and nowhere else.
+# Power grid: straps over each kind of macro, as {layer width spacing pitch offset}, the offset
+# of the first strap's centre from the macro's lower left corner. A VSS and VDD pair sits 0.3 um
+# either side of the macro's centre, where the drop analysis draws its current. The regfiles
+# take 6.9 mW each in 8.4 x 28 um, so they get straps up to M7; the SRAMs take M6 from the core.
+set macro_grids {
+    fakeregfile_64x64 {
+        {M5 0.216 0.384 1.2 0.28}
+        {M6 0.16 0.44 2.4 0.3}
+        {M7 0.544 0.656 2.4 0.5}
+    }
+    fakeram_256x64 {
+        {M5 0.12 0.48 4.8 3.26}
+    }
+}
+
+# Power grid: bump model. Bumps sit on a square pitch, VDD and VSS in a checkerboard, with a VDD
+# bump at the origin; each bump feeds its net's M9 straps under its pad, and nowhere else, at
+# crossings with M8 at least the feed step apart. The origin puts the first row of bumps over
+# the regfile row, and each bump a quarter of the M9 pitch off a strap of its net, so that every
+# pad covers as many straps of its own net.
 set bump_pitch 40.0
 set bump_pad 16.0
-set bump_feed_points_per_strap 3
+set bump_feed_step 2.0
+set bump_origin {140.91 6.6}
 
-# Drop analysis: power density over the core, the macros' stated power in W. The slow corner's
-# supply is taken, which reads the drop about a fifth higher than the typical supply would.
-set ir_power_density 2.0
-set ir_supply 0.63
+# Drop analysis: the workload's power table from sign-off, the macros' stated power in W on top,
+# the typical supply, and the kit's resistances in ohm a square and ohm a cut
+set ir_power_file [expr {[info exists ::env(LAYOUT_IR_POWER)] ? $::env(LAYOUT_IR_POWER) : "$project_dir/build/signoff/$design/power/instances.tsv"}]
 set ir_macro_power {fakeram_256x64 1.5e-3 fakeregfile_64x64 0.8e-3}
+set ir_supply 0.7
+set ir_layer_resistance {
+    M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8
+    M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401 V9 6.3
+}
 
 # Scan: chains by clock, ports, and the balance the test targets ask for
 set scan_domains {clk_core 15 pclk 1}

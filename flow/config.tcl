@@ -45,8 +45,9 @@ set power_layer_rc {M8 8.4e-3 M9 8.9e-3}
 # Floorplan: outline from the scan netlist's cell area plus the macro area
 set target_utilization 0.62
 set aspect_ratio 4.5
-# Empty core_size means computed; a frozen outline gives {width height} in um.
-set core_size {}
+# Empty core_size means computed; a frozen outline gives {width height} in um. The outline is
+# frozen with the RTL: 62% of the scan netlist's 9,477 um2 of cells plus 12,874 um2 of macros, at 4.5:1.
+set core_size {402.786 89.640}
 set core_margin 2.16
 set row_height 0.27
 set site_width 0.054

@@ -57,7 +57,7 @@ check-floorplan:
 test: ci-function ci-flow ci-early ci-equiv ci-checks
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/function -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j $(SIGNOFF_CORES)
 
 ci-flow: layout-gate
 	$(PYTHON) scripts/check_flow.py --report $(LAYOUT_DIR)/reports/5_route_gate.rpt \

@@ -19,7 +19,7 @@ Word 0 of every record is {kind[63:60], spare[59:56], check[55:48], address[46:0
   kind 4  window        w1 {last[63:32], first[31:0]}
                         w2 {cycles[63:32], redirects[31:16], overrides[15:0]}
   kind 5  predictor     w1 {last[63:32], first[31:0]}, w2[3:0] mode
-  kind 6  action        w1[31:0] position, w2[3:0] action, w3 value
+  kind 6  action        w1[31:0] position, w2[3:0] action
                         1 redirect to the last committed slot after the commit
                         2 commit and redirect naming the committed slot, in one cycle
                         3 commit with a wrong index, to be ignored
@@ -184,8 +184,8 @@ class Case:
         self.dp_plan.append((first, last, mode))
         self.records.append((KIND_PREDICTOR, 0, 0, first | last << 32, mode, 0))
 
-    def action(self, position, code, value=0):
-        self.records.append((KIND_ACTION, 0, 0, position, code, value))
+    def action(self, position, code):
+        self.records.append((KIND_ACTION, 0, 0, position, code, 0))
 
     def expect_counts(self, check):
         """Expect the update counters after exactly the case's commits, where every commit delay agrees.

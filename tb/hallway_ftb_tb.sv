@@ -359,7 +359,6 @@ module hallway_ftb_tb;
   int action_count = 0;
   int ac_position [MAX_ACTIONS];
   int ac_code [MAX_ACTIONS];
-  int ac_value [MAX_ACTIONS];
   bit ac_done [MAX_ACTIONS];
   bit counts_expected = 1'b0;
   int counts_id = 0;
@@ -463,7 +462,6 @@ module hallway_ftb_tb;
         KIND_ACTION: begin
           ac_position[action_count] = int'(w1[31:0]);
           ac_code[action_count] = int'(w2[3:0]);
-          ac_value[action_count] = int'(w3[31:0]);
           action_count++;
         end
         KIND_COUNTS: begin

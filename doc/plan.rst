@@ -1221,25 +1221,27 @@ um2 of cells in all. With the macros, 62% utilization gives a core of
 (11,100 + 12,874) / 0.62, about 38,700 um2. At 4.5:1 that is about 417 x 93
 um. The SRAM row takes 42 um of the height and leaves about 50 um below it.
 
-The trial synthesis has fewer cells (45,636, of which 16,378 are flops), so
-the outline at RTL freeze will be smaller. It is derived again by the same
-formula once the standard-cell area of the scan netlist is known, and the
-floorplan coordinates follow it. Until then the floorplan uses the planned
-outline.
+The netlist at RTL freeze has fewer cells (49,527, of which 16,759 are flops),
+so the frozen outline is smaller, 402.786 x 89.640 um (see Outline and size).
+The SRAM row still takes 42 um of the height and leaves about 46 um below it.
 
 
 Outline and size
 ================
 
-This section is a trial until RTL freeze.
+The RTL is frozen at commit 0aa7f94, and the outline is frozen with it. Later
+RTL changes need a reason from a report, a review finding or a failing test.
 
-``MICRO_ENTRIES`` is 96, the largest value accepted. The trial synthesis at
-96 entries (gate level, before scan insertion and layout) gives 45,636 cells,
-and 28,904 at 32 entries. The block therefore stays under the earlier
-estimate of about 80,000 cells even at the largest setting. The planned size
-is corrected to about 46,000 synthesized cells, and the design is not padded
-to reach the earlier figure. The outline is fixed at RTL freeze from the
-standard-cell area of the scan netlist.
+``MICRO_ENTRIES`` is 96, the largest value accepted. At 96 entries the block
+synthesizes to 49,527 cells, so it stays under the earlier estimate of about
+80,000 cells even at the largest setting. The planned size is corrected to the
+measured one, and the design is not padded to reach the earlier figure.
+
+The outline comes from the scan netlist. Its standard cells take 9,477 um2 and
+the 23 macros 12,874 um2, so 62% utilization asks for a core of 36,050 um2.
+At 4.5:1 on the row and site grid that gives a core of 402.786 x 89.640 um
+(36,106 um2), and with a margin of 2.16 um a die of 407.106 x 93.960 um
+(38,252 um2). ``flow/config.tcl`` holds this outline.
 
 .. list-table::
    :header-rows: 1
@@ -1250,30 +1252,26 @@ standard-cell area of the scan netlist.
      - Trial synthesis
      - At RTL freeze
    * - Synthesized cells
-     - about 46,000 (earlier estimate about 80,000)
+     - about 80,000 (corrected)
      - 45,636
-     - not yet measured
+     - 49,527
    * - Flops
      - about 15,400
      - 16,378
-     - not yet measured
-   * - Clock gates
-     -
-     - 175
-     - not yet measured
+     - 16,759
    * - ``MICRO_ENTRIES``
      - 96
      - 96
-     - not yet frozen
+     - 96
    * - Standard-cell area of the scan netlist
-     - about 11,100 um2 (from the earlier estimate)
-     - not measured (no scan)
-     - not yet measured
+     - about 11,100 um2
+     - not measured
+     - 9,477 um2
    * - Core outline
-     - about 417 x 93 um (from the earlier estimate)
+     - about 417 x 93 um
      - not derived
-     - not yet measured
+     - 402.786 x 89.640 um
    * - Utilization of the placed design
      - 62%
-     - not measured (no layout)
-     - not yet measured
+     - not measured
+     - 66.3% after routing (run 4), from repair and clock buffers

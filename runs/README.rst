@@ -12,4 +12,8 @@ Run Date and input                  Stage        WNS      TNS      Hold     Over
 1   2026-12-20, RTL e8f796b         3_repair     +33.1    0        n/a      0        n/a       9,583    ``01_first_placement.rst``
 2   2026-12-20, RTL e8f796b         6_final      +11.0    0        +10.0    0        0         10,649   ``02_first_route.rst``
 2s  sign-off of run 2               extracted    +23.3    0        +9.2     n/a      0         10,649   ``02_first_route.rst``
+3   2026-12-20, RTL 0aa7f94         6_final      +24.6    0        +13.4    0        0         11,063   ``03_frozen_rtl.rst``
+3s  sign-off of run 3               extracted    +36.9    0        +8.8     n/a      0         11,063   ``03_frozen_rtl.rst``
+4   2026-12-20, commit 1ab38aa      6_final      +28.5    0        +13.6    0        0         11,052   ``04_power_grid_and_final.rst``
+4s  sign-off of run 4 (partial)     extracted    pass     0        +9.1     n/a      0         11,052   ``04_power_grid_and_final.rst``
 === =============================== ============ ======== ======== ======== ======== ========= ======== ============================

@@ -11,11 +11,30 @@ on ASAP7 at 1.1 GHz with 23 memory macros.
 
 ![Routed layout](doc/images/hallway_ftb_layout.png)
 
-@STATUS@
+**Status.** Not signed off. The whole sign-off run of run 4 passed every check that had finished when this commit was made (lock, rebuilt, placement, size, design, structure, grid, bench, macros, crossings, equiv, lvs, parasitics, slack, corners, coverage, routing, power, gatesim, exceptions, clocks, constrained, sdc) except `electrical`, whose three items are listed in `signoff/pending`; mutants, drc, ir, rtl and the record had not finished. The RTL is frozen at commit 0aa7f94 and the outline with
+it. Open items stand in `signoff/pending`, each with its figure.
+Each figure names its run in `runs/README.rst` where it is not from run 4
+(commit 1ab38aa, frozen RTL and outline, new power grid).
 
 ## Targets and results
 
-@TARGETS@
+| Target | Specification | Result | Source |
+|---|---|---|---|
+| clk_core | 1.1 GHz at SS, 0.63 V, 100 C; 30 ps setup and 10 ps hold uncertainty; 5% OCV | setup slack +36.9 (run 3s) ps, hold slack +8.8 (run 3s; +9.1 at FF in run 4) ps, worst of SS, TT and FF in both modes | sign-off `slack` |
+| pclk | 100 MHz, asynchronous, 300 ps setup uncertainty | met; crossings bounded and listed | sign-off `slack`, `crossings` |
+| Modes | `func` and scan `shift` at 100 MHz, at SS and FF | both timed at SS, TT and FF | sign-off `corners` |
+| Size | about 80,000 cells, corrected to the measured size (the micro-buffer at its planned 96 entries) | 49,527 synthesized, 63,176 (run 4) placed without fill | sign-off `size`, `placement` |
+| Memories | 23 SRAMs | 16 `fakeram_256x64` and 7 `fakeregfile_64x64` | floorplan check |
+| Cell list | no instance outside the list | 0 outside, in the routed netlist | `make check-cells` |
+| SLVT share | at most 35% of cells | 16.1% | `make check-cells` |
+| Utilization | 62% at RTL freeze | 62% of the scan netlist plus macros fixes the outline; 66.3 (run 4)% placed | floorplan check, sign-off `placement` |
+| Outline | 4.5:1 strip | core 402.786 x 89.640 um, die 407.106 x 93.960 um | `flow/config.tcl` |
+| Layers | signals M1 to M7, power on M8 and M9 | routed on M2 to M7, grid on M1, M2 and M5 to M9 | sign-off `routing` |
+| Static IR drop | at most 2% on VDD and VSS | 1.24% on VDD, 1.27% on VSS at 139.5 (the new grid on a trial layout of the frozen netlist; run 3 read 5.33% on the old grid) mW | sign-off `ir` |
+| Throughput | 1,000 per 1,000 cycles on enqueue, fetch and prefetch | 1,000, 1,000 and 1,000 | sign-off `bench`, `goals` |
+| Verification | bench, coverage 90%, mutants 85% and 70% | lines 99.7%, branches 97.5% (run 3s; 100% and 99.4% with the extended bench); mutants 27 of 30 and 15 of 20 with the extended bench (bars 26 and 14) | sign-off `coverage`, `mutants` |
+| Scan | 15 clk_core chains within 5%, one pclk chain | 15 chains of 1,111 to 1,112 flops (0.09%), one of 90; all shift | `make check-scan` |
+| Equivalence | routed netlist equal to the RTL | proved | sign-off `equiv`, `rtl`; `make eqcheck` |
 
 ## Building
 
@@ -42,7 +61,7 @@ the `signoff` command, which is the project's sign-off.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | Testbench, macro simulation models and open bench items (`tb/pending`) |
+| `tb/` | Testbench and macro simulation models |
 | `model/` | Python reference model and the generator of the directed cases |
 | `tests/` | Directed cases (`tests/cases/`), the unit bench of the APB slave and the check benches |
 | `constraints/` | SDC for the `func` and `shift` modes |

@@ -97,3 +97,8 @@ min = 1000
 [[goal]]
 figure = "bench_prefetch_per_kcycle"
 min = 1000
+
+# outline frozen with the RTL at 62% utilization, 4.5:1: die 407.106 x 93.960 um
+[[goal]]
+figure = "die_area_um2"
+max = 38252

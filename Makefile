@@ -44,7 +44,7 @@ model:
 	$(PYTHON) model/gen_cases.py
 
 # Hold a netlist to the cell list and the SLVT share
-CHECK_NETLIST ?= $(LAYOUT_DIR)/6_final.v
+CHECK_NETLIST ?= $(LAYOUT_DIR)/$(FINAL_STAGE).v
 check-cells: $(CELL_DIR)/allowed_cells.txt
 	$(PYTHON) scripts/check_cells.py --allowed $(CELL_DIR)/allowed_cells.txt $(CHECK_NETLIST)
 
@@ -75,18 +75,18 @@ ci-checks:
 
 # Full sign-off from a clean checkout, then the project's own checks; every step runs,
 # and the target fails if any of them failed
-signoff: $(LAYOUT_DIR)/6_final.gds layout-views
+signoff: $(LAYOUT_DIR)/$(FINAL_STAGE).gds layout-views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) check-scan NETLIST=$(CHECKS_DIR)/netlists/6_final.v || status=1; \
-	$(MAKE) check-reset RESET_NETLIST=$(CHECKS_DIR)/netlists/6_final.v || status=1; \
-	$(MAKE) check-cells CHECK_NETLIST=$(LAYOUT_DIR)/6_final.v || status=1; \
-	$(MAKE) check-floorplan CHECK_DEF=$(LAYOUT_DIR)/6_final.def || status=1; \
-	$(MAKE) eqcheck EQ_NETLIST=$(LAYOUT_DIR)/6_final.v EQ_NAME=final || status=1; \
+	$(MAKE) check-scan NETLIST=$(CHECKS_DIR)/netlists/$(FINAL_STAGE).v || status=1; \
+	$(MAKE) check-reset RESET_NETLIST=$(CHECKS_DIR)/netlists/$(FINAL_STAGE).v || status=1; \
+	$(MAKE) check-cells CHECK_NETLIST=$(LAYOUT_DIR)/$(FINAL_STAGE).v || status=1; \
+	$(MAKE) check-floorplan CHECK_DEF=$(LAYOUT_DIR)/$(FINAL_STAGE).def || status=1; \
+	$(MAKE) eqcheck EQ_NETLIST=$(LAYOUT_DIR)/$(FINAL_STAGE).v EQ_NAME=final || status=1; \
 	echo "signoff: own checks and sign-off ended with status $$status"; exit $$status
 
 # Hand-off views
-handoff: $(LAYOUT_DIR)/6_final.gds layout-views
+handoff: $(LAYOUT_DIR)/$(FINAL_STAGE).gds layout-views
 
 clean:
 	rm -rf build/*

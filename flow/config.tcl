@@ -145,10 +145,18 @@ set scan_enable_port scan_en
 set scan_balance 0.05
 set scan_end_exclude {*stage1*}
 
+# Ports that the clock tree buffers, and the buffer of every other port
+set clock_ports {clk_core pclk}
+set port_buffer_cell BUFx2_ASAP7_75t_R
+
 # Placement and repair; a density above the kit's 0.60 keeps the micro-buffer's next-block loop short
 set routing_layers_signal M2-M7
 set routing_layers_clock M4-M7
 set place_density 0.75
+
+# Placement regions as {name from to kind pattern}: a span of the core's width in shares, west to east,
+# and its cells, either the registers behind input ports or instances by name
+set placement_regions {}
 set setup_margin 0
 
 # Checks of the placed design against these settings

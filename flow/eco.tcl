@@ -68,15 +68,19 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Make the listed edits, or else repair setup and hold
+# Make the listed edits, or else repair what is left after routing
+# The default round repairs slew, load and fanout, puts back any port buffer that is missing, and
+# pads only the ends that miss setup or hold, so that the change stays small.
 global_route -start_incremental
 if {[info exists ::env(LAYOUT_ECO_EDITS)] && $::env(LAYOUT_ECO_EDITS) ne ""} {
     puts "eco: sourcing the edits in $::env(LAYOUT_ECO_EDITS)"
     source $::env(LAYOUT_ECO_EDITS)
 } else {
-    # Pad only the ends that miss the margin, so that the change stays small
     set hold_margin 10
-    puts "eco: repairing setup, then hold with $hold_margin ps in hand"
+    puts "eco: repairing slew, load and fanout, the port buffers, then setup and hold with $hold_margin ps in hand"
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    repair_design
+    buffer_every_port $port_buffer_cell
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 }
@@ -107,8 +111,13 @@ if {$markers > 0 || $faults > 0} {
     error "eco: $markers router violations and $faults wiring faults left, see $report_dir/7_eco_drc.rpt"
 }
 save_stage 7_eco
+set physical_masters [lsort -unique [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP} ? [[$inst getMaster] getName] : [continue]}
+}]]
+write_verilog -remove_cells $physical_masters $layout_dir/7_eco.v
+write_sdc $layout_dir/7_eco.sdc
 
-# Report the timing on a fresh extraction
+# Report the timing and the electrical checks on a fresh extraction
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $layout_dir/7_eco.spef
 foreach corner [dict keys $corners] {
@@ -120,3 +129,4 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -2,10 +2,73 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+# Find the registers that take an input port's bit through buffers and inverters alone
+proc input_registers {pattern} {
+    set block [ord::get_db_block]
+    set registers {}
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set nets [list [$bterm getNet]]
+        while {$nets ne {}} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[is_flop_master $master] || [string match SDF* $master]} {
+                    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
+                        dict set registers [$inst getName] $inst
+                    }
+                } elseif {[regexp {^(BUF|INV)} $master]} {
+                    lappend nets [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+    }
+    return [dict values $registers]
+}
+
+# Keep groups of cells within a span of the core's width
+proc place_regions {regions} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    foreach region $regions {
+        lassign $region name from to kind pattern
+        if {$kind eq "inputs"} {
+            set insts [input_registers $pattern]
+        } else {
+            set insts [lmap inst [$block getInsts] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}]
+        }
+        if {$insts eq {}} {
+            error "place: region $name holds no cell"
+        }
+        set x_from [expr {[$core xMin] + round($from * [$core dx])}]
+        set x_to [expr {[$core xMin] + round($to * [$core dx])}]
+        set db_region [odb::dbRegion_create $block $name]
+        $db_region setRegionType INCLUSIVE
+        odb::dbBox_create $db_region $x_from [$core yMin] $x_to [$core yMax]
+        set group [odb::dbGroup_create $db_region $name]
+        foreach inst $insts {
+            $group addInst $inst
+        }
+        puts [format "place: region %s holds %d cells within x %.1f to %.1f um" $name [llength $insts] \
+            [expr {$x_from / 1000.0}] [expr {$x_to / 1000.0}]]
+    }
+}
+
 switch $::env(LAYOUT_STEP) {
     global {
         # Place before stitching, so that the chains can follow the placement
         load_stage 3_scan_swap
+        place_regions $placement_regions
         global_placement -timing_driven -routability_driven -density $place_density
         save_stage 3_global_place
     }
@@ -14,6 +77,7 @@ switch $::env(LAYOUT_STEP) {
         load_stage 3_scan_stitch
         estimate_parasitics -placement
         buffer_ports -inputs -outputs
+        buffer_every_port $port_buffer_cell
         repair_design
         detailed_placement
         check_placement

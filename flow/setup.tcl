@@ -86,6 +86,12 @@ proc read_timing {} {
         set_layer_rc -layer $layer -resistance $resistance
     }
     read_sdc $::sdc_file
+
+    # Free the scan enable in the layout
+    # Both modes hold it by case analysis, which hides its tree's slew from repair and the scan
+    # paths from hold repair. It has no input delay, so its own paths stay untimed.
+    unset_case_analysis [get_ports $::scan_enable_port]
+
     set early [expr {1.0 - $::derate_cells_nets}]
     set late [expr {1.0 + $::derate_cells_nets}]
     set_timing_derate -early -cell_delay $early
@@ -196,4 +202,54 @@ proc scan_twin {master_name} {
 # Tell whether a master is a register that scan must replace
 proc is_flop_master {master_name} {
     return [regexp {^(DFF|DHL|DLL)} $master_name]
+}
+
+# Buffer every digital port that has no buffer of its own, and keep the port buffers
+# buffer_ports leaves out inputs under case analysis and some inputs that only exceptions time, and
+# timing repair can remove a port buffer to shorten a path. Each port net is kept from repair, so
+# that its buffer stays to the routed database.
+proc buffer_every_port {buffer_cell} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $::clock_ports} {
+            continue
+        }
+        set name [$bterm getName]
+        set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+        if {$cells eq {}} {
+            puts "setup: port $name is unread and gets no buffer"
+            continue
+        }
+        if {[llength $cells] != 1 || ![string match BUF* [lindex $cells 0]]} {
+            set port_net [get_nets -of_objects [get_ports $name]]
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                set driver {}
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver $iterm
+                    }
+                }
+                if {$driver eq {}} {
+                    error "setup: output port $name has no driver"
+                }
+                # An output gets its buffer after the driver, and the other loads go back to the driver
+                set others [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+                insert_buffer -buffer_cell $buffer_cell -net $port_net \
+                    -buffer_name port_buffer -net_name ${name}_driver
+                foreach iterm $others {
+                    $iterm disconnect
+                    $iterm connect [$driver getNet]
+                }
+            } else {
+                insert_buffer -buffer_cell $buffer_cell -net $port_net \
+                    -buffer_name port_buffer -net_name ${name}_buffered
+            }
+            puts "setup: buffered port $name, which had [llength $cells] loads or drivers ([join [lsort -unique $cells] { }])"
+            incr added
+        }
+        [$bterm getNet] setDoNotTouch 1
+    }
+    puts "setup: $added port buffers added, every port net kept from repair"
 }

@@ -34,22 +34,26 @@ $(LAYOUT_DIR)/6_final.gds: SHELL := /bin/bash
 $(LAYOUT_DIR)/6_final.gds: $(call content,scripts/merge_gds.py) $(LAYOUT_DIR)/6_final.odb
 	$(call layout_gds,$(LAYOUT_DIR)/6_final.def,$@,6_final_gds)
 
+# The last stage's database is the final one, which sign-off judges and the views come from
+FINAL_STAGE ?= 7_eco
+$(LAYOUT_VIEWS)/%: export LAYOUT_FINAL_STAGE = $(FINAL_STAGE)
+
 # One session for each view, so that no corner sees another's libraries
 $(LAYOUT_VIEWS)/%: SHELL := /bin/bash
-$(LAYOUT_VIEWS)/$(LAYOUT_TOP).lef: $(call content,flow/views.tcl) $(LAYOUT_DIR)/6_final.odb
+$(LAYOUT_VIEWS)/$(LAYOUT_TOP).lef: $(call content,flow/views.tcl) $(LAYOUT_DIR)/$(FINAL_STAGE).odb
 	$(call layout_stage,flow/views.tcl,abstract,views_abstract)
 
-$(LAYOUT_VIEWS)/$(LAYOUT_TOP)_SS.lib: $(call content,flow/views.tcl) $(LAYOUT_DIR)/6_final.odb
+$(LAYOUT_VIEWS)/$(LAYOUT_TOP)_SS.lib: $(call content,flow/views.tcl) $(LAYOUT_DIR)/$(FINAL_STAGE).odb
 	$(call layout_stage,flow/views.tcl,slow,views_slow)
 
-$(LAYOUT_VIEWS)/$(LAYOUT_TOP)_FF.lib: $(call content,flow/views.tcl) $(LAYOUT_DIR)/6_final.odb
+$(LAYOUT_VIEWS)/$(LAYOUT_TOP)_FF.lib: $(call content,flow/views.tcl) $(LAYOUT_DIR)/$(FINAL_STAGE).odb
 	$(call layout_stage,flow/views.tcl,fast,views_fast)
 
-# ECO on the routed layout: ECO_SPEF_DIR names sign-off's parasitics (SS.spef, FF.spef),
-# ECO_EDITS a Tcl file of edits that takes the place of timing repair
+# ECO on the routed layout, the last stage: it repairs what routing left, or makes the edits in
+# ECO_EDITS; ECO_SPEF_DIR names sign-off's parasitics (SS.spef, FF.spef) to time it on
 $(LAYOUT_DIR)/7_eco.odb: export LAYOUT_ECO_SPEF_DIR = $(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR)))
 $(LAYOUT_DIR)/7_eco.odb: export LAYOUT_ECO_EDITS = $(if $(ECO_EDITS),$(abspath $(ECO_EDITS)))
-$(LAYOUT_DIR)/7_eco.odb: $(call content,flow/eco.tcl) $(LAYOUT_DIR)/6_final.odb $(ECO_EDITS)
+$(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/7_eco.v &: $(call content,flow/eco.tcl) $(LAYOUT_DIR)/6_final.odb $(ECO_EDITS)
 	$(call layout_stage,flow/eco.tcl,eco,7_eco)
 
 $(LAYOUT_DIR)/7_eco.gds: SHELL := /bin/bash
@@ -60,7 +64,7 @@ $(LAYOUT_DIR)/7_eco.gds: $(call content,scripts/merge_gds.py) $(LAYOUT_DIR)/7_ec
 layout-cts: $(LAYOUT_DIR)/4_cts.odb
 layout-route: $(LAYOUT_DIR)/5_route.odb
 layout-final: $(LAYOUT_DIR)/6_final.odb
-layout-gds: $(LAYOUT_DIR)/6_final.gds
+layout-gds: $(LAYOUT_DIR)/$(FINAL_STAGE).gds
 layout-views: $(LAYOUT_VIEWS)/$(LAYOUT_TOP).lef $(LAYOUT_VIEWS)/$(LAYOUT_TOP)_SS.lib $(LAYOUT_VIEWS)/$(LAYOUT_TOP)_FF.lib
 layout-eco: $(LAYOUT_DIR)/7_eco.odb
 layout-eco-gds: $(LAYOUT_DIR)/7_eco.gds
@@ -72,8 +76,8 @@ $(LAYOUT_DIR)/reports/5_route_gate.rpt: $(call content,flow/gate.tcl) $(LAYOUT_D
 	$(call layout_stage,flow/gate.tcl,gate,5_route_gate)
 
 # Draw the routed layout from its DEF
-$(LAYOUT_DIR)/hallway_ftb_routed.png: $(call content,flow/image.tcl) $(LAYOUT_DIR)/6_final.odb
-	$(LAYOUT_ENV) LAYOUT_IMAGE=$(abspath $@) LAYOUT_IMAGE_DEF=$(abspath $(LAYOUT_DIR))/6_final.def QT_QPA_PLATFORM=offscreen \
+$(LAYOUT_DIR)/hallway_ftb_routed.png: $(call content,flow/image.tcl) $(LAYOUT_DIR)/$(FINAL_STAGE).odb
+	$(LAYOUT_ENV) LAYOUT_IMAGE=$(abspath $@) LAYOUT_IMAGE_DEF=$(abspath $(LAYOUT_DIR))/$(FINAL_STAGE).def QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -exit flow/image.tcl > $(LAYOUT_DIR)/logs/image_routed.log 2>&1 \
 		|| (tail -20 $(LAYOUT_DIR)/logs/image_routed.log; exit 1)
 

@@ -27,11 +27,12 @@ $(STAMP_DIR)/%.sha: % FORCE
 FORCE:
 
 include tools/synth.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 include tools/sim.mk
 include tools/layout.mk
 include tools/route.mk
 include tools/checks.mk
+include tools/tools.mk
 
 # Generate the yield-approved cell list
 cells: $(CELL_DIR)/dont_use_cells.txt
@@ -67,7 +68,7 @@ ci-early: $(LAYOUT_DIR)/3_repair.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_repair.def --out build/ci/early -j $(SIGNOFF_CORES)
 
 ci-equiv:
-	$(MAKE) eqcheck EQ_NETLIST=$(LAYOUT_DIR)/5_route.v EQ_NAME=route
+	$(MAKE) equiv EQ_NETLIST=$(LAYOUT_DIR)/5_route.v EQ_NAME=route
 
 ci-checks:
 	$(MAKE) check-floorplan CHECK_DEF=$(LAYOUT_DIR)/3_repair.def
@@ -82,7 +83,7 @@ signoff: $(LAYOUT_DIR)/6_final.gds layout-views
 	$(MAKE) check-reset RESET_NETLIST=$(CHECKS_DIR)/netlists/6_final.v || status=1; \
 	$(MAKE) check-cells CHECK_NETLIST=$(LAYOUT_DIR)/6_final.v || status=1; \
 	$(MAKE) check-floorplan CHECK_DEF=$(LAYOUT_DIR)/6_final.def || status=1; \
-	$(MAKE) eqcheck EQ_NETLIST=$(LAYOUT_DIR)/6_final.v EQ_NAME=final || status=1; \
+	$(MAKE) equiv EQ_NETLIST=$(LAYOUT_DIR)/6_final.v EQ_NAME=final || status=1; \
 	echo "signoff: own checks and sign-off ended with status $$status"; exit $$status
 
 # Hand-off views

@@ -34,7 +34,7 @@ Each figure names its run in `runs/README.rst` where it is not from run 4
 | Throughput | 1,000 per 1,000 cycles on enqueue, fetch and prefetch | 1,000, 1,000 and 1,000 | sign-off `bench`, `goals` |
 | Verification | bench, coverage 90%, mutants 85% and 70% | lines 99.7%, branches 97.5% (run 3s; 100% and 99.4% with the extended bench); mutants 27 of 30 and 15 of 20 with the extended bench (bars 26 and 14) | sign-off `coverage`, `mutants` |
 | Scan | 15 clk_core chains within 5%, one pclk chain | 15 chains of 1,111 to 1,112 flops (0.09%), one of 90; all shift | `make check-scan` |
-| Equivalence | routed netlist equal to the RTL | proved | sign-off `equiv`, `rtl`; `make eqcheck` |
+| Equivalence | routed netlist equal to the RTL | proved | sign-off `equiv`, `rtl`; `make equiv` |
 
 ## Building
 
@@ -50,7 +50,7 @@ the `signoff` command, which is the project's sign-off.
 | `make layout-place` | Floorplan, power grid, scan and placement, with the layout picture |
 | `make layout-gds layout-views` | Clock tree, routing, fill, GDS and the hand-off views |
 | `make signoff` | Every level from a clean checkout to GDS, then the whole sign-off run |
-| `make sim-verilator`, `make sim-poppy` | The testbench runs in either simulator |
+| `make sim`, `make sim-verilator` | The testbench runs in four states, or in Verilator |
 | `make check-scan`, `make check-reset` | Scan shift through every chain, and the four-state reset check |
 | `make model` | Regenerates the directed cases from the reference model |
 

@@ -17,7 +17,7 @@ SIM_RUNS ?= $(shell python3 -c 'import json; print(";".join(json.load(open("desi
 SIM_VERILATOR_FLAGS ?= --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY
 
-.PHONY: sim-verilator sim-verilator-build sim-poppy sim-list
+.PHONY: sim sim-verilator sim-verilator-build sim-list
 
 sim-list:
 	@echo "files: $(SIM_FILES) $(SIM_CELLS)"
@@ -49,7 +49,7 @@ sim-verilator: sim-verilator-build
 	done; printf 'sim: all runs %.2f s\n' "$$total"; exit $$status
 
 # Poppy compiles and runs each entry at once, in four states
-sim-poppy: $(SIM_DIR)/files.f
+sim: $(SIM_DIR)/files.f
 	@status=0; runs='$(SIM_RUNS)'; IFS=';'; for run in $$runs; do \
 	  name=$$(echo $$run | sed 's/^ *+//; s/ *+/,/g'); \
 	  log=$(SIM_DIR)/poppy_$$(echo $$name | tr '=,' '__').log; \

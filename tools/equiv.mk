@@ -54,14 +54,14 @@ endef
 # Prove the synthesized netlist against the RTL directly. Prove a layout netlist in two steps, the
 # synthesized netlist against the RTL and the layout netlist against the synthesized one with registers
 # paired by name: a direct proof of the routed netlist found no register relation in 13 minutes.
-.PHONY: eqcheck
-eqcheck: SHELL := /bin/bash
+.PHONY: equiv
+equiv: SHELL := /bin/bash
 ifeq ($(abspath $(EQ_NETLIST)),$(abspath $(EQ_BASE_NETLIST)))
-eqcheck: $(EQ_REFERENCE) $(EQ_NETLIST) $(call content,tools/eqcheck.job)
+equiv: $(EQ_REFERENCE) $(EQ_NETLIST) $(call content,tools/eqcheck.job)
 	$(call eq_copy,$(EQ_NETLIST),$(EQ_SUB))
 	$(call eq_prove,$(EQ_SUB),RTL,$(EQ_REFERENCE_ITEM))
 else
-eqcheck: $(EQ_REFERENCE) $(EQ_BASE_NETLIST) $(EQ_NETLIST) $(call content,tools/eqcheck.job)
+equiv: $(EQ_REFERENCE) $(EQ_BASE_NETLIST) $(EQ_NETLIST) $(call content,tools/eqcheck.job)
 	$(call eq_copy,$(EQ_BASE_NETLIST),$(EQ_BASE_SUB))
 	$(call eq_prove,$(EQ_BASE_SUB),RTL,$(EQ_REFERENCE_ITEM))
 	$(call eq_copy,$(EQ_NETLIST),$(EQ_SUB))

@@ -9,7 +9,23 @@ prefetch walker, the update unit and the redirect logic each read the queue
 through their own register-file copy. The block is `hallway_ftb`, built flat
 on ASAP7 at 1.1 GHz with 23 memory macros.
 
-![Routed layout](doc/images/hallway_ftb_layout.png)
+![Placed layout](doc/images/hallway_ftb_layout.png)
+
+The placed layout at RTL freeze (stage 3_repair of commit ad12a22), north up,
+with the power grid hidden. The 16 FTB SRAMs stand along the north edge,
+labelled by bank and way (B0 W0 to B3 W3). The seven FTQ regfiles stand on the
+south edge, labelled by the copy that reads them (P prefetch, R redirect,
+U update, F fetch), with l and h for the low and high halves. The cells of each
+unit have their own colour: green for the micro-buffer, yellow for the main FTB
+logic, cyan for target generation, magenta for the FTQ, red for the prefetch
+walker, dark green for the update unit, purple for the override check and blue
+for the APB registers and counters. Synthesis leaves about two thirds of the
+cells without their unit's name, so the picture gives each of those the unit of
+most of its neighbours, and the 1 to 2% that have no named neighbour stay grey.
+`make layout-image` draws it, and `make layout-image-routed` draws the final
+layout with its signal wires on M2 to M7. `doc/images/hallway_ftb_routed.png`
+shows the routed stage of the same commit (5_route), before the fill, which
+the picture leaves out.
 
 **Status.** Not signed off. The whole sign-off run of run 4 passed every check that had finished when this commit was made (lock, rebuilt, placement, size, design, structure, grid, bench, macros, crossings, equiv, lvs, parasitics, slack, corners, coverage, routing, power, gatesim, exceptions, clocks, constrained, sdc) except `electrical`, whose three items are listed in `signoff/pending`; mutants, drc, ir, rtl and the record had not finished. The RTL is frozen at commit 0aa7f94 and the outline with
 it. Open items stand in `signoff/pending`, each with its figure.

@@ -712,12 +712,13 @@ performed in the core domain between the core reset and that point.
    * - Case
      - Outcome
    * - An access in progress when ``rst_core_n`` falls
-     - It ends by F5, with ``apb_pslverr`` and ``apb_prdata`` 0. The one
-       exception is a fall less than one ``pclk`` cycle before the edge at
-       which ``apb_pready`` would rise for a normal end. The order is then
-       free, and the access can end normally, with the value from before
-       the reset. A write that ends normally took effect before the reset,
-       which then returns the register to its reset value.
+     - It ends by F5, with ``apb_pslverr`` and ``apb_prdata`` 0, unless
+       ``apb_pready`` would rise at F1 or F2 for a normal end. Because the
+       pclk side sees the flag from F2 at the earliest, such an access ends
+       normally, with the value from before the reset. When ``apb_pready``
+       would rise at F3, the order is free. A write that ends normally took
+       effect before the reset, which then returns the register to its reset
+       value.
    * - An access whose access phase begins after ``rst_core_n`` falls and
        before the later of F6 and R2
      - It ends with ``apb_pslverr`` and has no effect, by F5 when it begins

@@ -834,17 +834,18 @@ drops the request. The core half drops the acknowledge once it sees the
 request low, and the pclk half raises no new request until it has seen the
 acknowledge low. The command and the response stay stable while they are
 read, and cross without synchronizers. Their delay is bounded in the
-constraints. Only the request and the acknowledge cross through ``sync_2ff``
-wrappers, together with the core reset flag below.
+constraints. The response has no reset and changes only as the acknowledge
+rises, because the pclk half can be sampling it as a core reset begins. Only
+the request and the acknowledge cross through ``sync_2ff`` wrappers, together
+with the core reset flag below.
 
-Every core reset sets a sticky flag in the core half, and resets the
-response to an error with read data 0. The core half performs no access while
-the flag is set. The flag crosses to the pclk half through two flops. While
-the pclk half sees it, it answers every new access after one wait state with
-``apb_pslverr``, and ends an access that is waiting the same way. When it is
-idle, it sends a clear command over the handshake, which the core half
-performs once it is out of reset. That clears the flag, and later accesses
-proceed normally. So an access that overlaps a core reset is never performed
+Every core reset sets a sticky flag in the core half. The core half performs
+no access while the flag is set. The flag crosses to the pclk half through
+two flops. While the pclk half sees it, it answers every new access after
+one wait state with ``apb_pslverr``, and ends an access that is waiting the
+same way. When it is idle, it sends a clear command over the handshake, which
+the core half performs once it is out of reset. That clears the flag, and
+later accesses proceed normally. So an access that overlaps a core reset is never performed
 after the reset, and a write performed before it is undone by the reset.
 
 At the specification's clocks an access takes exactly 5 wait states when no
@@ -883,9 +884,10 @@ Core reset alone
    valid and ready output is low from the pin's fall until 2 cycles after its
    rise. The loop starts no block until the first backend redirect, which
    names slot 63. An APB access that overlaps the reset completes with
-   ``apb_pslverr``, or normally when its response was taken before the reset
-   reached it. After its reset the core half performs no access until the
-   pclk half has cleared the reset flag.
+   ``apb_pslverr``, or normally, with the value from before the reset, when
+   the pclk half sees its acknowledge before it sees the reset flag. After
+   its reset the core half performs no access until the pclk half has
+   cleared the reset flag.
 
 APB reset alone
    The pclk half returns to idle. The core registers and counters keep their

@@ -184,12 +184,11 @@ module ftb_apb_core (
   end
 
   // Register the response
-  // The error bit resets to 1, so a response wiped by a core reset reads as an error.
+  // The response has no reset and changes only as the acknowledge rises. A reset that changed it
+  // while the pclk side samples it could mix old and cleared bits, and the slave itself answers an
+  // access that a core reset ends.
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
-      response_data_q  <= '0;
-      response_error_q <= 1'b1;
-    end else if (perform) begin
+    if (perform && !core_reset) begin
       response_data_q  <= read_value;
       response_error_q <= !mapped || (command_write_q && read_only_hit);
     end

@@ -6,9 +6,10 @@ The architecture was reviewed before design work by working concrete cases
 through it: area and pins against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Only faults that could be shown with a failing case were kept. Rows
-R1 to R17 are those faults. Rows C1 to C5 are five further cases. Every fix
-below is part of the HALLWAY-FTB block specification or the HALLWAY-FTB
-interface specification.
+R1 to R17 are those faults. Rows C1 to C5 are five further cases. Row D1
+was found later, in a review of the RTL's reset handling. Every fix below is
+part of the HALLWAY-FTB block specification or the HALLWAY-FTB interface
+specification.
 
 A bench entry names the testbench run by its plusargs and the case label
 inside that run. The other entries name a run record or a check.
@@ -226,3 +227,19 @@ inside that run. The other entries name a run record or a check.
        restored on every override and redirect.
      - bench run test=directed, case C5 (a call to a one-block function,
        and a call on a path that an override squashes)
+   * - D1
+     - ``rst_core_n`` falls in the ``clk_core`` cycle in which the pclk side
+       captures a read's response, after its synchronized acknowledge. The
+       synchronized core reset clears the response word and sets its error
+       bit at a ``clk_core`` edge inside the capture window, so the read can
+       end with a word that mixes old and cleared bits, or with an error bit
+       and data from different values.
+     - serious
+     - The response word and its error bit have no reset and change only as
+       the acknowledge rises. The slave itself answers an access that a core
+       reset ends, with ``apb_pslverr`` and ``apb_prdata`` 0. An access whose
+       ``apb_pready`` would rise at the first or second ``pclk`` edge after
+       the fall ends normally, with the value from before the reset, and at
+       the third the order is free.
+     - bench run test=reset, case D1 reset in each cycle of a read's
+       handshake, and the APB slave's unit bench

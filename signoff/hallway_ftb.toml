@@ -81,7 +81,7 @@ reason = "the command is held stable in pclk from before the request rises until
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.u_core.response_data_q", "u_apb.u_core.response_error_q"]
-reason = "the response is held stable in clk_core while the acknowledge is high, and the slave captures it on the synchronized acknowledge"
+reason = "the response has no reset and changes in clk_core only as the acknowledge rises, so it is stable from the acknowledge until the slave captures it on the synchronized acknowledge and drops the request, also across a core reset"
 
 # hand-off views, rebuilt by make layout-views
 [[rebuilt]]

@@ -6,6 +6,8 @@ TOP := hallway_ftb
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_CORES ?= 8
+# The full run renews runs/signoff.csv, which is then committed
+SIGNOFF_FLAGS ?= --record
 CELL_DIR ?= build/synth/cells
 
 .PHONY: all test ci-function ci-flow ci-early ci-equiv ci-checks signoff signoff-only \
@@ -78,7 +80,7 @@ ci-checks:
 # and the target fails if any of them failed
 signoff: $(LAYOUT_DIR)/$(FINAL_STAGE).gds layout-views
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) check-scan NETLIST=$(CHECKS_DIR)/netlists/$(FINAL_STAGE).v || status=1; \
 	$(MAKE) check-reset RESET_NETLIST=$(CHECKS_DIR)/netlists/$(FINAL_STAGE).v || status=1; \
 	$(MAKE) check-cells CHECK_NETLIST=$(LAYOUT_DIR)/$(FINAL_STAGE).v || status=1; \

@@ -82,11 +82,95 @@ signoff: $(LAYOUT_DIR)/6_final.gds layout-views
 	$(MAKE) check-reset RESET_NETLIST=$(CHECKS_DIR)/netlists/6_final.v || status=1; \
 	$(MAKE) check-cells CHECK_NETLIST=$(LAYOUT_DIR)/6_final.v || status=1; \
 	$(MAKE) check-floorplan CHECK_DEF=$(LAYOUT_DIR)/6_final.def || status=1; \
+	$(MAKE) check-abstract || status=1; \
 	$(MAKE) eqcheck EQ_NETLIST=$(LAYOUT_DIR)/6_final.v EQ_NAME=final || status=1; \
 	echo "signoff: own checks and sign-off ended with status $$status"; exit $$status
 
-# Hand-off views
-handoff: $(LAYOUT_DIR)/6_final.gds layout-views
+# Hand-off views from the final stage, which the ECO stage will replace
+FINAL_STAGE ?= 6_final
+FINAL_DB = $(LAYOUT_DIR)/$(FINAL_STAGE).odb
+LAYOUT_VIEWS = $(LAYOUT_DIR)/views
+HANDOFF_DIR ?= build/handoff
+PROCESSES = SS FF
+MODES = func shift
+
+# Write each view in a session of its own, so that no corner sees another's libraries
+$(LAYOUT_VIEWS)/%: SHELL := /bin/bash
+$(LAYOUT_VIEWS)/%: export LAYOUT_FINAL_STAGE = $(FINAL_STAGE)
+
+$(LAYOUT_VIEWS)/$(TOP).lef: $(call content,flow/views.tcl) $(FINAL_DB)
+	$(call layout_stage,flow/views.tcl,abstract,views_abstract)
+
+$(LAYOUT_VIEWS)/$(TOP)_%.spef: $(call content,flow/views.tcl) $(FINAL_DB)
+	$(call layout_stage,flow/views.tcl,spef_$*,views_spef_$*)
+
+$(LAYOUT_VIEWS)/$(TOP)_%.lib: $(call content,flow/views.tcl $(LAYOUT_SDC)) $(LAYOUT_VIEWS)/$(TOP)_%.spef
+	$(call layout_stage,flow/views.tcl,lib_$*,views_lib_$*)
+
+$(LAYOUT_VIEWS)/$(TOP)_func_%.sdc: $(call content,flow/views.tcl flow/standalone_sdc.tcl constraints/func.sdc) \
+		$(LAYOUT_VIEWS)/$(TOP)_%.spef
+	$(call layout_stage,flow/views.tcl,sdc_func_$*,views_sdc_func_$*)
+
+$(LAYOUT_VIEWS)/$(TOP)_shift_%.sdc: $(call content,flow/views.tcl flow/standalone_sdc.tcl constraints/shift.sdc) \
+		$(LAYOUT_VIEWS)/$(TOP)_%.spef
+	$(call layout_stage,flow/views.tcl,sdc_shift_$*,views_sdc_shift_$*)
+
+.PHONY: layout-views check-abstract check-abstract-cases
+layout-views: $(LAYOUT_VIEWS)/$(TOP).lef $(foreach process,$(PROCESSES),$(LAYOUT_VIEWS)/$(TOP)_$(process).lib)
+
+# The scan stitch stage writes the chain order beside its database
+$(LAYOUT_DIR)/scan_chains.json: $(LAYOUT_DIR)/3_scan_stitch.odb ;
+
+# Gather the views into one folder with a manifest of sizes, checksums and the commit
+HANDOFF_FILES = $(LAYOUT_DIR)/$(FINAL_STAGE).gds $(LAYOUT_DIR)/$(FINAL_STAGE).v $(LAYOUT_VIEWS)/$(TOP).lef \
+	$(foreach process,$(PROCESSES),$(LAYOUT_VIEWS)/$(TOP)_$(process).lib $(LAYOUT_VIEWS)/$(TOP)_$(process).spef \
+		$(foreach mode,$(MODES),$(LAYOUT_VIEWS)/$(TOP)_$(mode)_$(process).sdc)) \
+	$(LAYOUT_DIR)/scan_chains.json scripts/cell_list.py $(CELL_DIR)/allowed_cells.txt
+handoff: $(HANDOFF_FILES) FORCE
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/cells
+	cp $(LAYOUT_DIR)/$(FINAL_STAGE).gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(LAYOUT_DIR)/$(FINAL_STAGE).v $(HANDOFF_DIR)/$(TOP).v
+	cp $(filter $(LAYOUT_VIEWS)/%,$(HANDOFF_FILES)) $(LAYOUT_DIR)/scan_chains.json scripts/cell_list.py $(HANDOFF_DIR)/
+	cp $(CELL_DIR)/*.txt $(CELL_DIR)/*.tsv $(HANDOFF_DIR)/cells/
+	@commit=$$(git rev-parse HEAD); \
+	if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit="$$commit with uncommitted changes"; fi; \
+	{ \
+		echo "# $(TOP) hand-off from the $(FINAL_STAGE) layout of commit $$commit"; \
+		echo "# $(TOP).gds holds fakeram_256x64 and fakeregfile_64x64 as empty cells, since the kit has no layout for them."; \
+		echo "# The Liberty views are estimates where their arcs pass through those macros, whose timing is typical only."; \
+		echo "# The SS and FF parasitics come from the kit's one set of extraction rules, so their wires are the same."; \
+		echo "# Each SDC holds the port delays of one mode at one corner, at the final tree's mean clock arrival."; \
+		printf 'file\tbytes\tsha256\n'; \
+		cd $(HANDOFF_DIR) && find . -type f ! -name manifest.tsv | sed 's|^\./||' | LC_ALL=C sort | while read -r file; do \
+			printf '%s\t%s\t%s\n' "$$file" "$$(stat -c %s "$$file")" "$$(sha256sum "$$file" | cut -d ' ' -f 1)"; \
+		done; \
+	} > $(HANDOFF_DIR)/manifest.tsv.new
+	mv $(HANDOFF_DIR)/manifest.tsv.new $(HANDOFF_DIR)/manifest.tsv
+	@echo "handoff: $$(grep -c -v -e '^#' -e '^file' $(HANDOFF_DIR)/manifest.tsv) files in $(HANDOFF_DIR), listed in manifest.tsv"
+
+# Hold the abstract to the final layout
+CHECK_LEF ?= $(LAYOUT_VIEWS)/$(TOP).lef
+CHECK_ABSTRACT_DEF ?= $(LAYOUT_DIR)/$(FINAL_STAGE).def
+check-abstract: $(CHECK_LEF)
+	$(PYTHON) scripts/check_abstract.py --lef $(CHECK_LEF) --def $(CHECK_ABSTRACT_DEF)
+
+# Show that the abstract check passes on the built abstract and fails on each edit of it
+ABSTRACT_CASES_DIR = $(CHECKS_DIR)/abstract_cases
+check-abstract-cases: $(LAYOUT_VIEWS)/$(TOP).lef
+	@mkdir -p $(ABSTRACT_CASES_DIR)
+	@echo "check-abstract-cases: the built abstract must pass"
+	$(PYTHON) scripts/check_abstract.py --lef $(LAYOUT_VIEWS)/$(TOP).lef --def $(CHECK_ABSTRACT_DEF)
+	for edit in tests/cases/bad_abstract_*.awk; do \
+		case=$$(basename $$edit .awk); \
+		echo "check-abstract-cases: $$case must fail"; \
+		awk -f $$edit $(LAYOUT_VIEWS)/$(TOP).lef > $(ABSTRACT_CASES_DIR)/$$case.lef || exit 2; \
+		if cmp -s $(LAYOUT_VIEWS)/$(TOP).lef $(ABSTRACT_CASES_DIR)/$$case.lef; then \
+			echo "check-abstract-cases: $$edit changed nothing"; exit 1; \
+		fi; \
+		$(PYTHON) scripts/check_abstract.py --lef $(ABSTRACT_CASES_DIR)/$$case.lef --def $(CHECK_ABSTRACT_DEF); \
+		test $$? -eq 1 || exit 1; \
+	done
 
 clean:
 	rm -rf build/*

@@ -1,10 +1,9 @@
-# Layout with laypnr, from the clock tree to the hand-off views and the GDS
+# Layout with laypnr, from the clock tree to the GDS
 # Included after layout.mk, whose layout_stage runs one stage script.
 
 PYTHON ?= python3
 KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_TOP ?= hallway_ftb
-LAYOUT_VIEWS = $(LAYOUT_DIR)/views
 GDS_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
@@ -34,17 +33,6 @@ $(LAYOUT_DIR)/6_final.gds: SHELL := /bin/bash
 $(LAYOUT_DIR)/6_final.gds: $(call content,scripts/merge_gds.py) $(LAYOUT_DIR)/6_final.odb
 	$(call layout_gds,$(LAYOUT_DIR)/6_final.def,$@,6_final_gds)
 
-# One session for each view, so that no corner sees another's libraries
-$(LAYOUT_VIEWS)/%: SHELL := /bin/bash
-$(LAYOUT_VIEWS)/$(LAYOUT_TOP).lef: $(call content,flow/views.tcl) $(LAYOUT_DIR)/6_final.odb
-	$(call layout_stage,flow/views.tcl,abstract,views_abstract)
-
-$(LAYOUT_VIEWS)/$(LAYOUT_TOP)_SS.lib: $(call content,flow/views.tcl) $(LAYOUT_DIR)/6_final.odb
-	$(call layout_stage,flow/views.tcl,slow,views_slow)
-
-$(LAYOUT_VIEWS)/$(LAYOUT_TOP)_FF.lib: $(call content,flow/views.tcl) $(LAYOUT_DIR)/6_final.odb
-	$(call layout_stage,flow/views.tcl,fast,views_fast)
-
 # ECO on the routed layout: ECO_SPEF_DIR names sign-off's parasitics (SS.spef, FF.spef),
 # ECO_EDITS a Tcl file of edits that takes the place of timing repair
 $(LAYOUT_DIR)/7_eco.odb: export LAYOUT_ECO_SPEF_DIR = $(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR)))
@@ -56,12 +44,11 @@ $(LAYOUT_DIR)/7_eco.gds: SHELL := /bin/bash
 $(LAYOUT_DIR)/7_eco.gds: $(call content,scripts/merge_gds.py) $(LAYOUT_DIR)/7_eco.odb
 	$(call layout_gds,$(LAYOUT_DIR)/7_eco.def,$@,7_eco_gds)
 
-.PHONY: layout-cts layout-route layout-final layout-gds layout-views layout-eco layout-eco-gds
+.PHONY: layout-cts layout-route layout-final layout-gds layout-eco layout-eco-gds
 layout-cts: $(LAYOUT_DIR)/4_cts.odb
 layout-route: $(LAYOUT_DIR)/5_route.odb
 layout-final: $(LAYOUT_DIR)/6_final.odb
 layout-gds: $(LAYOUT_DIR)/6_final.gds
-layout-views: $(LAYOUT_VIEWS)/$(LAYOUT_TOP).lef $(LAYOUT_VIEWS)/$(LAYOUT_TOP)_SS.lib $(LAYOUT_VIEWS)/$(LAYOUT_TOP)_FF.lib
 layout-eco: $(LAYOUT_DIR)/7_eco.odb
 layout-eco-gds: $(LAYOUT_DIR)/7_eco.gds
 

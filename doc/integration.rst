@@ -10,146 +10,126 @@ instruction cache to the south.
 
 The ports, handshakes and registers are specified in the HALLWAY-FTB interface
 specification, and the function, floorplan and clocking in the HALLWAY-FTB
-block specification. Run numbers below refer to the Runs table. Run 1 is the
-first placement, run 2 the first route, and run 2s the sign-off of run 2. Any
-other figure is the specification's unless the text names its source.
+block specification. Run numbers refer to the Runs table. Figures are from run
+4 (commit 1ab38aa, frozen RTL and outline) or from its sign-off, run 4s, unless
+the text names another source. Any figure without a run is the
+specification's or a setting of the flow.
 
-The views described here are those of run 2. That database has not passed
-sign-off, and the RTL has changed since it was built (see Known limits), so you
-rebuild the views at the commit you integrate.
+The block is not signed off. Run 4s ended with the electrical check open and
+several checks unfinished (see What was not checked), so you rebuild the views
+at the commit you integrate and read its sign-off report with them.
 
 
 Hand-off views
 ==============
 
-Every view is built from the checkout by make into ``build/layout/``.
-``make handoff`` runs whatever stages are out of date, from synthesis through
-placement, clock tree, routing and fill to the GDS, and then writes the views.
-``make layout-views`` writes only the abstract and the two Liberty views from
-the finished layout (``build/layout/6_final.odb``). The repository holds the
-constraints and the scripts that build the rest, but no GDS, netlist,
-parasitics or generated view.
+``make handoff`` builds every view from the final database of the layout flow
+and gathers them in ``build/handoff/``. It runs whatever stages are out of
+date first, from synthesis to the GDS. The final database is the last stage
+that make runs, named by the make variable ``FINAL_STAGE`` (``6_final``, the
+routed and filled layout). Every view that carries timing is written in a
+session of the layout tool that loads one corner alone, because with both
+corners loaded the fast view would take the slow clock-to-output.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 40 24 18
+   :widths: 30 48 22
 
-   * - View
-     - File
-     - Made by
-     - Committed
-   * - GDS
-     - ``build/layout/6_final.gds``
-     - ``make handoff`` (``make layout-gds``)
-     - no
-   * - Netlist
-     - ``build/layout/6_final.v``, without fill and tap cells
-     - finish stage, ``make layout-final``
-     - no
-   * - Abstract LEF
-     - ``build/layout/views/hallway_ftb.lef``
-     - ``make layout-views``
-     - no
-   * - Liberty, SS
-     - ``build/layout/views/hallway_ftb_SS.lib`` (0.63 V, 100 C)
-     - ``make layout-views``
-     - no
-   * - Liberty, FF
-     - ``build/layout/views/hallway_ftb_FF.lib`` (0.77 V, 0 C in the kit)
-     - ``make layout-views``
-     - no
-   * - SPEF
-     - ``build/layout/6_final_slow.spef`` and ``6_final_fast.spef``
-     - finish stage, ``make layout-final``
-     - no
-   * - SDC
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
-     - written by hand
-     - yes
-   * - SDC as timed after routing
-     - ``build/layout/6_final.sdc`` (functional mode)
-     - finish stage, ``make layout-final``
-     - no
-   * - Scan chain order
-     - ``build/layout/scan_chains.json``
-     - scan stitch stage, ``make layout-place``
-     - no
-   * - Cell list
-     - ``scripts/cell_list.py``, which writes ``build/synth/cells/``
-     - ``make cells``
-     - script only
+   * - File in ``build/handoff/``
+     - View
+     - Corner
+   * - ``hallway_ftb.gds``
+     - Layout with the standard cells merged in. ``fakeram_256x64`` and
+       ``fakeregfile_64x64`` are empty cells of those names, because the kit
+       has no layout for them.
+     - none
+   * - ``hallway_ftb.v``
+     - Flat netlist of the final layout with the scan ports and chains,
+       without fill and tap cells
+     - none
+   * - ``hallway_ftb.lef``
+     - Abstract (see Abstract)
+     - none
+   * - ``hallway_ftb_SS.lib``
+     - Timing view, functional mode
+     - SS, 0.63 V, 100 C
+   * - ``hallway_ftb_FF.lib``
+     - Timing view, functional mode
+     - FF, 0.77 V, 0 C
+   * - ``hallway_ftb_SS.spef``, ``hallway_ftb_FF.spef``
+     - Parasitics of the final layout from the layout tool's extraction with
+       the kit's rules
+     - SS, FF
+   * - ``hallway_ftb_func_SS.sdc``, ``hallway_ftb_func_FF.sdc``
+     - Stand-alone constraints of the functional mode (see Port timing budgets)
+     - SS, FF
+   * - ``hallway_ftb_shift_SS.sdc``, ``hallway_ftb_shift_FF.sdc``
+     - Stand-alone constraints of the scan shift mode
+     - SS, FF
+   * - ``scan_chains.json``
+     - Order of every scan chain (see Scan)
+     - none
+   * - ``cell_list.py``, ``cells/``
+     - The script that derives the yield-approved cell list from the installed
+       libraries, and the lists that it wrote for this build
+     - none
+   * - ``manifest.tsv``
+     - Every file above with its size, its SHA-256 and the commit it was
+       built from
+     - none
 
-Each Liberty view is written in a session that loads only its own corner,
-because with both corners loaded the fast view would take the slow
-clock-to-output. The constraints behind the views are ``constraints/func.sdc``
-without its ``set_driving_cell`` line, so the arcs count no driver at the pins
-and your timer adds your own. ``constraints/func.sdc`` sources the sign-off
-command's SDC procedures (``/opt/signoff/sdc.tcl``) to place the port budgets
-at the mean clock arrival, so it reads only where that command is installed.
-``build/layout/6_final.sdc`` holds the same constraints expanded to plain SDC
-commands, with the reference pins written out.
+The repository holds the scripts and constraints that build these files, but
+no GDS, netlist or parasitics. The abstract and the two Liberty views are also
+committed in ``views/``, and sign-off rebuilds them and compares them with the
+committed ones. The committed files begin with the project's own title line and
+name no tool, date or path, so a rebuild from the same database gives the same
+bytes.
 
-The kit has no layout for ``fakeram_256x64`` and ``fakeregfile_64x64``, so the
-GDS holds them as empty cells of those names.
+Each Liberty view is timed from ``constraints/func.sdc`` without its
+``set_driving_cell`` line, so its arcs count no driver at the pins and your
+timer adds your own. The views carry the 5% derates of the block constraints.
+The memory macros have a typical-corner view only, derated by 10%, so every arc
+whose path passes through one is an estimate. The ``comment`` attribute in the
+header of each view says so. The views hold the functional mode only, with
+``scan_en`` held at 0, and no path inside the block.
+
+ASAP7 has one set of extraction rules, so the SS and FF parasitics hold the
+same wires and the corners differ in the cells only.
 
 
-Outline
-=======
+Abstract
+========
 
-The block is a strip with its long axis east to west, at an aspect ratio of
-4.5:1. Its outline is fixed at RTL freeze. The floorplan stage then sizes the
-core so that the scan netlist's cell area plus the macro area fills 62% of it.
-Until RTL freeze the stage derives the outline again from every synthesis, so
-the figures below are trial figures from run 1, which run 2 kept. The block
-specification's estimate, made before the first synthesis, was a core of about
-417 x 93 um. Keep some room around the trial outline until RTL freeze.
+The abstract is a ``CLASS BLOCK`` macro of 407.106 x 93.960 um, the die of the
+frozen outline (run 4). Signal pins lie on the die boundary on M4 (east and
+west edges) and M5 (north and south edges). ``VDD`` and ``VSS`` are pins on M9
+(see Power). Obstructions cover the whole outline on M1 to M8 and on the
+threshold-voltage implant layers. M9 holds only the supply pins and is left
+open, so that your grid can land on them through V9.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 45 40 15
-
-   * - Figure
-     - Value
-     - Run
-   * - Die
-     - 403.974 x 93.150 um (37,630 um2)
-     - 1
-   * - Core
-     - 399.654 x 88.830 um, 2.16 um inside the die on every side
-     - 1
-   * - Scan netlist cell area
-     - 9,130.2 um2
-     - 1
-   * - Macro area
-     - 12,874.4 um2
-     - 1
-   * - Utilization at the floorplan
-     - 61.98%
-     - 1
-   * - Utilization after routing (cells and buffers, no fill)
-     - 66.26%
-     - 2
-
-Every coordinate in this document is in um from the lower-left corner of the
-die, with the block unrotated (R0) and its north edge at y = 93.150.
+``make check-abstract`` compares the built abstract with the DEF of the final
+database. It checks the size against the die, every port's name, direction,
+use, layers and shapes, that the supply pins lie on M9 alone, that M1 to M7 are
+obstructed over the whole outline, and that no obstruction covers a supply
+pin. ``make check-abstract-cases`` shows it failing on eight edited copies of
+the abstract, among them a moved pin and a missing port.
 
 
 Pins
 ====
 
 Each interface has its own stretch of the edge that faces its neighbour. The
-pins are 0.024 x 0.084 um rectangles on the die boundary, on M5 along the north
-and south edges and on M4 along the east and west edges. Within a stretch they
-are spread evenly in alphabetical order of the port name, each bus from bit 0
-upward. They run west to east on the north and south edges and south to north
-on the east and west edges, and on the east edge every ``be_redirect_`` port
-comes before the ``be_commit_`` ports. The table gives the span of pin centres
-(run 1, unchanged in the abstract of run 2). The abstract LEF gives the exact
-position of every pin.
+pins are 0.024 x 0.084 um rectangles. Within a stretch they are spread evenly
+in alphabetical order of the port name. They run west to east on the north and
+south edges and south to north on the east and west edges, and on the east
+edge every ``be_redirect_`` port comes before the ``be_commit_`` ports. The
+table gives the span of pin centres in um from the lower-left corner of the
+die, with the block unrotated (run 4). The abstract gives the exact position of
+every pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 8 7 23 12
+   :widths: 20 32 8 7 21 12
 
    * - Interface
      - Ports
@@ -161,208 +141,139 @@ position of every pin.
      - ``dp_*`` (70)
      - north
      - M5
-     - x 154.716 to 249.276
-     - 1.37
+     - x 155.916 to 251.196
+     - 1.38
    * - Fetch
      - ``fetch_*`` (120)
      - south
      - M5
-     - x 110.460 to 201.612
+     - x 111.276 to 203.148
      - 0.77
    * - Backend redirect
      - ``be_redirect_*`` (62)
      - east
      - M4
-     - y 4.284 to 45.228
-     - 0.67
+     - y 4.284 to 45.612
+     - 0.68
    * - Backend commit
      - ``be_commit_*`` (65)
      - east
      - M4
-     - y 45.900 to 88.860
-     - 0.67
+     - y 46.284 to 89.676
+     - 0.68
    * - L2 prefetch
      - ``l2_*`` (44)
      - west
      - M4
-     - y 4.188 to 27.132
-     - 0.53
+     - y 4.236 to 27.372
+     - 0.54
    * - Scan, ``clk_core`` chains
      - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]`` (31)
      - west
      - M4
-     - y 27.660 to 43.644
-     - 0.53
+     - y 27.900 to 44.028
+     - 0.54
    * - Clocks and resets
      - ``clk_core``, ``rst_core_n``, ``pclk``, ``presetn``
      - west
      - M4
-     - y 45.900, 46.332, 46.812, 47.244
-     - 0.44
+     - y 46.332, 46.764, 47.196, 47.676
+     - 0.45
    * - Scan, ``pclk`` chain
      - ``scan_in[15]``, ``scan_out[15]``
      - west
      - M4
-     - y 49.692, 50.556
-     - 0.86
+     - y 50.124, 51.036
+     - 0.91
    * - Configuration (APB)
      - ``apb_*`` (81)
      - west
      - M4
-     - y 52.140 to 89.004
-     - 0.46
-
-The supply pins are described under Power.
+     - y 52.572 to 89.772
+     - 0.47
 
 
 Clocks
 ======
 
 ``clk_core`` (0.909 ns) and ``pclk`` (10 ns, asynchronous to ``clk_core``)
-enter at the middle of the west edge, at y = 45.900 and y = 46.812 on M4
-(run 1). ``clk_core`` must be locked 1:1 to the DDR5-4400 controller clock,
-so that the crossings to the uncore stay synchronous. The block is timed with
-an uncertainty of 30 ps for setup and 10 ps for hold on ``clk_core``, and
-300 ps for setup and 10 ps for hold on ``pclk``. The jitter of your clocks
-must fit inside these figures.
+enter at the middle of the west edge. ``clk_core`` must be locked 1:1 to the
+DDR5-4400 controller clock, so that the crossings to the uncore stay
+synchronous. The block is timed with an uncertainty of 30 ps for setup and
+10 ps for hold on ``clk_core``, and 300 ps for setup and 10 ps for hold on
+``pclk``. The jitter of your clocks must fit inside these figures.
 
 Inside the block, a trunk runs east along the strip on M6 just below the SRAM
-row, with double spacing, and branches drop to the registers and to the clock
-pins of the 23 macros, which hang on the same tree. ``pclk`` has a small tree
-of its own at the west end. Run 2 has 88 trunk nets on double spacing, with
-2,485 um of wire on M6, 970 um on M7 and 714 um on M5.
-
-.. list-table:: Clock arrival behind the ``clk_core`` and ``pclk`` pins
-   :header-rows: 1
-   :widths: 46 18 18 18
-
-   * - Figure (ps)
-     - SS
-     - FF
-     - Run
-   * - Mean arrival at 16,365 ``clk_core`` registers, layout tool
-     - 323.8
-     - 195.8
-     - 2
-   * - Earliest to latest ``clk_core`` register
-     - 316.8 to 331.5
-     - 189.3 to 208.4
-     - 2
-   * - ``clk_core`` skew at the registers, layout tool
-     - 14.6
-     - 19.1
-     - 2
-   * - Earliest to latest macro clock pin
-     - 322.1 to 333.5
-     - 194.8 to 202.5
-     - 2
-   * - Mean arrival at the ``clk_core`` registers, sign-off
-     - 321.6
-     - 197.0
-     - 2s
-   * - Mean arrival at the ``pclk`` registers, sign-off
-     - 80.7
-     - 45.2
-     - 2s
-
-Sign-off of run 2 measured a skew of 31.0 ps over all registers, port registers
-within 17.6 ps of the mean at SS (against its limit of 45.5 ps), and a worst
-clock-pin slew of 39.7 ps at the typical corner (against 60 ps). The sign-off
-figures are on extracted parasitics, and those of the layout tool on its own
-estimate. Both include the ``BUFx2_ASAP7_75t_R`` that the constraints of the
-block place at each input.
-
-The port budgets count from the mean arrival at the registers inside,
-about 320 ps after the edge reaches ``clk_core`` at SS (run 2s). Your tree
-should therefore bring the edge to the neighbouring port registers at about
-the time the registers inside see it. Give your clock tree builder the
-insertion delay from the Liberty views, so that it starts the branch to the
-block that much earlier than the branches to its neighbours.
+row, and branches drop to the registers and to the clock pins of the 23
+macros, which hang on the same tree. ``pclk`` has a small tree of its own at
+the west end.
 
 Clock latency in the Liberty views
 ----------------------------------
 
-Each Liberty view carries the tree as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on ``clk_core`` and ``pclk``, tabled over the
-input slew. The clock-to-output, setup and hold arcs of the data pins count
-from the clock pin with the tree included. A timer that reads these views
-therefore places the registers inside at their real arrival, and you add no
-latency of your own for the block. The views were timed with the 5% derates of
-the block constraints in place and with no driver at the clock pins. The
-rising-edge values at zero input slew are these (run 2).
+Each Liberty view carries the insertion delay of the tree as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk_core`` and
+``pclk``, tabled over the input slew. The clock-to-output, setup and hold arcs
+of the data pins count from the clock pin with the tree included. A timer that
+reads these views therefore places the registers inside at their real arrival,
+and you add no latency of your own for the block. Give your clock tree builder
+the insertion delay from the views, so that it starts the branch to the block
+that much earlier than the branches to its neighbours.
+
+The rising-edge values below are those of the committed views, which run 4s
+found equal to the views that run 4 built, within sign-off's tolerance of 1%. The early value is the earliest
+register with the early derate, and the late value the latest with the late
+derate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 30 30
+   :widths: 20 12 17 17 17 17
 
    * - Clock
      - Corner
-     - Earliest (ps)
-     - Latest (ps)
+     - Early at 0 ps slew (ps)
+     - Late at 0 ps slew (ps)
+     - Early at 20 ps slew (ps)
+     - Late at 20 ps slew (ps)
    * - ``clk_core``
      - SS
-     - 282.6
-     - 331.6
+     - 273.9
+     - 314.4
+     - 279.8
+     - 320.3
    * - ``clk_core``
      - FF
-     - 172.2
-     - 202.0
+     - 166.8
+     - 194.0
+     - 171.2
+     - 198.4
    * - ``pclk``
      - SS
-     - 47.2
-     - 51.9
+     - 47.8
+     - 51.5
+     - 53.6
+     - 57.3
    * - ``pclk``
      - FF
-     - 30.4
-     - 33.9
+     - 30.0
+     - 32.6
+     - 34.2
+     - 36.7
 
-At 20 ps of input slew the ``clk_core`` values at SS are 288.5 and 337.5 ps.
-The pin capacitance of ``clk_core`` is 2.42 fF at SS and 2.88 fF at FF, and
-that of ``pclk`` 5.57 fF and 6.03 fF (run 2).
+The pin capacitance of ``clk_core`` is 2.42 fF at SS and 2.87 fF at FF, and
+that of ``pclk`` 4.69 fF and 5.15 fF (run 4).
 
+Skew at the port registers
+--------------------------
 
-Resets
-======
-
-The block has two resets, both active low. ``rst_core_n`` resets the
-``clk_core`` domain and ``presetn`` the ``pclk`` domain. Both are asynchronous
-at the pins, and you can assert and release each at any time, alone or with the
-other. Inside, each is synchronized by two flops in its own domain
-(``u_core_reset_sync`` and ``u_apb_reset_sync``). Every flop that resets does
-so synchronously, because no ASAP7 scan flop has an asynchronous reset. The
-outcome of each reset alone is given in the HALLWAY-FTB block specification,
-section Resets.
-
-The raw pin also gates the valid and ready outputs of its domain low at once,
-and keeps them low until 2 cycles of its clock after the pin rises. For
-``rst_core_n`` these are ``dp_req_valid``, ``dp_flush``, ``dp_rsp_ready``,
-``fetch_valid``, ``fetch_flush``, ``be_redirect_ready``, ``be_commit_ready``
-and ``l2_valid``. For ``presetn`` it is ``apb_pready``.
-
-Your level must guarantee the following.
-
-* Each reset stays low for at least 2 cycles of its own clock (1.818 ns for
-  ``rst_core_n`` and 20 ns for ``presetn``) while that clock runs. A shorter
-  pulse or a glitch can fall between two clock edges and be missed by the
-  synchronizer, while the gated outputs still drop for its length.
-* After a core reset, the first backend redirect names FTQ slot 63.
-  ``be_commit_ready`` rises 263 ``clk_core`` cycles after ``rst_core_n`` rises,
-  once the initialization sweep is done, or 264 when the rise falls within a
-  setup time of a clock edge.
-* The APB master waits for ``apb_pready`` in every access. The slave takes no
-  access before the 5th ``pclk`` edge after ``presetn`` rises.
-
-Time the reset nets as the block does. Its constraints bound each reset pin by
-one cycle of its own clock without clock latency, counted together with the
-output budget on the gated outputs, and check no hold on it. The Liberty views
-show this as a setup arc from each reset pin to its clock and as combinational
-arcs from the pin to its gated outputs. At your level, use a one-cycle
-``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold`` from your
-reset source rather than a clocked check.
-
-A gated output follows the reset pin without a clock, so a neighbour that
-samples it can see it fall at any point in its cycle. Reset that neighbour from
-the same reset, or synchronize the signal there.
+The port budgets count from the mean clock arrival at the registers inside the
+block, so a port register that sees its clock early or late against that mean
+takes the difference from your side of the budget. Sign-off holds the registers
+on port paths within 5% of the period (45.5 ps for ``clk_core``) of the mean
+at every corner, and run 4s passed that check. Its figure was not recorded. Each
+stand-alone SDC states, in the comment above its port delays, the mean early
+and late arrival over all registers and the range of the registers on port
+paths, measured on the database that it was built from.
 
 
 Port timing budgets
@@ -382,76 +293,141 @@ of 0.
   of its clock against the reference edge.
 
 The block meets the rest of the cycle, which is the period less the budget and
-the setup uncertainty. The reference edge lies 321.6 ps behind the edge at the
-``clk_core`` pin at SS and 197.0 ps at FF (run 2s). With the Liberty views you
-need not add this yourself, because their arcs include the tree.
-
-The table gives the budget, the time left inside the block, and the worst slack
-that run 2s found on the port paths of each interface in the functional mode,
-for setup at SS and hold at FF. At FF the earliest change of an output
-reaches its pin later than the reference edge by its hold slack plus the 10 ps
-hold uncertainty.
+the setup uncertainty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 12 26 26
+   :widths: 34 16 16 34
 
-   * - Interface
+   * - Ports
      - Budget (ps)
      - Inside (ps)
-     - Setup slack at SS, in and out (ps)
-     - Hold slack at FF, in and out (ps)
+     - Clock
    * - ``dp_``
      - 400
      - 479
-     - +109.0, +164.0
-     - +20.7, +69.2
+     - ``clk_core``
    * - ``fetch_``
      - 360
      - 519
-     - +48.2, +180.5
-     - +20.3, +57.2
+     - ``clk_core``
    * - ``be_``
      - 500
      - 379
-     - +60.1, +94.6
-     - +13.3, +98.1
+     - ``clk_core``
    * - ``l2_``
      - 450
      - 429
-     - +33.1, +141.0
-     - +20.6, +62.2
-   * - ``apb_`` (``pclk``)
-     - 4,000
-     - 5,700
-     - +5,170.2, +5,405.7
-     - +10.1, +55.0
-   * - Scan chains 0 to 14
+     - ``clk_core``
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - 450
      - 429
-     - +139.4, +225.4
-     - +26.3, +58.3
-   * - Scan chain 15 (``pclk``)
+     - ``clk_core``
+   * - ``apb_``
      - 4,000
      - 5,700
-     - +5,568.7, +5,515.7
-     - +14.8, +65.0
-
-The smallest margins are on ``l2_ready`` (+33.1 ps), which reaches the prefetch
-walker and the read enable of the prefetch regfile copy, and on ``fetch_ready``
-(+48.2 ps), which reaches the fetch-side registers of the FTQ. The worst output
-paths of ``dp_``, ``be_`` and ``l2_`` run from the core reset synchronizer
-through the reset gating.
+     - ``pclk``
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - 4,000
+     - 5,700
+     - ``pclk``
 
 The scan budgets in the functional mode are set by the block constraints and
 not by the specification. The ``clk_core`` chains take the L2 budget of the
 west edge, and the ``pclk`` chain the APB budget. In the shift mode every port
-has 4 ns (see Scan).
+has 4,000 ps, 40% of the 10 ns shift cycle.
 
-The block constraints drive every input with a ``BUFx2_ASAP7_75t_R`` and load
-every output with 5 fF. The Liberty views give the real pin capacitance and the
+The block is timed with a ``BUFx2_ASAP7_75t_R`` driving every input and 5 fF
+on every output. The Liberty views give the real pin capacitance and the
 output delay as a function of load, so your timer uses your own drivers and
-loads.
+loads. Run 4s passed sign-off's slack check on every port path, in both modes
+at SS, TT and FF. Its slack for each interface was not recorded.
+
+Stand-alone constraints
+-----------------------
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` place the port delays
+at the mean clock arrival through procedures of the sign-off install, which you
+do not have. The hand-off therefore carries stand-alone constraints for each
+mode and corner, which source nothing and name no path. They are written by
+``flow/standalone_sdc.tcl`` from the final database with its SS or FF
+parasitics. It measures the early and late clock arrival at every register of
+the tree (macros and clock gates left out), and writes each port delay as a
+number that holds the mean arrival, as the timer reads a delay against a
+reference register. A ``-max`` input delay adds the mean late arrival to the
+budget and a ``-min`` input delay adds the mean early one. A ``-max`` output
+delay takes the mean early arrival off the budget, and a ``-min`` output delay
+takes the mean late one off 0, so it is negative. The clocks are propagated
+without a condition. No credit is given for the clock path that the
+reference shares with the register at the other end, so the output checks
+against these files are pessimistic by that credit.
+
+The numbers hold for the database that they were measured on. Rebuild them
+with ``make handoff`` whenever the layout changes.
+
+
+Resets
+======
+
+The block has two resets, both active low. ``rst_core_n`` resets the
+``clk_core`` domain and ``presetn`` the ``pclk`` domain. Both are asynchronous
+at the pins, and you can assert and release each at any time, alone or with the
+other. Inside, each is synchronized by two flops in its own domain
+(``u_core_reset_sync`` and ``u_apb_reset_sync``). Every flop that resets does
+so synchronously, because no ASAP7 scan flop has an asynchronous reset. The
+HALLWAY-FTB block specification, section Resets, gives the full outcome of each
+reset alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Reset
+     - What it resets
+     - What it leaves alone
+   * - ``rst_core_n`` alone
+     - All core state: the FTQ is empty, the micro-buffer invalid, the return
+       stack and counters at 0, the configuration registers at their reset
+       values, and the initialization sweep restarts. The loop starts no block
+       until the first backend redirect, which names FTQ slot 63.
+     - The ``pclk`` half. An APB access that overlaps the reset completes with
+       ``apb_pslverr``, or normally when its response was taken before the
+       reset reached it.
+   * - ``presetn`` alone
+     - The ``pclk`` half returns to idle. The slave takes no access before the
+       5th ``pclk`` edge after ``presetn`` rises.
+     - The core registers and counters keep their values. A core access in
+       flight is completed by the core half.
+
+The raw pin also gates the valid and ready outputs of its domain low at once,
+and keeps them low until 2 cycles of its clock after the pin rises. For
+``rst_core_n`` these are ``dp_req_valid``, ``dp_flush``, ``dp_rsp_ready``,
+``fetch_valid``, ``fetch_flush``, ``be_redirect_ready``, ``be_commit_ready``
+and ``l2_valid``. For ``presetn`` it is ``apb_pready``. So no port accepts or
+offers a transfer while the logic behind it is in reset.
+
+Your level must guarantee the following.
+
+* Each reset stays low for at least 2 cycles of its own clock (1.818 ns for
+  ``rst_core_n`` and 20 ns for ``presetn``) while that clock runs. A shorter
+  pulse or a glitch can fall between two clock edges and be missed by the
+  synchronizer, while the gated outputs still drop for its length.
+* After a core reset, the first backend redirect names FTQ slot 63.
+  ``be_commit_ready`` rises 263 ``clk_core`` cycles after ``rst_core_n`` rises,
+  once the initialization sweep is done, or 264 when the rise falls within a
+  setup time of a clock edge.
+* The APB master waits for ``apb_pready`` in every access.
+
+Time the reset nets as the block does. Its constraints bound each reset pin by
+one cycle of its own clock without clock latency, counted together with the
+output budget on the gated outputs, and check no hold on it. The Liberty views
+show this as a setup arc from each reset pin to its clock and as combinational
+arcs from the pin to its gated outputs. At your level, use a one-cycle
+``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold`` from your
+reset source rather than a clocked check. A gated output follows the reset pin
+without a clock, so a neighbour that samples it can see it fall at any point in
+its cycle. Reset that neighbour from the same reset, or synchronize the signal
+there.
 
 
 Scan
@@ -460,122 +436,87 @@ Scan
 Every flop is a scan flop, and the chains are stitched in layout by location,
 so ``scan_out`` is tied 0 in the RTL and an RTL simulation at your level shows
 0 there. The ``shift`` mode holds ``scan_en`` at 1 and runs both clocks at
-100 MHz, and its constraints (``constraints/shift.sdc``) give every port 4 ns,
-40% of the 10 ns shift cycle. In the functional mode you hold ``scan_en`` at
-0. It is also the test enable of every clock gate, so a 1 opens every gate.
+100 MHz. In the functional mode you hold ``scan_en`` at 0. It is also the test
+enable of every clock gate, so a 1 opens every gate.
 
-.. list-table:: Scan chains (run 1, kept in run 2)
+.. list-table:: Scan chains (run 4)
    :header-rows: 1
    :widths: 18 15 42 25
 
-   * - Chain
+   * - Chains
      - Clock
      - Ports
      - Length (flops)
-   * - 0 to 13
+   * - 0 to 14
      - ``clk_core``
      - ``scan_in[n]``, ``scan_out[n]``
-     - 1,090 each
-   * - 14
-     - ``clk_core``
-     - ``scan_in[14]``, ``scan_out[14]``
-     - 1,089
+     - 1,111 to 1,112 each
    * - 15
      - ``pclk``
      - ``scan_in[15]``, ``scan_out[15]``
      - 90
 
-The chains hold 16,439 flops in all (run 1). A full load of the longest chain
-takes 1,090 shift cycles, 10.9 us at 100 MHz. No chain ends on the first stage
-of a synchronizer.
+The ``clk_core`` chains differ in length by 0.09% (run 4). A full load of the
+longest chain takes 1,112 shift cycles, 11.12 us at 100 MHz. No chain ends on
+the first stage of a synchronizer. The scan shift simulation of run 4 passed
+through every chain.
 
 Every scan cell passes its inverted output to the next cell, so each cell
 inverts the shifted data. A chain of even length returns the bits as shifted
-in, and chain 14, of odd length, returns their complement.
+in, and a chain of odd length returns their complement.
 
-The chain order is in ``build/layout/scan_chains.json``. It lists each chain's
-clock, ports, length and cells from ``scan_in`` to ``scan_out``. The scan
-stitch stage writes it again on every run, so take it from the same run as the
-netlist.
+``scan_chains.json`` lists each chain's clock, ports, length and cells from
+``scan_in`` to ``scan_out``. The scan stitch stage writes it again on every
+run, so take it from the same build as the netlist.
 
-Sign-off of run 2 passed setup and hold in the shift mode at SS, TT and FF. The
-Liberty views model the functional mode only, with ``scan_en`` held at 0 and no
-arc on it. To time the shift mode at your level, time the block flat from its
-netlist and SPEF.
+The Liberty views do not model the shift mode. To time it at your level, time
+the block flat from its netlist and SPEF with ``hallway_ftb_shift_SS.sdc`` and
+``hallway_ftb_shift_FF.sdc``.
 
 
 Power
 =====
 
 The block has one supply net pair, ``VDD`` and ``VSS``, always on. Inside, the
-grid uses M1 and M2 rails, M5, M6 and M7 straps, and a mesh on M8 and M9 with
-straps 1.6 um wide and 2.4 um apart, at a pitch of 8 um for each net (run 2).
-The M9 straps are the supply pins, and the M8 straps stay inside.
-
-.. list-table:: Straps on M8 and M9 (run 2)
-   :header-rows: 1
-   :widths: 10 10 10 45 25
-
-   * - Net
-     - Layer
-     - Straps
-     - Centre lines (um)
-     - Extent (um)
-   * - ``VDD``
-     - M9, pin
-     - 50
-     - x = 7.16 + 8k, k = 0 to 49
-     - y 2.151 to 90.999
-   * - ``VSS``
-     - M9, pin
-     - 50
-     - x = 3.16 + 8k, k = 0 to 49
-     - y 2.151 to 90.999
-   * - ``VDD``
-     - M8
-     - 11
-     - y = 7.16 + 8k, k = 0 to 10
-     - x 3.688 to 399.960
-   * - ``VSS``
-     - M8
-     - 11
-     - y = 3.16 + 8k, k = 0 to 10
-     - x 2.360 to 395.960
+grid uses M1 and M2 rails, M5, M6 and M7 straps, with denser M5 to M7 straps
+over the register files and M5 straps over the SRAMs, and M8 and M9 filled with
+straps 0.46 um wide, one net after the other at a pitch of 0.5 um. The M9
+straps of each net are its pins, 402 of them per net, each running y 2.151 to
+91.809 (run 4). The M8 straps stay inside, under the obstruction.
 
 Bump model
 ----------
 
 The chip's bumps and thick upper metals are not in the kit. The block therefore
 assumes that your level delivers ``VDD`` and ``VSS`` at fixed feed points on
-its M9 straps, through V9 from above. The model has 18 bumps in two rows of
-nine at a 40 um pitch, with 16 um pads, centred on the core. The rows lie at
-y = 26.575 and y = 66.575, and the columns at x = 41.987 + 40k for k = 0 to 8.
-``VDD`` and ``VSS`` alternate in a checkerboard, with ``VDD`` at the west end
-of the lower row. Each bump feeds the straps of its net that lie under its pad,
-at three points on each strap, which gives 54 feed points per net (run 1, kept
-in run 2). The sign-off configuration feeds the grid at these points only, and
-``build/layout/bumps.txt`` lists them. If your bumps or your grid reach the
-block elsewhere, the drop figures below no longer hold and must be computed
-again with your points.
+its M9 straps, through V9 from above. The model has 30 bumps with 16 um pads on
+a 40 um pitch, in three rows at y = 6.6, 46.6 and 86.6 and ten columns at
+x = 20.91 + 40k for k = 0 to 9. ``VDD`` and ``VSS`` alternate in a
+checkerboard, with ``VDD`` at (140.91, 6.6), so that the first row lies over the
+register files. Each bump feeds every strap of its net under its pad, at
+crossings 2 um apart, which gives 1,680 feed points per net (run 4). The
+sign-off configuration feeds the grid at these points only, and the power-grid
+stage lists them in ``build/layout/bumps.txt``. If your bumps or your grid
+reach the block elsewhere, the drop figures below no longer hold and must be
+computed again with your points.
 
-IR drop budget
---------------
+IR drop and power
+-----------------
 
-The specification limits the static drop to 2% on ``VDD`` and on ``VSS``, 14 mV
-at the typical 0.70 V. The drop is measured from ideal supplies at the feed
-points, so the 2% is this block's share only. The drop in your grid and package
-up to the feed points adds to it, and the chip's budget must cover both.
+The specification limits the static drop to 2% on ``VDD`` and on ``VSS``,
+14 mV at the typical 0.70 V. The drop is measured from ideal supplies at the
+feed points, so the 2% is this block's share only. The drop in your grid and
+package up to the feed points adds to it, and the chip's budget must cover
+both.
 
-Run 2s measured 4.80% (33.6 mV) on ``VDD`` at ``u_ftq.u_redirect_lo.u_ram`` and
-4.72% (33.0 mV) on ``VSS`` at ``u_ftq.u_update_hi.u_ram``, both in the regfile
-row. The block thus uses more than twice its share. The grid is being
-redesigned for it (run 2), and the M8 and M9 straps above can change with it.
-Until the drop passes, allow for 4.8% in the block.
+The grid of run 4 read 1.24% on ``VDD`` and 1.27% on ``VSS`` in sign-off's
+drop check, on a trial layout of the same netlist and grid made before run 4.
+The drop check of run 4s had not finished (see What was not checked).
 
-Run 2s puts the block at 138.8 mW at the typical corner on the testbench's
-sustained workload, of which 121.5 mW is in the 23 macros (their Liberty power
-plus the specification's 1.5 mW per SRAM and 0.8 mW per regfile). That is about
-200 mA on each net at 0.70 V. Both figures are estimates, because the macro
+Run 4s puts the block at 139.5 mW at the typical corner on the testbench's
+sustained workload, about 200 mA on each net at 0.70 V. That includes the 23
+macros at their Liberty power plus the specification's 1.5 mW for each SRAM
+and 0.8 mW for each register file. Both figures are estimates, because the macro
 models are typical only and the activity comes from a simulation without cell
 delays.
 
@@ -583,31 +524,22 @@ delays.
 Routing over the block
 ======================
 
-Inside the block, signals are routed on M2 to M7 and the upper clock tree on M5
-to M7. Run 2s found no signal wire on M1, M8 or M9. Power uses M1 and M2, M5 to
-M7 and the M8 and M9 mesh.
-
-The abstract LEF of run 2 obstructs the whole outline (x 0 to 403.974, y 0 to
-93.150) on every metal from M1 to M9, and on the threshold-voltage implant
-layers. You therefore cannot route over the block at all, not even on M8 or M9
-in the 2.4 um gaps between the straps. Only V9 and the Pad layer above M9 are
-left open, for your supply connection to the M9 pins. The obstruction comes
-from the flow writing the abstract with every occupied layer bloated to the
-outline (``write_abstract_lef -bloat_occupied_layers``). A channel over the
-block on M8 or M9 would need an abstract that obstructs only the straps on
-those layers, and the flow does not write one.
+Inside the block, signals are routed on M2 to M7 (run 4), and the grid uses M1,
+M2 and M5 to M9. The abstract obstructs M1 to M8 over the whole outline, and M9
+is filled with the supply pins, so you cannot route signals over the block.
 
 
 Macros inside
 =============
 
-The block holds 16 ``fakeram_256x64`` SRAMs (16.72 x 42.0 um in the kit) for
-the main FTB and 7 ``fakeregfile_64x64`` regfiles (8.36 x 28.0 um) for the FTQ
+The block holds 16 ``fakeram_256x64`` SRAMs (16.72 x 42.0 um) for the main FTB
+and 7 ``fakeregfile_64x64`` register files (8.36 x 28.0 um) for the FTQ
 copies. The floorplan stage finds them by instance name and places them as
-fixed. The SRAMs form one row along the north edge, bank 0 to bank 3 from west
-to east, in back-to-back pairs (MY, then R0) that share a pin channel. The
-regfiles form a row along the south edge under the fetch pins. The table gives
-the lower-left corner of each macro as placed (run 1, unchanged in run 2).
+fixed, from the frozen outline and the settings in ``flow/config.tcl``, which
+are those of run 4. The SRAMs form one row along the north edge, bank 0 to bank
+3 from west to east, in back-to-back pairs (MY, then R0) that share a pin
+channel. The register files form a row along the south edge under the fetch
+pins. The table gives the lower-left corner of each macro.
 
 .. list-table::
    :header-rows: 1
@@ -620,152 +552,142 @@ the lower-left corner of each macro as placed (run 1, unchanged in run 2).
      - Orient
    * - ``u_main.g_bank[0].g_way[0].u_sram.u_ram``
      - ``fakeram_256x64``
-     - 21.216
-     - 48.960
+     - 22.800
+     - 49.776
      - MY
    * - ``u_main.g_bank[0].g_way[1].u_sram.u_ram``
      - ``fakeram_256x64``
-     - 47.952
-     - 48.960
+     - 49.536
+     - 49.776
      - R0
    * - ``u_main.g_bank[0].g_way[2].u_sram.u_ram``
      - ``fakeram_256x64``
-     - 66.672
-     - 48.960
+     - 68.256
+     - 49.776
      - MY
    * - ``u_main.g_bank[0].g_way[3].u_sram.u_ram``
      - ``fakeram_256x64``
-     - 93.408
-     - 48.960
+     - 94.944
+     - 49.776
      - R0
    * - ``u_main.g_bank[1].g_way[0].u_sram.u_ram``
      - ``fakeram_256x64``
-     - 112.128
-     - 48.960
+     - 113.664
+     - 49.776
      - MY
    * - ``u_main.g_bank[1].g_way[1].u_sram.u_ram``
      - ``fakeram_256x64``
-     - 138.816
-     - 48.960
+     - 140.400
+     - 49.776
      - R0
    * - ``u_main.g_bank[1].g_way[2].u_sram.u_ram``
      - ``fakeram_256x64``
-     - 157.536
-     - 48.960
+     - 159.120
+     - 49.776
      - MY
    * - ``u_main.g_bank[1].g_way[3].u_sram.u_ram``
      - ``fakeram_256x64``
-     - 184.272
-     - 48.960
+     - 185.856
+     - 49.776
      - R0
    * - ``u_main.g_bank[2].g_way[0].u_sram.u_ram``
      - ``fakeram_256x64``
-     - 202.992
-     - 48.960
+     - 204.576
+     - 49.776
      - MY
    * - ``u_main.g_bank[2].g_way[1].u_sram.u_ram``
      - ``fakeram_256x64``
-     - 229.728
-     - 48.960
+     - 231.264
+     - 49.776
      - R0
    * - ``u_main.g_bank[2].g_way[2].u_sram.u_ram``
      - ``fakeram_256x64``
-     - 248.448
-     - 48.960
+     - 249.984
+     - 49.776
      - MY
    * - ``u_main.g_bank[2].g_way[3].u_sram.u_ram``
      - ``fakeram_256x64``
-     - 275.136
-     - 48.960
+     - 276.720
+     - 49.776
      - R0
    * - ``u_main.g_bank[3].g_way[0].u_sram.u_ram``
      - ``fakeram_256x64``
-     - 293.856
-     - 48.960
+     - 295.440
+     - 49.776
      - MY
    * - ``u_main.g_bank[3].g_way[1].u_sram.u_ram``
      - ``fakeram_256x64``
-     - 320.592
-     - 48.960
+     - 322.176
+     - 49.776
      - R0
    * - ``u_main.g_bank[3].g_way[2].u_sram.u_ram``
      - ``fakeram_256x64``
-     - 339.312
-     - 48.960
+     - 340.896
+     - 49.776
      - MY
    * - ``u_main.g_bank[3].g_way[3].u_sram.u_ram``
      - ``fakeram_256x64``
-     - 366.048
-     - 48.960
+     - 367.584
+     - 49.776
      - R0
    * - ``u_ftq.u_prefetch_copy.u_ram``
      - ``fakeregfile_64x64``
-     - 114.480
+     - 116.016
      - 2.160
      - R0
    * - ``u_ftq.u_fetch_lo.u_ram``
      - ``fakeregfile_64x64``
-     - 124.848
+     - 126.384
      - 2.160
      - MY
    * - ``u_ftq.u_fetch_hi.u_ram``
      - ``fakeregfile_64x64``
-     - 139.200
+     - 140.736
      - 2.160
      - R0
    * - ``u_ftq.u_redirect_lo.u_ram``
      - ``fakeregfile_64x64``
-     - 149.568
+     - 151.104
      - 2.160
      - MY
    * - ``u_ftq.u_redirect_hi.u_ram``
      - ``fakeregfile_64x64``
-     - 163.920
+     - 165.456
      - 2.160
      - R0
    * - ``u_ftq.u_update_lo.u_ram``
      - ``fakeregfile_64x64``
-     - 174.288
+     - 175.824
      - 2.160
      - MY
    * - ``u_ftq.u_update_hi.u_ram``
      - ``fakeregfile_64x64``
-     - 188.640
+     - 190.176
      - 2.160
      - R0
 
-The SRAM row spans x 21.216 to 382.768 and y 48.960 to 90.960, and the regfile
-row x 114.480 to 197.000 and y 2.160 to 30.160 (run 1).
 
+What was not checked
+====================
 
-Known limits
-============
-
-* The block is not signed off. Run 2s ended in SIGNOFF FAIL, with failures in
-  the checks bench, coverage, mutants, gatesim, equiv, rtl, structure,
-  crossings, ir, sdc and record. The record of run 2 gives the cause and fix of
-  each of these except equiv, rtl and record, which it does not discuss.
-* Run 2 was built from the RTL of commit e8f796b. Later commits changed the
-  RTL, so the views of run 2 do not match the current source. Rebuild them with
-  ``make handoff`` at the commit you integrate.
-* The static IR drop of run 2s is 4.80% against a share of 2% (see Power).
-* The SRAM and regfile Liberty models have a typical corner only. The block
-  constraints derate their cell delays by 10%, early and late, where every
-  other cell and net gets 5%. Every path through them is an estimate. That
-  includes the worst setup path of run 2s (+23.3 ps at SS, from
-  ``u_ftq.u_redirect_lo.u_ram`` into the micro-buffer). Their power is only
-  what their Liberty and the specification state, so power and IR drop are
-  estimates too.
-* The kit has no layout for the macros. The GDS holds empty cells for them, and
-  the DRC and LVS of sign-off took them as their LEF pins.
-* ASAP7 has one set of extraction rules, so the SS and FF parasitics come from
-  one extraction and are the same. The corners differ in the cells only.
-* The Liberty views model the functional mode only, and they hold no path
-  inside the block. A chip timed with them leaves out the internal paths and
-  the shift mode. For a flat check, read ``6_final.v`` and the SPEF of the
-  block at its instance.
-* The outline is not frozen, and every coordinate in this document can move
-  with the next synthesis.
-* Run 1 placed the first backend-redirect registers about 200 um from the east
-  pins, where the block specification asks for 40 um. The ``be_`` inputs still
-  meet their budget with +60.1 ps at SS (run 2s).
+* The block is not signed off. Run 4s failed the electrical check on 13 pins
+  of the scan-enable tree, whose slew is 0.435 ns at SS against 0.32 ns, and on
+  ``rst_core_n``, which reaches logic without an input buffer. Its mutants,
+  drc, ir and rtl checks and the record had not finished. The open items stand
+  in ``signoff/pending`` with their figures.
+* ``make check-abstract`` has not yet run on a signed-off database. It is
+  listed in ``signoff/pending`` until it passes there.
+* The static drop of run 4's grid comes from a trial layout, not from run 4s.
+* The macros have typical-only timing and no layout. Every path through them
+  is an estimate, and the GDS holds them as empty cells, so sign-off's DRC and
+  LVS took them as their LEF pins.
+* The SS and FF parasitics come from one set of extraction rules, so they
+  differ in nothing but the corner that reads them.
+* The Liberty views model the functional mode only and hold no path inside the
+  block. A chip timed with them leaves out the internal paths and the shift
+  mode. For a flat check, read ``hallway_ftb.v`` and the SPEF of the block at
+  its instance with the stand-alone constraints.
+* The stand-alone constraints were compared with ``constraints/func.sdc`` on
+  one routed database only, not on run 4.
+* The views have not been compared against flat timing of a chip that holds
+  the block.

@@ -220,8 +220,9 @@ and you add no latency of your own for the block. Give your clock tree builder
 the insertion delay from the views, so that it starts the branch to the block
 that much earlier than the branches to its neighbours.
 
-The rising-edge values below are those of the committed views, which run 4s
-found equal to the views that run 4 built, within sign-off's tolerance of 1%. The early value is the earliest
+The rising-edge values below are those of the views of run 4, as committed
+with that run's commit, which run 4s found equal to the views that run 4 built
+within sign-off's tolerance of 1%. The early value is the earliest
 register with the early derate, and the late value the latest with the late
 derate.
 

@@ -142,7 +142,7 @@ handoff: $(HANDOFF_FILES) FORCE
 		echo "# The SS and FF parasitics come from the kit's one set of extraction rules, so their wires are the same."; \
 		echo "# Each SDC holds the port delays of one mode at one corner, at the final tree's mean clock arrival."; \
 		printf 'file\tbytes\tsha256\n'; \
-		cd $(HANDOFF_DIR) && find . -type f ! -name manifest.tsv | sed 's|^\./||' | LC_ALL=C sort | while read -r file; do \
+		cd $(HANDOFF_DIR) && find . -type f ! -name 'manifest.tsv*' | sed 's|^\./||' | LC_ALL=C sort | while read -r file; do \
 			printf '%s\t%s\t%s\n' "$$file" "$$(stat -c %s "$$file")" "$$(sha256sum "$$file" | cut -d ' ' -f 1)"; \
 		done; \
 	} > $(HANDOFF_DIR)/manifest.tsv.new

@@ -118,7 +118,8 @@ $(LAYOUT_VIEWS)/$(TOP)_shift_%.sdc: $(call content,flow/views.tcl flow/standalon
 .PHONY: layout-views check-abstract check-abstract-cases
 layout-views: $(LAYOUT_VIEWS)/$(TOP).lef $(foreach process,$(PROCESSES),$(LAYOUT_VIEWS)/$(TOP)_$(process).lib)
 
-# The scan stitch stage writes the chain order beside its database
+# The final stage writes its netlist, and the scan stitch stage the chain order, beside the database
+$(LAYOUT_DIR)/$(FINAL_STAGE).v: $(FINAL_DB)
 $(LAYOUT_DIR)/scan_chains.json: $(LAYOUT_DIR)/3_scan_stitch.odb ;
 
 # Gather the views into one folder with a manifest of sizes, checksums and the commit

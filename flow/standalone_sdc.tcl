@@ -1,9 +1,8 @@
-# Stand-alone constraints for integration
+# Stand-alone constraints
 
-# The mode's constraints place the port budgets at the mean clock arrival through procedures of
-# the sign-off install, which integration does not have. This script measures that arrival on the
-# final layout and writes the constraints again with the port delays as plain numbers.
-# It is sourced by views.tcl with the design, one corner and its parasitics loaded.
+# Read the mode's constraints on the loaded layout and corner
+# They place the port budgets at the mean clock arrival through procedures of the sign-off
+# install, which integration lacks, so the port delays are measured here and written as numbers.
 set source_sdc $project_dir/constraints/$mode.sdc
 set standalone_sdc $views_dir/${design}_${mode}_$process.sdc
 puts "standalone_sdc: reading $source_sdc"

@@ -967,11 +967,13 @@ the clocks and L2 at the west edge. The outline is fixed at RTL freeze so that
 the scan netlist's cell area plus the macro area fills 62% of the core. The
 project's own script measures and reports that figure.
 
-The coordinates below are from the south-west corner at the planned outline
-and are estimates. The floorplan script derives the real ones from the frozen
-outline.
+The table gives the placement as built in run 5, from the south-west corner of
+the core (402.786 x 89.640 um). The macro positions are set by the floorplan
+script. The logic extents are the 5th to 95th percentile of the x position of
+each unit's cells that keep their unit's name after synthesis, about a third of
+all cells.
 
-.. list-table:: Regions
+.. list-table:: Regions as built
    :header-rows: 1
    :widths: 18 27 55
 
@@ -979,27 +981,64 @@ outline.
      - Extent (um)
      - Contents
    * - North row
-     - x 35 to 382, y 51 to 93
+     - x 22.8 to 384.3, y 49.8 to 91.8
      - The 16 FTB SRAMs in one row along the north edge, bank 0 to bank 3
        from west to east. Each bank's compare, way select and result
-       register sit in its two pin channels and in a band about 8 um deep
-       below its macros.
-   * - Center
-     - x 108 to 308, y 0 to 50
-     - ``ftb_micro``, ``ftb_check`` and ``ftb_target``, under bank 1 and
-       bank 2, so the bank mux spans at most half the row.
-   * - FTQ
-     - x 18 to 108, y 0 to 28 for the regfile row, logic above it up to
-       y 50
-     - The 7 FTQ regfiles in a row along the south edge, ``ftq`` and the
-       fetch output registers.
+       registers sit in its pin channels and in a band below its macros.
+   * - Regfile row
+     - x 116.0 to 198.5, y 2.2 to 30.2
+     - The 7 FTQ regfiles along the south edge, west of the center.
+   * - Center, below the row
+     - ``ftb_micro`` x 72 to 352, ``ftb_target`` x 114 to 187,
+       ``ftb_check`` x 156 to 221, ``ftq`` x 52 to 163
+     - The micro-buffer fills most of the strip below the SRAM row, with
+       target generation and the override check over the regfile row.
+   * - East half
+     - ``ftb_update`` x 205 to 363
+     - The update unit and its write buffer, under banks 2 and 3.
    * - West end
-     - x 0 to 35 above the FTQ row, x 0 to 18 beside it
-     - ``ftb_apb``, the pclk domain, ``ftq_prefetch``, the clock and reset
-       entry.
-   * - East end
-     - x 308 to 417 below the row, x 382 to 417 full height
-     - The backend input registers, ``ftb_update`` and its write buffer.
+     - ``ftb_apb`` x 2 to 20, ``ftq_prefetch`` x 24 to 42
+     - The pclk domain, the prefetch walker and the clock and reset entry.
+
+No placement region is used. Two were tried on the same netlist at placement,
+and the setup slack at SS of the paths that they concern decided against both:
+
+.. list-table:: Placement trials (setup slack at SS after placement, ps)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Region
+     - L0 loop
+     - ``be_`` inputs
+     - ``fetch_`` outputs
+     - ``dp_`` inputs
+   * - None
+     - +66.9
+     - +75.6
+     - +149.0
+     - +169.9
+   * - Backend input registers within 40 um of the east edge
+     - +69.2
+     - +71.1
+     - +184.9
+     - +179.1
+   * - Micro-buffer within x 107 to 299 um
+     - -277.3
+     - -59.5
+     - +178.1
+     - -422.3
+   * - Both
+     - -319.7
+     - -68.0
+     - +125.9
+     - +116.5
+
+The 61 backend input registers then sit a median of 22 um from the east edge
+and at most 244 um, where their loads pull them. Holding them within 40 um cost
+their own paths 4.5 ps and gained no other path, so the region is left out and
+the ``be_`` budget below carries the wire. Packing the micro-buffer's 11,069
+named cells into 192 um raised its density, so that the next-block loop and the
+paths into the SRAM row failed by up to 422 ps.
 
 Macro rows
 ----------
@@ -1012,11 +1051,10 @@ each bank (two pairs) is about 87 um. The clock pins sit at the north end of
 each channel.
 
 The regfiles are 8.36 um wide and 28.0 um tall, with their pins on one side
-edge on M4. They stand in a row of about 90 um on the south edge, in three
-MY and R0 pairs that share a channel each and a seventh in MY at the east end,
-whose pins face east. From west to east they are the prefetch copy,
-the redirect copy, the update copy and the fetch copy. The fetch copy is
-then nearest the fetch output registers and the center.
+edge on M4. They stand in a row of about 82 um on the south edge, the prefetch
+copy alone at the west end in R0, then three MY and R0 pairs that share a
+channel each: the fetch copy, the redirect copy and the update copy, each as
+its low and high half. The fetch copy is then nearest the fetch pins.
 
 Pins
 ----
@@ -1032,18 +1070,17 @@ Pins
    * - North
      - ``dp_`` (70)
      - M5, M7
-     - Over bank 1 and bank 2, about x 150 to 265. The wires cross the macros
+     - Over bank 1 and bank 2, x 156 to 251 on the die. The wires cross the macros
        on M7, which the macros leave free, to registers below the row.
    * - South
      - ``fetch_`` (120)
      - M5, M7
-     - Over and just east of the regfile row, about x 20 to 130, within
-       about 40 um of the fetch output registers.
+     - Under the regfile row, x 111 to 203 on the die.
    * - East
      - ``be_`` (127)
      - M4, M6
-     - Spread over the edge. Each input register sits within about 40 um of
-       the edge.
+     - Spread over the edge. The input registers are placed where their
+       loads pull them (see Floorplan).
    * - West
      - ``apb_`` (81), ``l2_`` (44), ``scan_`` (33), clocks and resets (4)
      - M4, M6
@@ -1178,8 +1215,9 @@ uncertainty, the 5% OCV and about 25 ps of flop setup or clock-to-output.
      - 10,000 - 4,000 - 300, about 5.7 ns
 
 A port register may see its clock up to 30 ps from the mean, which the
-numbers above must absorb. So a ``be_`` input register sits within about 40 um
-of the east edge, and a fetch output leaves from a register near its pin.
+numbers above must absorb. The ``be_`` inputs then leave about 330 ps for the
+wire and logic to their registers, which is why those registers need no region
+(see Floorplan).
 
 Macro area
 ----------

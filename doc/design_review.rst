@@ -6,8 +6,9 @@ The architecture was reviewed before design work by working concrete cases
 through it: area and pins against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Only faults that could be shown with a failing case were kept. Rows
-R1 to R17 are those faults. Rows C1 to C5 are five further cases. Row D1
-was found later, in a review of the RTL's reset handling. Every fix below is
+R1 to R17 are those faults. Rows C1 to C5 are five further cases. Rows D1
+to D6 were found later, in a review of the landed design: its reset
+handling, its tests, its floorplan and its files. Every fix below is
 part of the HALLWAY-FTB block specification or the HALLWAY-FTB interface
 specification.
 
@@ -243,3 +244,38 @@ inside that run. The other entries name a run record or a check.
        the third the order is free.
      - bench run test=reset, case D1 reset in each cycle of a read's
        handshake, and the APB slave's unit bench
+   * - D3
+     - The first backend-redirect registers sit about 200 um from the east
+       pins, where the plan asked for 40 um, and the micro-buffer spreads
+       over about 256 um, where the plan asked for 200 um.
+     - minor
+     - None in the layout. Trial placements with a region for each showed
+       that the backend region costs its own input paths 4.5 ps and that the
+       micro-buffer region fails the next-block loop by 277 ps. The floorplan
+       section of the plan now describes the placement as built, with those
+       slacks.
+     - run 5, placement trials (runs/05)
+   * - D4
+     - The sign-off configuration carries about 3,400 generated bump feed
+       points inline, so nothing shows that they match the grid that make
+       builds.
+     - minor
+     - The power-grid stage writes the feed points into a file of their own,
+       which the configuration includes and lists as rebuilt.
+     - sign-off's rebuilt check, run 5
+   * - D5
+     - The M8 and M9 mesh in the README picture hides the placement.
+     - minor
+     - The picture is drawn with the power layers hidden, the macros
+       outlined and labelled, and each unit's cells in their own colour. The
+       routed picture is kept beside it.
+     - make layout-image and layout-image-routed, run 5
+   * - D6
+     - The Makefile, the README and the CI script name the simulator and the
+       equivalence checker, and the views begin with the layout tool's
+       generated-by line.
+     - minor
+     - Generic targets (sim, equiv, tools-check) are defined in the tool
+       includes, which also hold the tool check. The views step writes the
+       project's own first line, in the committed and the built views alike.
+     - CI, and sign-off's rebuilt check on the views, run 5

@@ -1681,6 +1681,15 @@ module hallway_ftb_tb;
 
   realtime apb_start_time;
   realtime apb_end_time;
+  realtime pclk_rises [$];
+
+  // Keep the recent pclk edges, so that a reset's Fk edges can be found afterwards
+  always @(posedge pclk) begin
+    pclk_rises.push_back($realtime);
+    if (pclk_rises.size() > 32) begin
+      void'(pclk_rises.pop_front());
+    end
+  end
 
   // Run one APB access; completed is 0 when an APB reset cut it short
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -2341,6 +2350,126 @@ module hallway_ftb_tb;
     quiesce();
     check_counters("after the resets");
     resume();
+    read_reset_sweep();
+  endtask
+
+  // Outcome that Accesses near a reset allows, from the edge Fk at which apb_pready would rise for a normal end
+  localparam int END_NORMAL = 0;
+  localparam int END_EITHER = 1;
+  localparam int END_ERROR = 2;
+
+  function automatic int reset_outcome(input int pready_index);
+    if (pready_index == 0) begin
+      return END_NORMAL;
+    end
+    return pready_index == 1 ? END_EITHER : END_ERROR;
+  endfunction
+
+  // Core reset that falls in each clk_core cycle of a read's handshake in turn (D1)
+  task automatic read_reset_sweep();
+    localparam logic [31:0] OLD_VALUE = 32'hFFFF_FFFF;
+    localparam int STEPS = 99;
+    logic [31:0] value;
+    bit error;
+    bit completed;
+    realtime fall;
+    realtime normal_span;
+    realtime pready_edge;
+    int end_edge;
+    int pready_index;
+    int length;
+    int errors_seen;
+    int normal_seen;
+    int free_errors;
+
+    // Stop the loop, so that the counter read below holds its written value
+    $display("D1 reset in each cycle of a read's handshake");
+    hold_entry = 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    core_cycles(4);
+    rst_core_n = 1'b1;
+    apb_settle();
+    expect_write(CNT_WB_FORCED, OLD_VALUE, 1'b0, "D1: counter write");
+    expect_read(CNT_WB_FORCED, OLD_VALUE, "D1: counter read without a reset");
+    normal_span = apb_end_time - apb_start_time;
+    if (normal_span != 70.0) begin
+      fail($sformatf("D1: a read with no reset near took %0.3f ns from its setup edge, expected 5 wait states (70 ns)",
+                     normal_span));
+    end
+
+    // Let the fall walk from the setup edge to one pclk cycle after the access ends
+    errors_seen = 0;
+    normal_seen = 0;
+    free_errors = 0;
+    for (int step = 0; step < STEPS; step++) begin
+      expect_write(CNT_WB_FORCED, OLD_VALUE, 1'b0, "D1: counter write");
+      length = 2 + step % 3;
+      fork
+        apb_access(1'b0, CNT_WB_FORCED, 32'h0, value, error, completed);
+        begin
+          @(posedge apb_psel);
+          repeat (step + 1) @(negedge clk_core);
+          rst_core_n = 1'b0;
+          fall = $realtime;
+          repeat (length) @(negedge clk_core);
+          rst_core_n = 1'b1;
+        end
+      join
+
+      // Number the edge that ended the read and the one at which apb_pready rises for a normal end as Fk
+      @(negedge pclk);
+      pready_edge = apb_start_time + normal_span - 10.0;
+      end_edge = 0;
+      pready_index = 0;
+      foreach (pclk_rises[i]) begin
+        if (pclk_rises[i] > fall && pclk_rises[i] <= apb_end_time) begin
+          end_edge++;
+        end
+        if (pclk_rises[i] > fall && pclk_rises[i] <= pready_edge) begin
+          pready_index++;
+        end
+      end
+      $display("  D1 step %0d: fall %0.3f ns after the setup edge, %0d cycles long, normal apb_pready at F%0d; pslverr %0d, prdata %h, ended at F%0d",
+               step, fall - apb_start_time, length, pready_index, error, value, end_edge);
+
+      // Check the outcome against the table, which allows only these two
+      if (!completed) begin
+        fail($sformatf("D1 step %0d: the read did not complete", step));
+      end
+      if (error) begin
+        errors_seen++;
+        if (value !== 32'h0) begin
+          fail($sformatf("D1 step %0d: the read ended with pslverr and prdata %h, expected 0", step, value));
+        end
+        if (reset_outcome(pready_index) == END_NORMAL) begin
+          fail($sformatf("D1 step %0d: pslverr for a reset that fell after apb_pready had risen", step));
+        end
+        if (end_edge > 5) begin
+          fail($sformatf("D1 step %0d: the read ended at F%0d, expected by F5", step, end_edge));
+        end
+        if (reset_outcome(pready_index) == END_EITHER) begin
+          free_errors++;
+        end
+      end else begin
+        normal_seen++;
+        if (value !== OLD_VALUE) begin
+          fail($sformatf("D1 step %0d: the read ended without pslverr and prdata %h, expected the value from before the reset, %h",
+                         step, value, OLD_VALUE));
+        end
+        if (reset_outcome(pready_index) == END_ERROR) begin
+          fail($sformatf("D1 step %0d: the read ended without pslverr, but apb_pready would rise at F%0d, more than one pclk cycle after the fall",
+                         step, pready_index));
+        end
+        if (apb_end_time - apb_start_time != normal_span) begin
+          fail($sformatf("D1 step %0d: the read ended normally %0.3f ns after its setup edge, expected %0.3f ns", step,
+                         apb_end_time - apb_start_time, normal_span));
+        end
+      end
+      apb_settle();
+    end
+    $display("D1 reset in each cycle of a read's handshake: %0d falls, %0d reads ended with pslverr and prdata 0 (%0d of them where the order is free), %0d with the value from before the reset",
+             STEPS, errors_seen, free_errors, normal_seen);
   endtask
 
   // Configuration effects on the prefetch walker and a counter's wrap

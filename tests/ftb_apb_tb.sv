@@ -154,6 +154,34 @@ module ftb_apb_tb;
     end
   end
 
+  // Check each capture of the core's response on the pclk side (D1)
+  // The crossing's delay bound is one pclk cycle, so a response bit that changed within the cycle before the
+  // capturing edge, or at that edge, can be taken old or new independently of the others.
+  realtime response_change_time = -1000.0;
+  realtime capture_time = -1000.0;
+  int      capture_checks = 0;
+  int      capture_misses = 0;
+
+  always @(dut.response_data or dut.response_error) begin
+    response_change_time = $realtime;
+    if (response_change_time == capture_time) begin
+      capture_misses++;
+      miss("D1: the response changed at the pclk edge that captured it");
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (dut.u_slave.complete === 1'b1) begin
+      capture_checks++;
+      capture_time = $realtime;
+      if ($realtime - response_change_time < PCLK_NS) begin
+        capture_misses++;
+        miss($sformatf("D1: the pclk side captured the response %0.3f ns after it changed, within the one-cycle bound of the crossing",
+                       $realtime - response_change_time));
+      end
+    end
+  end
+
   // Stop a hung run
   initial begin
     #400000;
@@ -291,6 +319,123 @@ module ftb_apb_tb;
   // Let the core reset status settle on both sides
   task automatic settle();
     repeat (6) @(posedge pclk);
+  endtask
+
+  // Outcome that Accesses near a reset allows, from the edge Fk at which pready would rise for a normal end
+  localparam int END_NORMAL = 0;
+  localparam int END_EITHER = 1;
+  localparam int END_ERROR  = 2;
+
+  function automatic int reset_outcome(input int pready_index);
+    if (pready_index == 0) begin
+      return END_NORMAL;
+    end
+    return pready_index == 1 ? END_EITHER : END_ERROR;
+  endfunction
+
+  // Fall of a core reset in each clk_core cycle of a read's handshake, from its setup edge (D1)
+  task automatic read_reset_sweep();
+    localparam logic [31:0] OLD_VALUE = 32'hFFFF_FFFF;
+    localparam int STEPS = 99;
+    logic [31:0] read_data;
+    logic        read_error;
+    real         setup_time;
+    real         end_time;
+    real         fall_time;
+    real         pready_edge;
+    real         normal_span;
+    int          length;
+    int          end_edge;
+    int          pready_index;
+    int          errors_seen;
+    int          free_errors;
+    int          normal_seen;
+
+    $display("bench: D1 reset in each cycle of a read's handshake");
+    settle();
+    write_check(ADDR_COUNT + 12'h30, OLD_VALUE, 1'b0);
+    read_check(ADDR_COUNT + 12'h30, OLD_VALUE, 1'b0);
+    normal_span = ready_time + PCLK_NS - (access_time - PCLK_NS);
+    if (normal_span != 7.0 * PCLK_NS) begin
+      miss($sformatf("D1: a read with no reset near ended %0.3f ns after its setup edge, expected 5 wait states", normal_span));
+    end
+    errors_seen = 0;
+    free_errors = 0;
+    normal_seen = 0;
+    for (int step = 0; step < STEPS; step++) begin
+      write_check(ADDR_COUNT + 12'h30, OLD_VALUE, 1'b0);
+      length = 2 + step % 3;
+      @(posedge pclk);
+      setup_time = $realtime;
+      fork
+        apb_transfer(1'b0, ADDR_COUNT + 12'h30, 32'h0, read_data, read_error);
+        begin
+          repeat (step + 1) @(negedge clk_core);
+          rst_core_n = 1'b0;
+          fall_time = $realtime;
+          repeat (length) @(negedge clk_core);
+          rst_core_n = 1'b1;
+        end
+      join
+
+      // Number the edge that ended the read and the one at which pready rises for a normal end as Fk
+      end_time = ready_time + PCLK_NS;
+      pready_edge = setup_time + normal_span - PCLK_NS;
+      end_edge = 0;
+      pready_index = 0;
+      for (int edge_index = 0; edge_index <= 12; edge_index++) begin
+        if (setup_time + edge_index * PCLK_NS > fall_time && setup_time + edge_index * PCLK_NS <= end_time) begin
+          end_edge++;
+        end
+        if (setup_time + edge_index * PCLK_NS > fall_time && setup_time + edge_index * PCLK_NS <= pready_edge) begin
+          pready_index++;
+        end
+      end
+      $display("bench: D1 step %0d: fall %0.3f ns after the setup edge, %0d cycles, normal pready at F%0d; pslverr %b, prdata %h, ended at F%0d",
+               step, fall_time - setup_time, length, pready_index, read_error, read_data, end_edge);
+
+      // Check the outcome against the table, which allows only these two
+      if (transfer_aborted) begin
+        miss($sformatf("D1 step %0d: the read did not complete", step));
+      end else if (read_error) begin
+        errors_seen++;
+        if (read_data !== 32'h0) begin
+          miss($sformatf("D1 step %0d: pslverr with prdata %h, expected 0", step, read_data));
+        end
+        if (reset_outcome(pready_index) == END_NORMAL) begin
+          miss($sformatf("D1 step %0d: pslverr for a reset that fell after apb_pready had risen", step));
+        end
+        if (end_edge > 5) begin
+          miss($sformatf("D1 step %0d: the read ended at F%0d, expected by F5", step, end_edge));
+        end
+        if (reset_outcome(pready_index) == END_EITHER) begin
+          free_errors++;
+        end
+      end else begin
+        normal_seen++;
+        if (read_data !== OLD_VALUE) begin
+          miss($sformatf("D1 step %0d: no pslverr and prdata %h, expected the value from before the reset, %h", step,
+                         read_data, OLD_VALUE));
+        end
+        if (reset_outcome(pready_index) == END_ERROR) begin
+          miss($sformatf("D1 step %0d: no pslverr, but pready would rise at F%0d, more than one pclk cycle after the fall",
+                         step, pready_index));
+        end
+        if (end_time - setup_time != normal_span) begin
+          miss($sformatf("D1 step %0d: a normal end %0.3f ns after the setup edge, expected %0.3f ns", step,
+                         end_time - setup_time, normal_span));
+        end
+      end
+      wait (core_reset === 1'b0);
+      model_core_reset();
+      settle();
+    end
+    $display("bench: D1 sweep: %0d falls, %0d reads ended with pslverr and prdata 0 (%0d where the order is free), %0d with the old value",
+             STEPS, errors_seen, free_errors, normal_seen);
+    $display("bench: D1 response captures checked: %0d, %0d inside the crossing's window", capture_checks, capture_misses);
+    if (capture_checks == 0) begin
+      miss("D1: no capture of the response was seen");
+    end
   endtask
 
   logic [31:0] value;
@@ -644,6 +789,10 @@ module ftb_apb_tb;
     $display("bench: APB reset sweep: %0d of 40 transfers abandoned, %0d of those still written",
              outcome_aborted, outcome_written);
     read_all("after APB resets");
+
+    // Core reset across a read's handshake
+    read_reset_sweep();
+    read_all("after the D1 sweep");
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -94,6 +94,7 @@ CHECK = {
     "R1": 1, "R2": 2, "R3": 3, "R4": 4, "R6": 6, "R14": 14, "R16": 16, "R17": 17,
     "C1": 21, "C2": 22, "C3": 23, "C4": 24, "C5": 25, "C6": 26, "C7": 27, "C8": 28, "C9": 29, "C10": 20, "SWEEP": 36, "C11": 19,
     "WORKLOAD": 30, "RANDOM": 31, "R18": 18, "COUNTS": 32, "PREFETCH": 33, "WB": 34, "CAPACITY": 35,
+    "D2_STACK": 37, "D2_RECENT": 38, "D2_MICRO": 39,
 }
 
 REGION_BASE = {0x15: 0x15 << 41, 0x1F: 0x1F << 41, 0x2A: 0x2A << 41}
@@ -1247,6 +1248,158 @@ def four_cold_case():
     return case
 
 
+def d2_restore_case():
+    """D2: a call that aliases a return is overridden while the wrong path has rewritten its checkpoint's
+    slot; the callee's first block is no return, so the next two returns read that slot through the
+    partial-tag copy. A call that never returns moves this through every stack entry."""
+    y = place(0x15, 500, 2, 0)
+    x = place(0x15, 501, 9, 4)
+    f = place(0x15, 502, 14, 2)
+    f2 = place(0x15, 503, 5, 8)
+    w = place(0x15, 504, 20, 6)
+    r = x ^ (0x1A0 | 0x1A0 << 16)
+    case = Case("d2_restore_slots", y, commits=900)
+    case.block(y, 3, EXIT_CALL, x)
+    case.block(x, 2, EXIT_CALL, f)
+    case.block(f, 4, EXIT_JUMP, f2)
+    case.block(f2, 1, EXIT_RETURN)
+    case.block(x + 3, 2, EXIT_RETURN)
+    case.block(y + 4, 2, EXIT_CALL, r)
+    case.block(r, 3, EXIT_RETURN)
+    case.block(y + 7, 1, EXIT_CALL, w)
+    case.block(w, 5, EXIT_JUMP, y)
+    require(partial_tag(r) == partial_tag(x), "D2 call and return do not alias")
+    require_alias_free(case, [y, x, f, f2, x + 3, y + 4, y + 7, w])
+    require_alias_free(case, [y, r, f, f2, x + 3, y + 4, y + 7, w])
+    case.run_model(900)
+
+    # Each iteration restores the slot one above the last, so 32 in a row restore every slot
+    for index in range(40, 72):
+        start = case.occurrence(y, index)
+        end = case.occurrence(y, index + 1)
+        overrides, redirects, cycles = case.check_window("D2_STACK", start, end)
+        require(redirects == 0 and overrides == 2 and cycles is not None,
+                "D2 iteration %d is not two overrides without a redirect in the model" % index)
+        pointer = case.outcomes[case.occurrence(x, index)].checkpoint[0]
+        require(pointer == (case.outcomes[case.occurrence(x, 40)].checkpoint[0] + index - 40) % 32,
+                "D2 call does not move one stack entry an iteration")
+    case.check_block("D2_STACK", case.occurrence(x + 3, 50), MASK_BLOCK | MASK_OVERRIDE | MASK_REDIRECT)
+    return case
+
+
+def d2_recent_case():
+    """D2: a new block records as its victim the way that a new block of its set took 3 to 7 FTB writes
+    before, because four allocations into the bank have brought the round-robin way back to it. Only the
+    compare with that recent write keeps it from evicting the first block."""
+    run_length = 12
+    taken = []
+    used_lines = set()
+    chosen_sets = [(0x140 + 0x40 * index) | index % 4 for index in range(5)]
+
+    def take(page, line, offset, wanted_set=None, bank=None, room=0):
+        """A block start from a place on, with a partial tag, a set and a start tag of its own, in lines
+        that no other block uses, with room for a run of sequential blocks before it."""
+        address = place(0x15, page, line, offset)
+        while True:
+            lines = range(line_of(address) - 1 - room, line_of(address) + 2)
+            good = (partial_tag(address) not in [partial_tag(a) for a in taken]
+                    and not any(n in used_lines for n in lines))
+            if wanted_set is not None:
+                good = good and ftb_set(address) == wanted_set and line_offset(address) in (0, 16)
+            else:
+                good = (good and ftb_bank(address) == bank and line_offset(address) <= 24
+                        and ftb_set(address) not in chosen_sets + [ftb_set(a) for a in taken])
+            if good:
+                used_lines.update(lines)
+                taken.append(address)
+                return address
+            address += 16 if wanted_set is not None else 1
+
+    # Each group has four old blocks in its set, the first block, its fillers and the second block
+    groups = []
+    for index, position in enumerate(range(3, 8)):
+        page = 600 + 40 * index
+        bank = index % 4
+        wanted = chosen_sets[index]
+        old = [take(page + 4 * j, 4, 0, wanted_set=wanted) for j in range(4)]
+        first = take(page + 20, 30, 0, wanted_set=wanted, room=run_length // 2)
+        fillers = [take(page + 24 + j, 10, 3 * j, bank=bank) for j in range(3)]
+        fillers += [take(page + 28 + j, 40, 5 * j, bank=(bank + 1 + j % 3) % 4) for j in range(position - 3)]
+        second = take(page + 34, 30, 0, wanted_set=wanted, room=run_length // 2)
+        groups.append((position, old, first, fillers, second))
+
+    # Fill the sets once, then loop over the groups; a run of sequential blocks before each first and
+    # second block lets the writes ahead of it land before its lookup
+    loop = []
+    for position, old, first, fillers, second in groups:
+        loop.append([first - 16 * run_length, first] + fillers)
+        loop.append([second - 16 * run_length, second])
+    old_blocks = [a for g in groups for a in g[1]]
+    runs = [piece[0] for piece in loop]
+    starts = old_blocks + [a for piece in loop for a in piece[1:]]
+    sequential = [r + 16 * k for r in runs for k in range(run_length)]
+    require(len(set(partial_tag(a) for a in starts + sequential)) == len(starts + sequential),
+            "d2_recent_writes: partial tags alias")
+    require(len(set((ftb_set(a), ftb_tag(a)) for a in starts + sequential)) == len(starts + sequential),
+            "d2_recent_writes: FTB sets and start tags alias")
+    case = Case("d2_recent_writes", old_blocks[0], commits=600)
+    targets = dict(zip(old_blocks, old_blocks[1:] + [runs[0]]))
+    for number, piece in enumerate(loop):
+        for a, b in zip(piece[1:], piece[2:] + [runs[(number + 1) % len(runs)]]):
+            targets[a] = b
+    for number, a in enumerate(starts):
+        case.block(a, 2 + number % 4, EXIT_JUMP, targets[a])
+    case.run_model(600)
+
+    # Check in the model that each second block meets the first one's write at its position
+    model = FrontEndModel(case.program, case.dp_plan)
+    log = []
+    insert = model.update.insert
+
+    def logged(write):
+        log.append((write.index, write.descriptor.tag, write.way))
+        insert(write)
+
+    model.update.insert = logged
+    outcomes = model.run(600)
+    for position, old, first, fillers, second in groups:
+        places = [[n for n, w in enumerate(log) if w[:2] == (ftb_set(a), ftb_tag(a))] for a in (first, second)]
+        require(len(places[0]) == 1 and len(places[1]) == 1, "d2_recent_writes: a block is allocated %s times" % places)
+        require(places[1][0] - places[0][0] == position + 1,
+                "d2_recent_writes: %d writes lie between a pair, not %d" % (places[1][0] - places[0][0] - 1, position))
+        victim = [o.lookup.victim for o in outcomes if o.step.block.start == second][0]
+        way = log[places[0][0]][2]
+        require(victim == way and log[places[1][0]][2] != way,
+                "d2_recent_writes: a second block records victim %d against its first block's way %d" % (victim, way))
+        for index in (1, 2):
+            for a in (first, second):
+                occurrence = case.occurrence(a, index)
+                require(case.outcomes[occurrence].ftb_hit, "d2_recent_writes: the model misses block %x" % a)
+                case.check_block("D2_RECENT", occurrence, MASK_BLOCK | MASK_WAY | MASK_OVERRIDE | MASK_REDIRECT)
+    case.expect_counts("D2_RECENT")
+    return case
+
+
+def d2_micro_case():
+    """D2: 96 taken conditionals fill every micro-buffer entry in order, then each one's next hit steps its
+    counter from 2 to 3, and that rewrite must find the block's own entry instead of allocating another."""
+    blocks = spread_blocks(96, 900, [])
+    case = Case("d2_micro_rewrites", blocks[0], commits=700)
+    for index, start in enumerate(blocks):
+        case.block(start, 1 + index % 4, EXIT_COND, blocks[(index + 1) % len(blocks)], direction=DIR_TAKEN)
+    require_alias_free(case, blocks)
+    case.run_model(700)
+    for index in range(2, 6):
+        first = case.occurrence(blocks[0], index)
+        last = case.occurrence(blocks[0], index + 1)
+        overrides, redirects, cycles = case.check_window("D2_MICRO", first, last)
+        if index >= 3:
+            require(overrides == 0 and redirects == 0 and cycles == last - first,
+                    "d2_micro_rewrites: 96 blocks do not all hit in the model")
+    case.expect_counts("D2_MICRO")
+    return case
+
+
 def reset_traffic_case():
     """Steady traffic with calls for the reset run."""
     p = lambda line, offset: place(0x15, 140, line, offset)  # noqa: E731
@@ -1428,7 +1581,8 @@ def main():
         c6_case(), c7_case(EXIT_CALL), c7_case(EXIT_RETURN), ras_overflow_case(), ras_underflow_case(),
         c8_case(), counts_case(), prefetch_case(8), prefetch_case(9), wb_case(), four_way_case(),
         micro_capacity_case(), c9_case(), c10_case(), ras_drift_case(), micro_fill_case(0), micro_fill_case(1),
-        sweep_case(), dup_case(), c11_case(), four_cold_case(),
+        sweep_case(), dup_case(), c11_case(), four_cold_case(), d2_restore_case(),
+        d2_recent_case(), d2_micro_case(),
         random_case(1, 101, functions=6, blocks_per_function=(2, 7), commits=2500),
         random_alias_case(2, 202, commits=2500),
         random_case(3, 303, functions=8, blocks_per_function=(3, 9), commits=2500),

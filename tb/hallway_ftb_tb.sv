@@ -266,6 +266,9 @@ module hallway_ftb_tb;
       34: return "WB write buffer";
       35: return "micro-buffer capacity";
       36: return "initialization sweep";
+      37: return "D2 restore of every return stack slot";
+      38: return "D2 recent FTB write at every position";
+      39: return "D2 micro-buffer rewrite in every entry";
       default: return "check";
     endcase
   endfunction
@@ -2101,7 +2104,7 @@ module hallway_ftb_tb;
     string names[] = '{"c5_one_block_callee", "r3_call_push", "r4_far_call", "r6_two_pages", "c1_page_alias",
                        "c3_line_cut", "c4_far_indirect", "c8_far_move", "ras_overflow", "ras_underflow",
                        "c7_reset_call", "c7_reset_return", "c9_restore_top", "c10_alias_length", "ras_drift",
-                       "c11_alias_call"};
+                       "c11_alias_call", "d2_restore_slots"};
     run_directed(names);
     quiesce();
     check_counters("directed");
@@ -2111,7 +2114,7 @@ module hallway_ftb_tb;
     string names[] = '{"r16_alias_pair", "r17_miss_costs", "r2_predictor_timing", "c2_last_committed",
                        "c6_commit_redirect", "counts_cold", "sweep_rows", "sweep_rows", "micro_capacity",
                        "micro_fill_a", "micro_fill_b", "dup_self_loop", "r14_four_cold", "r14_four_ways",
-                       "r14_same_set"};
+                       "r14_same_set", "d2_recent_writes", "d2_micro_rewrites"};
     run_directed(names);
     quiesce();
     check_counters("directed");

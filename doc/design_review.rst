@@ -226,3 +226,20 @@ inside that run. The other entries name a run record or a check.
        restored on every override and redirect.
      - bench run test=directed, case C5 (a call to a one-block function,
        and a call on a path that an override squashes)
+   * - D2
+     - The mutant check leaves two control mutants alive: the restore write
+       into slot 15 of the return stack's partial-tag copy held off, and the
+       set compare with the fourth newest of the last 8 FTB writes held at
+       no match. No case read a restored slot that the wrong path had
+       rewritten before the copy's own top write covered it again, and no
+       allocation met a write of its own set more than two writes back.
+     - minor
+     - No design change. New directed cases restore each of the 32 slots
+       under a push and then read it through two returns, make an
+       allocation record the way that a block of its set took 3 to 7
+       writes before, and rewrite each of the 96 micro-buffer entries once.
+       The duplicate drop itself, a match of set and start tag, is still
+       reached only with the newest write.
+     - bench run test=directed_a, case d2_restore_slots, and test=directed_b,
+       cases d2_recent_writes and d2_micro_rewrites (dup_self_loop and
+       r14_four_cold reach positions 0 to 2), and the mutant check

@@ -162,7 +162,7 @@ module ftb_apb_tb;
   int      capture_checks = 0;
   int      capture_misses = 0;
 
-  always @(dut.response_data or dut.response_error) begin
+  always @(dut.u_core.response_data_q or dut.u_core.response_error_q) begin
     response_change_time = $realtime;
     if (response_change_time == capture_time) begin
       capture_misses++;

@@ -17,7 +17,7 @@ SIM_RUNS ?= $(shell python3 -c 'import json; print(";".join(json.load(open("desi
 SIM_VERILATOR_FLAGS ?= --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY
 
-.PHONY: sim-verilator sim-verilator-build sim-poppy sim-list
+.PHONY: sim-verilator sim-verilator-build sim-poppy sim-list sim-apb
 
 sim-list:
 	@echo "files: $(SIM_FILES) $(SIM_CELLS)"
@@ -63,3 +63,21 @@ sim-poppy: $(SIM_DIR)/files.f
 	  printf 'sim: %-28s %-4s %6.2f s  %s\n' "$$name" "$$verdict" "$$(echo "$$end - $$start" | bc)" "$$log"; \
 	  grep -h "BENCH FAIL:" $$log | sed 's/^/       /'; \
 	done; exit $$status
+
+# The APB unit bench reaches inside the APB block, so it runs here and not in the sign-off bench
+SIM_APB_DIR ?= build/tb_apb
+SIM_APB_FILES = rtl/sync_2ff.sv rtl/clock_gate.sv rtl/ftb_apb_slave.sv rtl/ftb_apb_counters.sv \
+  rtl/ftb_apb_core.sv rtl/ftb_apb.sv
+
+sim-apb:
+	@mkdir -p $(SIM_APB_DIR)
+	@echo "sim: building ftb_apb_tb in Verilator"
+	verilator $(SIM_VERILATOR_FLAGS) --top-module ftb_apb_tb --Mdir $(SIM_APB_DIR)/verilator \
+	  $(SIM_APB_FILES) $(SIM_CELLS) tests/ftb_apb_tb.sv -o ftb_apb_tb > $(SIM_APB_DIR)/verilator_build.log 2>&1 \
+	  || (tail -30 $(SIM_APB_DIR)/verilator_build.log; exit 1)
+	@log=$(SIM_APB_DIR)/ftb_apb_tb.log; \
+	  $(SIM_APB_DIR)/verilator/ftb_apb_tb $(SIM_PERIOD) > $$log 2>&1; \
+	  grep -h "MISS\|bench: D1 sweep\|bench: D1 response" $$log | sed 's/^/       /'; \
+	  last=$$(grep -v "^- " $$log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ]; then echo "sim: ftb_apb_tb pass  $$log"; \
+	  else echo "sim: ftb_apb_tb FAIL  $$log"; exit 1; fi

@@ -244,6 +244,23 @@ inside that run. The other entries name a run record or a check.
        the third the order is free.
      - bench run test=reset, case D1 reset in each cycle of a read's
        handshake, and the APB slave's unit bench
+   * - D2
+     - The mutant check leaves two control mutants alive: the restore write
+       into slot 15 of the return stack's partial-tag copy held off, and the
+       set compare with the fourth newest of the last 8 FTB writes held at
+       no match. No case read a restored slot that the wrong path had
+       rewritten before the copy's own top write covered it again, and no
+       allocation met a write of its own set more than two writes back.
+     - minor
+     - No design change. New directed cases restore each of the 32 slots
+       under a push and then read it through two returns, make an
+       allocation record the way that a block of its set took 3 to 7
+       writes before, and rewrite each of the 96 micro-buffer entries once.
+       The duplicate drop itself, a match of set and start tag, is still
+       reached only with the newest write.
+     - bench run test=directed_a, case d2_restore_slots, and test=directed_b,
+       cases d2_recent_writes and d2_micro_rewrites (dup_self_loop and
+       r14_four_cold reach positions 0 to 2), and the mutant check
    * - D3
      - The first backend-redirect registers sit about 200 um from the east
        pins, where the plan asked for 40 um, and the micro-buffer spreads

@@ -142,6 +142,8 @@ set scan_domains {clk_core 15 pclk 1}
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
+# The layout stages time the scan enable as a free input; checks read the constraints as written
+set free_scan_enable 1
 set scan_balance 0.05
 set scan_end_exclude {*stage1*}
 

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set stage $::env(LAYOUT_GATE_STAGE)
 set report $report_dir/${stage}_gate.rpt
+set free_scan_enable 0
 load_stage $stage
 set block [ord::get_db_block]
 set results {}

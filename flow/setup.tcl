@@ -90,7 +90,9 @@ proc read_timing {} {
     # Free the scan enable in the layout
     # Both modes hold it by case analysis, which hides its tree's slew from repair and the scan
     # paths from hold repair. It has no input delay, so its own paths stay untimed.
-    unset_case_analysis [get_ports $::scan_enable_port]
+    if {$::free_scan_enable} {
+        unset_case_analysis [get_ports $::scan_enable_port]
+    }
 
     set early [expr {1.0 - $::derate_cells_nets}]
     set late [expr {1.0 + $::derate_cells_nets}]

@@ -100,13 +100,15 @@ module hallway_ftb_tb;
   end
 
   // Run pclk at 10 ns with its own phase
+  localparam real PCLK_NS = 10.0;
+
   initial begin
     #3.3;
     forever begin
       pclk = 1'b1;
-      #5.0;
+      #(PCLK_NS / 2.0);
       pclk = 1'b0;
-      #5.0;
+      #(PCLK_NS / 2.0);
     end
   end
 
@@ -1684,15 +1686,6 @@ module hallway_ftb_tb;
 
   realtime apb_start_time;
   realtime apb_end_time;
-  realtime pclk_rises [$];
-
-  // Keep the recent pclk edges, so that a reset's Fk edges can be found afterwards
-  always @(posedge pclk) begin
-    pclk_rises.push_back($realtime);
-    if (pclk_rises.size() > 32) begin
-      void'(pclk_rises.pop_front());
-    end
-  end
 
   // Run one APB access; completed is 0 when an APB reset cut it short
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -1772,6 +1765,79 @@ module hallway_ftb_tb;
     if (error != expected_error) begin
       fail($sformatf("%s: write of %h to register %h gives pslverr %0d, expected %0d", what, value, address, error,
                      expected_error));
+    end
+  endtask
+
+  // ------------------------------------------------------------------ accesses near a core reset
+
+  // Outcome that Accesses near a reset allows for an access that a fall of rst_core_n meets
+  localparam int END_NORMAL = 0;
+  localparam int END_EITHER = 1;
+  localparam int END_ERROR = 2;
+  localparam int NORMAL_WAITS = 5;
+
+  // Number a pclk edge as Fk after a fall of rst_core_n, or 0 when it is not after the fall
+  function automatic int edge_after_fall(input realtime fall, input realtime edge_time);
+    longint distance_ps;
+    distance_ps = longint'((edge_time - fall) * 1000.0);
+    if (distance_ps <= 0) begin
+      return 0;
+    end
+    return int'((distance_ps - 1) / longint'(PCLK_NS * 1000.0)) + 1;
+  endfunction
+
+  // Pick the outcome from the edge Fk at which apb_pready would rise for a normal end
+  // An edge at or before the fall counts as 0: apb_pready has already risen, so the access ends normally.
+  function automatic int reset_outcome(input realtime fall, input realtime pready_time);
+    int pready_edge;
+    pready_edge = edge_after_fall(fall, pready_time);
+    if (pready_edge <= 2) begin
+      return END_NORMAL;
+    end
+    return pready_edge == 3 ? END_EITHER : END_ERROR;
+  endfunction
+
+  // Check the last access against the outcome that a fall of rst_core_n allows, and return that outcome
+  task automatic check_reset_end(input string what, input realtime fall, input bit write, input bit error,
+                                 input logic [31:0] value, input logic [31:0] old_value, output int allowed);
+    realtime pready_time;
+    int pready_edge;
+    int begin_edge;
+    int end_edge;
+    int last_edge;
+    pready_time = apb_start_time + real'(NORMAL_WAITS + 1) * PCLK_NS;
+    allowed = reset_outcome(fall, pready_time);
+    pready_edge = edge_after_fall(fall, pready_time);
+    begin_edge = edge_after_fall(fall, apb_start_time + PCLK_NS);
+    end_edge = edge_after_fall(fall, apb_end_time);
+
+    // An access phase that begins at F3 or later is refused after one wait state
+    last_edge = begin_edge < 3 ? 5 : begin_edge + 2;
+    $display("  %s: fall %0.3f ns after the setup edge, normal apb_pready at F%0d; pslverr %0d, prdata %h, ended at F%0d",
+             what, fall - apb_start_time, pready_edge, error, value, end_edge);
+    if (error) begin
+      if (allowed == END_NORMAL) begin
+        fail($sformatf("%s: pslverr, but apb_pready would rise at F%0d, so the access must end normally", what,
+                       pready_edge));
+      end
+      if (!write && value !== 32'h0) begin
+        fail($sformatf("%s: the read ended with pslverr and prdata %h, expected 0", what, value));
+      end
+      if (end_edge > last_edge) begin
+        fail($sformatf("%s: the access ended with pslverr at F%0d, expected by F%0d", what, end_edge, last_edge));
+      end
+    end else begin
+      if (allowed == END_ERROR) begin
+        fail($sformatf("%s: no pslverr, but apb_pready would rise at F%0d, after F3", what, pready_edge));
+      end
+      if (!write && value !== old_value) begin
+        fail($sformatf("%s: the read ended without pslverr and prdata %h, expected the value from before the reset, %h",
+                       what, value, old_value));
+      end
+      if (longint'((apb_end_time - pready_time - PCLK_NS) * 1000.0) != 0) begin
+        fail($sformatf("%s: the access ended normally %0.3f ns after its setup edge, expected %0.3f ns", what,
+                       apb_end_time - apb_start_time, pready_time + PCLK_NS - apb_start_time));
+      end
     end
   endtask
 
@@ -2169,6 +2235,9 @@ module hallway_ftb_tb;
   endtask
 
   // Core reset a few cycles long that overlaps an APB write (R8)
+  int write_allowed_seen [3] = '{0, 0, 0};
+  int write_errors_seen [3] = '{0, 0, 0};
+
   task automatic overlap_write(input real delay_ns, input int length_cycles);
     logic [31:0] ignored;
     bit error;
@@ -2176,8 +2245,7 @@ module hallway_ftb_tb;
     realtime fall;
     realtime rise;
     logic [31:0] value;
-    bit overlapped;
-    bit order_free;
+    int allowed;
     fork
       begin
         apb_access(1'b1, REG_PF_DISTANCE, 32'h11, ignored, error, completed);
@@ -2193,18 +2261,18 @@ module hallway_ftb_tb;
         rise = $realtime;
       end
     join
-    overlapped = fall < apb_end_time && rise > apb_start_time;
-
-    // A fall within one pclk cycle before the edge that raised apb_pready, or after it, may end the access normally
-    order_free = fall > apb_end_time - 20.0;
     $display("  R8 core reset during an APB write: reset from %0t to %0t, access from %0t to %0t, pslverr %0d",
              fall, rise, apb_start_time, apb_end_time, error);
     if (!completed) begin
       fail("R8 core reset during an APB write: the write did not complete");
     end
-    if (overlapped && !error && !order_free) begin
-      fail("R8 core reset during an APB write: the write overlapped a core reset and completed without pslverr");
+    check_reset_end("R8 core reset during an APB write", fall, 1'b1, error, 32'h0, 32'h0, allowed);
+    write_allowed_seen[allowed]++;
+    if (error) begin
+      write_errors_seen[allowed]++;
     end
+
+    // Either outcome leaves the reset value, because a write that ends normally took effect before the reset
     apb_settle();
     apb_read(REG_PF_DISTANCE, value, error);
     if (error || value != 32'h30) begin
@@ -2319,6 +2387,9 @@ module hallway_ftb_tb;
       overlap_write(0.3 + 1.7 * real'(k), 2 + k % 3);
       core_cycles(150);
     end
+    $display("R8 core reset during an APB write: %0d falls; normal end required in %0d, order free in %0d (%0d ended with pslverr), pslverr required in %0d",
+             write_allowed_seen.sum(), write_allowed_seen[END_NORMAL], write_allowed_seen[END_EITHER],
+             write_errors_seen[END_EITHER], write_allowed_seen[END_ERROR]);
 
     // Reset the APB side alone in mid-traffic and during an access
     $display("APB reset alone in mid-traffic, during a read");
@@ -2356,18 +2427,6 @@ module hallway_ftb_tb;
     read_reset_sweep();
   endtask
 
-  // Outcome that Accesses near a reset allows, from the edge Fk at which apb_pready would rise for a normal end
-  localparam int END_NORMAL = 0;
-  localparam int END_EITHER = 1;
-  localparam int END_ERROR = 2;
-
-  function automatic int reset_outcome(input int pready_index);
-    if (pready_index == 0) begin
-      return END_NORMAL;
-    end
-    return pready_index == 1 ? END_EITHER : END_ERROR;
-  endfunction
-
   // Core reset that falls in each clk_core cycle of a read's handshake in turn (D1)
   task automatic read_reset_sweep();
     localparam logic [31:0] OLD_VALUE = 32'hFFFF_FFFF;
@@ -2377,13 +2436,10 @@ module hallway_ftb_tb;
     bit completed;
     realtime fall;
     realtime normal_span;
-    realtime pready_edge;
-    int end_edge;
-    int pready_index;
     int length;
-    int errors_seen;
-    int normal_seen;
-    int free_errors;
+    int allowed;
+    int allowed_seen [3];
+    int errors_seen [3];
 
     // Stop the loop, so that the counter read below holds its written value
     $display("D1 reset in each cycle of a read's handshake");
@@ -2402,9 +2458,8 @@ module hallway_ftb_tb;
     end
 
     // Let the fall walk from the setup edge to one pclk cycle after the access ends
-    errors_seen = 0;
-    normal_seen = 0;
-    free_errors = 0;
+    allowed_seen = '{0, 0, 0};
+    errors_seen = '{0, 0, 0};
     for (int step = 0; step < STEPS; step++) begin
       expect_write(CNT_WB_FORCED, OLD_VALUE, 1'b0, "D1: counter write");
       length = 2 + step % 3;
@@ -2420,59 +2475,21 @@ module hallway_ftb_tb;
         end
       join
 
-      // Number the edge that ended the read and the one at which apb_pready rises for a normal end as Fk
+      // Pace the steps by half a pclk cycle, which sets the clock phases that the sweep covers
       @(negedge pclk);
-      pready_edge = apb_start_time + normal_span - 10.0;
-      end_edge = 0;
-      pready_index = 0;
-      foreach (pclk_rises[i]) begin
-        if (pclk_rises[i] > fall && pclk_rises[i] <= apb_end_time) begin
-          end_edge++;
-        end
-        if (pclk_rises[i] > fall && pclk_rises[i] <= pready_edge) begin
-          pready_index++;
-        end
-      end
-      $display("  D1 step %0d: fall %0.3f ns after the setup edge, %0d cycles long, normal apb_pready at F%0d; pslverr %0d, prdata %h, ended at F%0d",
-               step, fall - apb_start_time, length, pready_index, error, value, end_edge);
-
-      // Check the outcome against the table, which allows only these two
       if (!completed) begin
         fail($sformatf("D1 step %0d: the read did not complete", step));
       end
+      check_reset_end($sformatf("D1 step %0d, %0d cycles long", step, length), fall, 1'b0, error, value, OLD_VALUE,
+                      allowed);
+      allowed_seen[allowed]++;
       if (error) begin
-        errors_seen++;
-        if (value !== 32'h0) begin
-          fail($sformatf("D1 step %0d: the read ended with pslverr and prdata %h, expected 0", step, value));
-        end
-        if (reset_outcome(pready_index) == END_NORMAL) begin
-          fail($sformatf("D1 step %0d: pslverr for a reset that fell after apb_pready had risen", step));
-        end
-        if (end_edge > 5) begin
-          fail($sformatf("D1 step %0d: the read ended at F%0d, expected by F5", step, end_edge));
-        end
-        if (reset_outcome(pready_index) == END_EITHER) begin
-          free_errors++;
-        end
-      end else begin
-        normal_seen++;
-        if (value !== OLD_VALUE) begin
-          fail($sformatf("D1 step %0d: the read ended without pslverr and prdata %h, expected the value from before the reset, %h",
-                         step, value, OLD_VALUE));
-        end
-        if (reset_outcome(pready_index) == END_ERROR) begin
-          fail($sformatf("D1 step %0d: the read ended without pslverr, but apb_pready would rise at F%0d, more than one pclk cycle after the fall",
-                         step, pready_index));
-        end
-        if (apb_end_time - apb_start_time != normal_span) begin
-          fail($sformatf("D1 step %0d: the read ended normally %0.3f ns after its setup edge, expected %0.3f ns", step,
-                         apb_end_time - apb_start_time, normal_span));
-        end
+        errors_seen[allowed]++;
       end
       apb_settle();
     end
-    $display("D1 reset in each cycle of a read's handshake: %0d falls, %0d reads ended with pslverr and prdata 0 (%0d of them where the order is free), %0d with the value from before the reset",
-             STEPS, errors_seen, free_errors, normal_seen);
+    $display("D1 reset in each cycle of a read's handshake: %0d falls; normal end required in %0d, order free in %0d (%0d ended with pslverr), pslverr required in %0d",
+             STEPS, allowed_seen[END_NORMAL], allowed_seen[END_EITHER], errors_seen[END_EITHER], allowed_seen[END_ERROR]);
   endtask
 
   // Configuration effects on the prefetch walker and a counter's wrap

@@ -125,14 +125,18 @@ module ftb_apb_tb;
   int          transfer_waits;
   logic        transfer_aborted;
   real         core_reset_rise;
-  real         core_reset_fall;
 
   always @(posedge core_reset) begin
     core_reset_rise = $realtime;
   end
 
-  always @(negedge core_reset) begin
-    core_reset_fall = $realtime;
+  // Note when CTRL reads 0 at the configuration outputs, for the write sweep
+  real ctrl_cleared_time = -1.0;
+
+  always @(cfg_prefetch_enable or cfg_filter_enable) begin
+    if (cfg_prefetch_enable === 1'b0 && cfg_filter_enable === 1'b0 && ctrl_cleared_time < 0.0) begin
+      ctrl_cleared_time = $realtime;
+    end
   end
 
   task automatic miss(input string text);
@@ -309,9 +313,12 @@ module ftb_apb_tb;
   endtask
 
   // Pulse the core reset pin for a number of clk_core cycles
+  real core_pin_fall;
+
   task automatic pulse_core_reset(input int cycles);
     @(negedge clk_core);
     rst_core_n = 1'b0;
+    core_pin_fall = $realtime;
     repeat (cycles) @(negedge clk_core);
     rst_core_n = 1'b1;
   endtask
@@ -321,17 +328,82 @@ module ftb_apb_tb;
     repeat (6) @(posedge pclk);
   endtask
 
-  // Outcome that Accesses near a reset allows, from the edge Fk at which pready would rise for a normal end
-  localparam int END_NORMAL = 0;
-  localparam int END_EITHER = 1;
-  localparam int END_ERROR  = 2;
+  // Outcome that Accesses near a reset allows for an access that a fall of rst_core_n meets
+  localparam int END_NORMAL   = 0;
+  localparam int END_EITHER   = 1;
+  localparam int END_ERROR    = 2;
+  localparam int NORMAL_WAITS = 5;
 
-  function automatic int reset_outcome(input int pready_index);
-    if (pready_index == 0) begin
+  // Number a pclk edge as Fk after a fall of rst_core_n, or 0 when it is not after the fall
+  function automatic int edge_after_fall(input real fall_time, input real edge_time);
+    longint distance_ps;
+    distance_ps = longint'((edge_time - fall_time) * 1000.0);
+    if (distance_ps <= 0) begin
+      return 0;
+    end
+    return int'((distance_ps - 1) / longint'(PCLK_NS * 1000.0)) + 1;
+  endfunction
+
+  // Pick the outcome from the edge Fk at which pready would rise for a normal end
+  // An edge at or before the fall counts as 0: pready has already risen, so the access ends normally.
+  function automatic int reset_outcome(input real fall_time, input real pready_time);
+    int pready_edge;
+    pready_edge = edge_after_fall(fall_time, pready_time);
+    if (pready_edge <= 2) begin
       return END_NORMAL;
     end
-    return pready_index == 1 ? END_EITHER : END_ERROR;
+    return pready_edge == 3 ? END_EITHER : END_ERROR;
   endfunction
+
+  // Check the last transfer against the outcome that a fall of rst_core_n allows, and return that outcome
+  task automatic check_reset_end(input string what, input real fall_time, input logic write, input logic error,
+                                 input logic [31:0] read_data, input logic [31:0] old_value, output int allowed);
+    real setup_time;
+    real end_time;
+    real pready_time;
+    int  pready_edge;
+    int  begin_edge;
+    int  end_edge;
+    int  last_edge;
+    setup_time  = access_time - PCLK_NS;
+    end_time    = ready_time + PCLK_NS;
+    pready_time = setup_time + real'(NORMAL_WAITS + 1) * PCLK_NS;
+    allowed     = reset_outcome(fall_time, pready_time);
+    pready_edge = edge_after_fall(fall_time, pready_time);
+    begin_edge  = edge_after_fall(fall_time, access_time);
+    end_edge    = edge_after_fall(fall_time, end_time);
+
+    // An access phase that begins at F3 or later is refused after one wait state
+    last_edge = begin_edge < 3 ? 5 : begin_edge + 2;
+    $display("bench: %s: fall %0.3f ns after the setup edge, normal pready at F%0d; pslverr %b, prdata %h, ended at F%0d",
+             what, fall_time - setup_time, pready_edge, error, read_data, end_edge);
+    if (transfer_aborted) begin
+      miss($sformatf("%s: the transfer did not complete", what));
+    end else if (error) begin
+      if (allowed == END_NORMAL) begin
+        miss($sformatf("%s: pslverr, but pready would rise at F%0d, so the access must end normally", what,
+                       pready_edge));
+      end
+      if (!write && read_data !== 32'h0) begin
+        miss($sformatf("%s: pslverr with prdata %h, expected 0", what, read_data));
+      end
+      if (end_edge > last_edge) begin
+        miss($sformatf("%s: pslverr at F%0d, expected by F%0d", what, end_edge, last_edge));
+      end
+    end else begin
+      if (allowed == END_ERROR) begin
+        miss($sformatf("%s: no pslverr, but pready would rise at F%0d, after F3", what, pready_edge));
+      end
+      if (!write && read_data !== old_value) begin
+        miss($sformatf("%s: no pslverr and prdata %h, expected the value from before the reset, %h", what,
+                       read_data, old_value));
+      end
+      if (longint'((end_time - pready_time - PCLK_NS) * 1000.0) != 0) begin
+        miss($sformatf("%s: a normal end %0.3f ns after the setup edge, expected %0.3f ns", what,
+                       end_time - setup_time, pready_time + PCLK_NS - setup_time));
+      end
+    end
+  endtask
 
   // Fall of a core reset in each clk_core cycle of a read's handshake, from its setup edge (D1)
   task automatic read_reset_sweep();
@@ -339,17 +411,11 @@ module ftb_apb_tb;
     localparam int STEPS = 99;
     logic [31:0] read_data;
     logic        read_error;
-    real         setup_time;
-    real         end_time;
-    real         fall_time;
-    real         pready_edge;
     real         normal_span;
     int          length;
-    int          end_edge;
-    int          pready_index;
-    int          errors_seen;
-    int          free_errors;
-    int          normal_seen;
+    int          allowed;
+    int          allowed_seen [3];
+    int          errors_seen [3];
 
     $display("bench: D1 reset in each cycle of a read's handshake");
     settle();
@@ -359,79 +425,34 @@ module ftb_apb_tb;
     if (normal_span != 7.0 * PCLK_NS) begin
       miss($sformatf("D1: a read with no reset near ended %0.3f ns after its setup edge, expected 5 wait states", normal_span));
     end
-    errors_seen = 0;
-    free_errors = 0;
-    normal_seen = 0;
+    allowed_seen = '{0, 0, 0};
+    errors_seen  = '{0, 0, 0};
     for (int step = 0; step < STEPS; step++) begin
       write_check(ADDR_COUNT + 12'h30, OLD_VALUE, 1'b0);
       length = 2 + step % 3;
       @(posedge pclk);
-      setup_time = $realtime;
       fork
         apb_transfer(1'b0, ADDR_COUNT + 12'h30, 32'h0, read_data, read_error);
         begin
           repeat (step + 1) @(negedge clk_core);
           rst_core_n = 1'b0;
-          fall_time = $realtime;
+          core_pin_fall = $realtime;
           repeat (length) @(negedge clk_core);
           rst_core_n = 1'b1;
         end
       join
-
-      // Number the edge that ended the read and the one at which pready rises for a normal end as Fk
-      end_time = ready_time + PCLK_NS;
-      pready_edge = setup_time + normal_span - PCLK_NS;
-      end_edge = 0;
-      pready_index = 0;
-      for (int edge_index = 0; edge_index <= 12; edge_index++) begin
-        if (setup_time + edge_index * PCLK_NS > fall_time && setup_time + edge_index * PCLK_NS <= end_time) begin
-          end_edge++;
-        end
-        if (setup_time + edge_index * PCLK_NS > fall_time && setup_time + edge_index * PCLK_NS <= pready_edge) begin
-          pready_index++;
-        end
-      end
-      $display("bench: D1 step %0d: fall %0.3f ns after the setup edge, %0d cycles, normal pready at F%0d; pslverr %b, prdata %h, ended at F%0d",
-               step, fall_time - setup_time, length, pready_index, read_error, read_data, end_edge);
-
-      // Check the outcome against the table, which allows only these two
-      if (transfer_aborted) begin
-        miss($sformatf("D1 step %0d: the read did not complete", step));
-      end else if (read_error) begin
-        errors_seen++;
-        if (read_data !== 32'h0) begin
-          miss($sformatf("D1 step %0d: pslverr with prdata %h, expected 0", step, read_data));
-        end
-        if (reset_outcome(pready_index) == END_NORMAL) begin
-          miss($sformatf("D1 step %0d: pslverr for a reset that fell after apb_pready had risen", step));
-        end
-        if (end_edge > 5) begin
-          miss($sformatf("D1 step %0d: the read ended at F%0d, expected by F5", step, end_edge));
-        end
-        if (reset_outcome(pready_index) == END_EITHER) begin
-          free_errors++;
-        end
-      end else begin
-        normal_seen++;
-        if (read_data !== OLD_VALUE) begin
-          miss($sformatf("D1 step %0d: no pslverr and prdata %h, expected the value from before the reset, %h", step,
-                         read_data, OLD_VALUE));
-        end
-        if (reset_outcome(pready_index) == END_ERROR) begin
-          miss($sformatf("D1 step %0d: no pslverr, but pready would rise at F%0d, more than one pclk cycle after the fall",
-                         step, pready_index));
-        end
-        if (end_time - setup_time != normal_span) begin
-          miss($sformatf("D1 step %0d: a normal end %0.3f ns after the setup edge, expected %0.3f ns", step,
-                         end_time - setup_time, normal_span));
-        end
+      check_reset_end($sformatf("D1 step %0d, %0d cycles", step, length), core_pin_fall, 1'b0, read_error, read_data,
+                      OLD_VALUE, allowed);
+      allowed_seen[allowed]++;
+      if (read_error) begin
+        errors_seen[allowed]++;
       end
       wait (core_reset === 1'b0);
       model_core_reset();
       settle();
     end
-    $display("bench: D1 sweep: %0d falls, %0d reads ended with pslverr and prdata 0 (%0d where the order is free), %0d with the old value",
-             STEPS, errors_seen, free_errors, normal_seen);
+    $display("bench: D1 sweep: %0d falls; normal end required in %0d, order free in %0d (%0d ended with pslverr), pslverr required in %0d",
+             STEPS, allowed_seen[END_NORMAL], allowed_seen[END_EITHER], errors_seen[END_EITHER], allowed_seen[END_ERROR]);
     $display("bench: D1 response captures checked: %0d, %0d inside the crossing's window", capture_checks, capture_misses);
     if (capture_checks == 0) begin
       miss("D1: no capture of the response was seen");
@@ -440,9 +461,9 @@ module ftb_apb_tb;
 
   logic [31:0] value;
   logic        error;
-  int          outcome_error;
-  int          outcome_okay;
-  int          outcome_overlap;
+  int          allowed;
+  int          allowed_seen [3];
+  int          errors_seen [3];
   int          outcome_aborted;
   int          outcome_written;
   real         reset_delay;
@@ -454,10 +475,6 @@ module ftb_apb_tb;
   logic [31:0] before_value;
   logic [31:0] ctrl_value;
   logic        read_error;
-  logic        overlap;
-  logic        reset_late;
-  logic        reset_early;
-  real         margin;
 
   initial begin
     errors            = 0;
@@ -472,7 +489,6 @@ module ftb_apb_tb;
     status_sweep_done = 1'b0;
     status_occupancy  = 6'd0;
     core_reset_rise   = -1.0;
-    core_reset_fall   = -1.0;
     model_core_reset();
 
     // Power-up reset of both domains, then an access in the first cycle after presetn rises
@@ -494,7 +510,6 @@ module ftb_apb_tb;
     end
     $display("bench: first access after power-up: pslverr %b, %0d wait states", error, transfer_waits);
     settle();
-    margin = core_period_ns;
     read_all("after reset");
 
     // Configuration registers
@@ -669,8 +684,11 @@ module ftb_apb_tb;
         end
       join
       $display("bench: core reset %0.0f ns after setup: pslverr %b after %0d wait states", reset_delay, error, transfer_waits);
-      if (error !== 1'b1 || pin_at_ready !== 1'b0) begin
-        miss($sformatf("write under a long core reset: pslverr %b, reset pin %b at pready", error, pin_at_ready));
+      check_reset_end($sformatf("core reset %0.0f ns after setup", reset_delay), core_pin_fall, 1'b1, error, value,
+                      32'h0, allowed);
+      if (pin_at_ready !== 1'b0) begin
+        miss($sformatf("write under a long core reset: reset pin %b at pready, expected an answer before the reset ends",
+                       pin_at_ready));
       end
       wait (core_reset === 1'b0);
       model_core_reset();
@@ -680,12 +698,12 @@ module ftb_apb_tb;
 
     // Short core reset against a write, swept across the transfer
     $display("bench: 3-cycle core reset overlapping a write, swept in time");
-    outcome_error   = 0;
-    outcome_okay    = 0;
-    outcome_overlap = 0;
+    allowed_seen = '{0, 0, 0};
+    errors_seen  = '{0, 0, 0};
     for (int step = 0; step < 110; step++) begin
       settle();
       write_check(ADDR_CTRL, 32'h3, 1'b0);
+      ctrl_cleared_time = -1.0;
       @(posedge pclk);
       fork
         begin
@@ -700,46 +718,37 @@ module ftb_apb_tb;
       wait (core_reset === 1'b0);
       #0.01;
       model_core_reset();
-      overlap     = (core_reset_rise < ready_time - margin) && (core_reset_fall > access_time + margin);
-      reset_late  = core_reset_rise > ready_time + margin;
-      reset_early = core_reset_fall < access_time - margin;
+      check_reset_end($sformatf("step %0d", step), core_pin_fall, 1'b1, error, value, 32'h0, allowed);
+      allowed_seen[allowed]++;
+      if (error) begin
+        errors_seen[allowed]++;
+      end
+
+      // A write that ends normally took effect before the reset, and a refused one has no effect
+      // A change after rst_core_n falls is not looked at, because the pin gates the ports from then on.
+      if (!error && !(ctrl_cleared_time >= 0.0 && ctrl_cleared_time < core_reset_rise)) begin
+        miss($sformatf("step %0d: the write ended normally, but CTRL did not take it before the core reset", step));
+      end
+      if (error && ctrl_cleared_time >= 0.0 && ctrl_cleared_time < core_pin_fall) begin
+        miss($sformatf("step %0d: the write ended with pslverr, but CTRL took it %0.3f ns before rst_core_n fell", step,
+                       core_pin_fall - ctrl_cleared_time));
+      end
+
+      // Either way the reset leaves CTRL at its reset value
       settle();
       @(posedge pclk);
       apb_transfer(1'b0, ADDR_CTRL, 32'h0, ctrl_value, read_error);
       if (read_error) begin
         miss($sformatf("step %0d: CTRL read after the sweep access gave pslverr", step));
       end
-      if (error) begin
-        outcome_error++;
-      end else begin
-        outcome_okay++;
-      end
-      if (overlap) begin
-        outcome_overlap++;
-      end
-      if (overlap && !error) begin
-        miss($sformatf("step %0d: write overlapping a core reset answered without pslverr", step));
-      end
-      if (reset_late && error) begin
-        miss($sformatf("step %0d: core reset after pready gave pslverr", step));
-      end
-      if (error && ctrl_value !== 32'h3) begin
-        miss($sformatf("step %0d: refused write was performed (CTRL %h)", step, ctrl_value));
-      end
-      if (!error && reset_early && ctrl_value !== 32'h0) begin
-        miss($sformatf("step %0d: accepted write lost (CTRL %h)", step, ctrl_value));
-      end
-      if (!error && reset_late && ctrl_value !== 32'h3) begin
-        miss($sformatf("step %0d: core reset did not clear CTRL (%h)", step, ctrl_value));
-      end
-      if (ctrl_value !== 32'h0 && ctrl_value !== 32'h3) begin
-        miss($sformatf("step %0d: CTRL corrupted (%h)", step, ctrl_value));
+      if (ctrl_value !== 32'h3) begin
+        miss($sformatf("step %0d: CTRL %h after the core reset, expected its reset value 3", step, ctrl_value));
       end
     end
-    $display("bench: short core reset sweep: %0d pslverr (%0d overlapping the access phase), %0d okay",
-             outcome_error, outcome_overlap, outcome_okay);
-    if (outcome_overlap < 20) begin
-      miss("short core reset sweep hit too few overlapping cases");
+    $display("bench: short core reset sweep: 110 falls; normal end required in %0d, order free in %0d (%0d ended with pslverr), pslverr required in %0d",
+             allowed_seen[END_NORMAL], allowed_seen[END_EITHER], errors_seen[END_EITHER], allowed_seen[END_ERROR]);
+    if (allowed_seen[END_NORMAL] == 0 || allowed_seen[END_EITHER] == 0 || allowed_seen[END_ERROR] < 20) begin
+      miss("short core reset sweep missed one of the outcomes of Accesses near a reset");
     end
     settle();
     write_check(ADDR_CTRL, 32'h3, 1'b0);

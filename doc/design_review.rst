@@ -57,7 +57,7 @@ inside that run. The other entries name a run record or a check.
      - ``be_redirect_length`` gives the end of the resolving exit. A call
        redirect pushes ``start + be_redirect_length + 1`` and a return
        redirect pops.
-     - bench run test=directed, case R3
+     - bench run test=directed_a, case R3
    * - R4
      - A call through a linkage table jumps from region 0x15 to a library in
        region 0x1f (address bits [47:42]). The FTB cannot hold the target and
@@ -67,7 +67,7 @@ inside that run. The other entries name a run record or a check.
      - The update unit allocates far-target blocks in the micro-buffer. An
        FTB miss never overrides a micro-buffer hit. Returns are exempt from
        the region rule.
-     - bench run test=directed, case R4 (far-target call and return
+     - bench run test=directed_a, case R4 (far-target call and return
        predicted after their first commit)
    * - R5
      - An override squashes four blocks whose requests already went to the
@@ -86,7 +86,7 @@ inside that run. The other entries name a run record or a check.
      - ``fetch_page_cross`` is formed in L4 from a compare of bits [47:12]
        of the next address and the start, with the stored bit used only
        where the next address is the descriptor's target.
-     - bench run test=directed, case R6 (one return reached from two pages,
+     - bench run test=directed_a, case R6 (one return reached from two pages,
        and a fall-through at the last line of a page)
    * - R7
      - At power-up a micro-buffer entry's clock gate stays closed through the
@@ -96,7 +96,7 @@ inside that run. The other entries name a run record or a check.
      - The synchronized reset is ORed into the enable of every clock gate
        whose flops reset.
      - four-state reset simulation with every gate closed, and bench run
-       test=resets, case R7 (core reset in mid-traffic, every counter read
+       test=reset, case R7 (core reset in mid-traffic, every counter read
        after it)
    * - R8
      - An APB write starts as a short core reset begins. The slave answers
@@ -107,9 +107,11 @@ inside that run. The other entries name a run record or a check.
        through the handshake, keeps the core half from performing any
        access after its reset until the flag is cleared. The slave answers
        ``apb_pslverr`` for every access that a core reset overlapped, unless
-       the reset began in the access's last two ``pclk`` cycles.
-     - bench run test=resets, case R8 (a core reset a few cycles long during
-       an APB write)
+       ``apb_pready`` would rise at the first or second ``pclk`` edge after
+       the fall, and at the third the order is free.
+     - bench run test=reset, case R8 (a core reset a few cycles long during
+       an APB write, its fall swept across the access), and the APB slave's
+       unit bench
    * - R9
      - ``rst_core_n`` falls during a commit handshake. The reset takes two or
        three cycles through its synchronizer, and ``be_commit_ready``,
@@ -119,7 +121,7 @@ inside that run. The other entries name a run record or a check.
      - The raw reset pin gates every valid and ready output low at once
        until the synchronized reset releases. That path has a written timing
        exception.
-     - bench run test=resets, case R9 (no handshake on any port while its
+     - bench run test=reset, case R9 (no handshake on any port while its
        reset is asserted)
    * - R10
      - A center region of 130 x 50 um is smaller than its cells. Its scan
@@ -162,13 +164,13 @@ inside that run. The other entries name a run record or a check.
      - Commits see the writes in flight and in the buffer, an allocation of
        a block already being allocated is dropped, and the lowest way wins
        when two ways hit.
-     - bench run test=directed, case R14
+     - bench run test=directed_b, case R14
    * - R15
      - A commit accepted during the initialization sweep merges unswept data,
        and the sweep may erase its write.
      - minor
      - ``be_commit_ready`` stays low until the sweep ends.
-     - bench run test=resets, case R15 (a commit offered during the sweep)
+     - bench run test=reset, case R15 (a commit offered during the sweep)
    * - R16
      - Two hot blocks share a partial tag. The second always hits the first
        one's entry, is never allocated and is overridden every time, about
@@ -176,19 +178,19 @@ inside that run. The other entries name a run record or a check.
      - minor
      - An FTB override rewrites the micro-buffer entry. The workload's
        partial tags are alias-free.
-     - bench run test=directed, case R16
+     - bench run test=directed_b, case R16
    * - R17
      - A micro-buffer miss that the FTB overrides costs five cycles, not one.
      - minor
      - The specification states both costs.
-     - bench run test=directed, case R17 (both costs measured at the ports)
+     - bench run test=directed_b, case R17 (both costs measured at the ports)
    * - C1
      - An aliased FTB descriptor with a page-crossing bit of 0 gives a target
        on another page than the block's start, and fetch skips the ITLB.
      - serious
      - ``fetch_page_cross`` compares bits [47:12] on every block. The stored
        bit can only add a crossing.
-     - bench run test=directed, case C1
+     - bench run test=directed_a, case C1
    * - C2
      - With 64 blocks uncommitted, an exception after the last committed
        block names that block's slot, which the newest block now holds. The
@@ -197,7 +199,7 @@ inside that run. The other entries name a run record or a check.
      - The last committed slot stays reserved until the next commit, so at
        most 63 blocks are uncommitted. A redirect naming it flushes every
        uncommitted block. After reset, slot 63 takes that role.
-     - bench run test=directed, case C2 (FTQ filled to 63 blocks, then a
+     - bench run test=directed_b, case C2 (FTQ filled to 63 blocks, then a
        redirect naming the last committed slot, and one naming slot 63
        before the first commit)
    * - C3
@@ -207,7 +209,7 @@ inside that run. The other entries name a run record or a check.
      - serious
      - A block whose length would cross its line is cut at the line end as a
        fall-through, and overrides the younger blocks.
-     - bench run test=directed, case C3
+     - bench run test=directed_a, case C3
    * - C4
      - An FTB hit that the micro-buffer missed and an override rewrite with
        the same partial tag are written in consecutive cycles into two
@@ -216,7 +218,7 @@ inside that run. The other entries name a run record or a check.
      - serious
      - Every micro-buffer write compares its partial tag with all entries and
        with the write in flight, and overwrites the match.
-     - bench run test=directed, case C4
+     - bench run test=directed_a, case C4
    * - C5
      - A call block is followed in the next cycle by a one-block function
        that returns. A partial-tag copy updated after L0 gives the return the
@@ -226,7 +228,7 @@ inside that run. The other entries name a run record or a check.
      - The return stack's partial-tag copy is updated in L0 from the hit
        entry's call or return exit and its fall-through partial tag, and is
        restored on every override and redirect.
-     - bench run test=directed, case C5 (a call to a one-block function,
+     - bench run test=directed_a, case C5 (a call to a one-block function,
        and a call on a path that an override squashes)
    * - D1
      - ``rst_core_n`` falls in the ``clk_core`` cycle in which the pclk side

@@ -76,6 +76,7 @@ ci-equiv:
 	$(MAKE) equiv EQ_NETLIST=$(LAYOUT_DIR)/5_route.v EQ_NAME=route
 
 ci-checks:
+	$(MAKE) sim-apb
 	$(MAKE) check-floorplan CHECK_DEF=$(LAYOUT_DIR)/3_repair.def
 	$(MAKE) check-cells CHECK_NETLIST=$(LAYOUT_DIR)/5_route.v
 
@@ -84,6 +85,7 @@ ci-checks:
 signoff: $(LAYOUT_DIR)/$(FINAL_STAGE).gds layout-views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) sim-apb || status=1; \
 	$(MAKE) check-scan NETLIST=$(CHECKS_DIR)/netlists/$(FINAL_STAGE).v || status=1; \
 	$(MAKE) check-reset RESET_NETLIST=$(CHECKS_DIR)/netlists/$(FINAL_STAGE).v || status=1; \
 	$(MAKE) check-cells CHECK_NETLIST=$(LAYOUT_DIR)/$(FINAL_STAGE).v || status=1; \

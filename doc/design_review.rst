@@ -243,7 +243,10 @@ inside that run. The other entries name a run record or a check.
        reset ends, with ``apb_pslverr`` and ``apb_prdata`` 0. An access whose
        ``apb_pready`` would rise at the first or second ``pclk`` edge after
        the fall ends normally, with the value from before the reset, and at
-       the third the order is free.
+       the third the order is free. There the acknowledge and the reset flag
+       can reach the pclk side at one edge, and the slave then ends the
+       access with ``apb_pslverr`` although the core has already performed a
+       write, which the interface allows in that case only.
      - bench run test=reset, case D1 reset in each cycle of a read's
        handshake, and the APB slave's unit bench
    * - D2

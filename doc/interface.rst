@@ -716,9 +716,10 @@ performed in the core domain between the core reset and that point.
        ``apb_pready`` would rise at F1 or F2 for a normal end. Because the
        pclk side sees the flag from F2 at the earliest, such an access ends
        normally, with the value from before the reset. When ``apb_pready``
-       would rise at F3, the order is free. A write that ends normally took
-       effect before the reset, which then returns the register to its reset
-       value.
+       would rise at F3, the order is free, and a write can take effect
+       whether it ends normally or with ``apb_pslverr``. A write that ends
+       normally took effect before the reset. In each case the reset then
+       returns the register to its reset value.
    * - An access whose access phase begins after ``rst_core_n`` falls and
        before the later of F6 and R2
      - It ends with ``apb_pslverr`` and has no effect, by F5 when it begins

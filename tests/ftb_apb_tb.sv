@@ -726,10 +726,11 @@ module ftb_apb_tb;
 
       // A write that ends normally took effect before the reset, and a refused one has no effect
       // A change after rst_core_n falls is not looked at, because the pin gates the ports from then on.
+      // Where the order is free, a write can take effect and still end with pslverr.
       if (!error && !(ctrl_cleared_time >= 0.0 && ctrl_cleared_time < core_reset_rise)) begin
         miss($sformatf("step %0d: the write ended normally, but CTRL did not take it before the core reset", step));
       end
-      if (error && ctrl_cleared_time >= 0.0 && ctrl_cleared_time < core_pin_fall) begin
+      if (error && allowed != END_EITHER && ctrl_cleared_time >= 0.0 && ctrl_cleared_time < core_pin_fall) begin
         miss($sformatf("step %0d: the write ended with pslverr, but CTRL took it %0.3f ns before rst_core_n fell", step,
                        core_pin_fall - ctrl_cleared_time));
       end

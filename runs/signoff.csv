@@ -1,0 +1,19 @@
+name,figure,value
+hallway_ftb,bench_enqueue_per_kcycle,1000
+hallway_ftb,bench_fetch_per_kcycle,1000
+hallway_ftb,bench_prefetch_per_kcycle,1000
+hallway_ftb,bench_workload_end_ns,11833
+hallway_ftb,bench_workload_start_ns,2743
+hallway_ftb,cell_area_um2,11091.9
+hallway_ftb,core_area_um2,36105.7
+hallway_ftb,die_area_um2,38251.7
+hallway_ftb,excepted_endpoints,382
+hallway_ftb,exceptions,22
+hallway_ftb,hold_slack_ns,0.009692
+hallway_ftb,max_delays_ns,10.909
+hallway_ftb,period_ns,0.909
+hallway_ftb,power_mw,139.474
+hallway_ftb,setup_slack_ns,0.023844
+hallway_ftb,synth_cells,48003
+hallway_ftb,timed_endpoints,73408
+hallway_ftb,wire_length_um,568418

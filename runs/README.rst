@@ -16,4 +16,6 @@ Run Date and input                  Stage        WNS      TNS      Hold     Over
 3s  sign-off of run 3               extracted    +36.9    0        +8.8     n/a      0         11,063   ``03_frozen_rtl.rst``
 4   2026-12-20, commit 1ab38aa      6_final      +28.5    0        +13.6    0        0         11,052   ``04_power_grid_and_final.rst``
 4s  sign-off of run 4 (partial)     extracted    pass     0        +9.1     n/a      0         11,052   ``04_power_grid_and_final.rst``
+5   2026-12-20, commit 96e0406      7_eco        +13.0    0        +10.4    0        0         11,092   ``05_electrical_and_signoff.rst``
+5s  sign-off of run 5, PASS         extracted    +23.8    0        +9.7     n/a      0         11,092   ``05_electrical_and_signoff.rst``
 === =============================== ============ ======== ======== ======== ======== ========= ======== ============================

@@ -11,46 +11,54 @@ on ASAP7 at 1.1 GHz with 23 memory macros.
 
 ![Placed layout](doc/images/hallway_ftb_layout.png)
 
-The placed layout at RTL freeze (stage 3_repair of commit ad12a22), north up,
-with the power grid hidden. The 16 FTB SRAMs stand along the north edge,
-labelled by bank and way (B0 W0 to B3 W3). The seven FTQ regfiles stand on the
-south edge, labelled by the copy that reads them (P prefetch, R redirect,
-U update, F fetch), with l and h for the low and high halves. The cells of each
-unit have their own colour: green for the micro-buffer, yellow for the main FTB
-logic, cyan for target generation, magenta for the FTQ, red for the prefetch
-walker, dark green for the update unit, purple for the override check and blue
-for the APB registers and counters. Synthesis leaves about two thirds of the
-cells without their unit's name, so the picture gives each of those the unit of
-most of its neighbours, and the 1 to 2% that have no named neighbour stay grey.
+The placed layout of run 5 (stage 3_repair, commit 96e0406), north up, with
+the power grid hidden. The 16 FTB SRAMs stand along the north edge, labelled by
+bank and way (B0 W0 to B3 W3). The seven FTQ regfiles stand on the south edge,
+labelled by the copy that reads them (P prefetch, R redirect, U update, F
+fetch), with l and h for the low and high halves. The cells of each unit have
+their own colour: green for the micro-buffer, yellow for the main FTB logic,
+cyan for target generation, magenta for the FTQ, red for the prefetch walker,
+dark green for the update unit, purple for the override check and blue for the
+APB registers and counters. Synthesis leaves about two thirds of the cells
+without their unit's name, so the picture gives each of those the unit of most
+of its neighbours, and the 1 to 2% that have no named neighbour stay grey.
 `make layout-image` draws it, and `make layout-image-routed` draws the final
-layout with its signal wires on M2 to M7. `doc/images/hallway_ftb_routed.png`
-shows the routed stage of the same commit (5_route), before the fill, which
-the picture leaves out.
+layout (`doc/images/hallway_ftb_routed.png`, stage 7_eco of run 5) with its
+signal wires on M2 to M7.
 
-**Status.** Not signed off. The whole sign-off run of run 4 passed every check that had finished when this commit was made (lock, rebuilt, placement, size, design, structure, grid, bench, macros, crossings, equiv, lvs, parasitics, slack, corners, coverage, routing, power, gatesim, exceptions, clocks, constrained, sdc) except `electrical`, whose three items are listed in `signoff/pending`; mutants, drc, ir, rtl and the record had not finished. The RTL is frozen at commit 0aa7f94 and the outline with
-it. Open items stand in `signoff/pending`, each with its figure.
-Each figure names its run in `runs/README.rst` where it is not from run 4
-(commit 1ab38aa, frozen RTL and outline, new power grid).
+**Status.** Signed off. `make signoff` on a clean checkout of commit 96e0406
+(run 5) gave SIGNOFF PASS, with every check of the sign-off command passed or
+not applicable, and the project's own checks passed in the same run. Release
+1.0 comes from that design (see Releases). `signoff/pending` is empty. What
+sign-off and the own checks leave unchecked is listed in the integration
+notes, under What was not checked. The `signoff` command is a tool that the
+project needs. The other tools are named in `tools/README.rst`.
 
 ## Targets and results
 
+Every figure is from run 5 (commit 96e0406, `runs/05_electrical_and_signoff.rst`).
+
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| clk_core | 1.1 GHz at SS, 0.63 V, 100 C; 30 ps setup and 10 ps hold uncertainty; 5% OCV | setup slack +36.9 (run 3s) ps, hold slack +8.8 (run 3s; +9.1 at FF in run 4) ps, worst of SS, TT and FF in both modes | sign-off `slack` |
-| pclk | 100 MHz, asynchronous, 300 ps setup uncertainty | met; crossings bounded and listed | sign-off `slack`, `crossings` |
-| Modes | `func` and scan `shift` at 100 MHz, at SS and FF | both timed at SS, TT and FF | sign-off `corners` |
-| Size | about 80,000 cells, corrected to the measured size (the micro-buffer at its planned 96 entries) | 49,527 synthesized, 63,176 (run 4) placed without fill | sign-off `size`, `placement` |
-| Memories | 23 SRAMs | 16 `fakeram_256x64` and 7 `fakeregfile_64x64` | floorplan check |
-| Cell list | no instance outside the list | 0 outside, in the routed netlist | `make check-cells` |
-| SLVT share | at most 35% of cells | 16.1% | `make check-cells` |
-| Utilization | 62% at RTL freeze | 62% of the scan netlist plus macros fixes the outline; 66.3 (run 4)% placed | floorplan check, sign-off `placement` |
-| Outline | 4.5:1 strip | core 402.786 x 89.640 um, die 407.106 x 93.960 um | `flow/config.tcl` |
+| clk_core | 1.1 GHz at SS, 0.63 V, 100 C; 30 ps setup and 10 ps hold uncertainty; 5% OCV | setup +23.8 ps at SS (TNS 0), hold +9.7 ps at FF, in both modes | sign-off `slack` |
+| pclk | 100 MHz, asynchronous, 300 ps setup uncertainty | met; 82 crossings bounded and listed | sign-off `slack`, `crossings` |
+| Modes | `func` and scan `shift` at 100 MHz, at SS and FF | both timed at SS, TT and FF; shift setup +5.23 ns | sign-off `corners` |
+| Size | about 80,000 cells, corrected to the measured size (the micro-buffer at its planned 96 entries) | 48,003 synthesized, 62,548 placed without fill | sign-off `size`, `placement` |
+| Memories | 23 SRAMs | 16 `fakeram_256x64` and 7 `fakeregfile_64x64` | sign-off `macros` |
+| Cell list | no instance outside the list | 0 outside, in the final netlist | `make check-cells` |
+| SLVT share | at most 35% of cells | 6.8% | `make check-cells` |
+| Utilization | 62% at RTL freeze | 62% of the scan netlist plus macros fixes the outline; 66.8% placed | floorplan check, sign-off `placement` |
+| Outline | 4.5:1 strip, die at most 38,252 um2 | core 402.786 x 89.640 um, die 407.106 x 93.960 um (38,252 um2) | sign-off `goals` |
 | Layers | signals M1 to M7, power on M8 and M9 | routed on M2 to M7, grid on M1, M2 and M5 to M9 | sign-off `routing` |
-| Static IR drop | at most 2% on VDD and VSS | 1.24% on VDD, 1.27% on VSS at 139.5 (the new grid on a trial layout of the frozen netlist; run 3 read 5.33% on the old grid) mW | sign-off `ir` |
+| Electrical | Liberty and SDC slew and capacitance, a buffer on every port | no pin over a limit, every port buffered | sign-off `electrical` |
+| Static IR drop | at most 2% on VDD and VSS | 1.25% on VDD, 1.33% on VSS at 139.5 mW (estimate, typical-only macro views) | sign-off `ir` |
+| DRC and LVS | no class of error beyond a stock block's | 0 violations; LVS clean (no opens or shorts in 64,380 nets) | sign-off `drc`, `lvs` |
 | Throughput | 1,000 per 1,000 cycles on enqueue, fetch and prefetch | 1,000, 1,000 and 1,000 | sign-off `bench`, `goals` |
-| Verification | bench, coverage 90%, mutants 85% and 70% | lines 99.7%, branches 97.5% (run 3s; 100% and 99.4% with the extended bench); mutants 27 of 30 and 15 of 20 with the extended bench (bars 26 and 14) | sign-off `coverage`, `mutants` |
+| Verification | bench, coverage 90%, mutants 85% and 70% | lines 100%, branches 99.4%; mutants 27 of 30 and 17 of 20 | sign-off `coverage`, `mutants` |
 | Scan | 15 clk_core chains within 5%, one pclk chain | 15 chains of 1,111 to 1,112 flops (0.09%), one of 90; all shift | `make check-scan` |
-| Equivalence | routed netlist equal to the RTL | proved | sign-off `equiv`, `rtl`; `make equiv` |
+| Reset | no control output unknown after reset | 8,092 samples on the RTL and on the final netlist, none unknown | `make check-reset` |
+| Equivalence | final netlist equal to the RTL | proved | sign-off `equiv`, `rtl`; `make equiv` |
+| Abstract | the LEF matches the final layout | pass | `make check-abstract` |
 
 ## Building
 
@@ -65,9 +73,11 @@ the `signoff` command, which is the project's sign-off.
 | `make synth` | Synthesis at the slow corner into `build/synth/hallway_ftb.v` |
 | `make layout-place` | Floorplan, power grid, scan and placement, with the layout picture |
 | `make layout-gds layout-views` | Clock tree, routing, fill, GDS and the hand-off views |
-| `make signoff` | Every level from a clean checkout to GDS, then the whole sign-off run |
+| `make signoff` | Every level from a clean checkout to GDS, ECO included, then the whole sign-off run with `--record` and the own checks |
+| `make handoff` | The hand-off views from the final layout into `build/handoff`, with a manifest |
 | `make sim`, `make sim-verilator` | The testbench runs in four states, or in Verilator |
 | `make check-scan`, `make check-reset` | Scan shift through every chain, and the four-state reset check |
+| `make sim-apb`, `make check-abstract` | The APB slave's unit bench, and the abstract against the final layout |
 | `make model` | Regenerates the directed cases from the reference model |
 
 `build/` holds every result. It can be a link to a scratch disk.
@@ -87,3 +97,11 @@ the `signoff` command, which is the project's sign-off.
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Table of runs and the record of each run that decided something |
 | `tools/` | Bindings of the synthesis, layout, simulation and equivalence tools |
+
+## Releases
+
+The hand-off (`make handoff`) holds the merged GDS, the final netlist with its
+scan ports, the abstract LEF, Liberty and SPEF at SS and FF, stand-alone SDC
+for each mode at each corner, the scan chains and the cell-list script with
+the list that it made. `doc/integration.rst` describes each view.
+

@@ -10,14 +10,17 @@ instruction cache to the south.
 
 The ports, handshakes and registers are specified in the HALLWAY-FTB interface
 specification, and the function, floorplan and clocking in the HALLWAY-FTB
-block specification. Run numbers refer to the Runs table. Figures are from run
-4 (commit 1ab38aa, frozen RTL and outline) or from its sign-off, run 4s, unless
-the text names another source. Any figure without a run is the
-specification's or a setting of the flow.
+block specification. Figures are from run 5, which ran ``make signoff`` on a
+clean checkout of commit 96e0406, the released design, or from the layout that
+it built, unless the text names another source. Any figure without a run is
+the specification's or a setting of the flow.
 
-The block is not signed off. Run 4s ended with the electrical check open and
-several checks unfinished (see What was not checked), so you rebuild the views
-at the commit you integrate and read its sign-off report with them.
+The block is signed off. Run 5 gave SIGNOFF PASS in every check that applies
+to it, and the project's own checks that ``make signoff`` runs after sign-off
+passed as well: the APB unit bench, the scan shift simulation, the four-state
+reset check on the RTL and the final netlist, the cell-list, floorplan and
+abstract checks, and the equivalence of the final netlist with the RTL. What
+sign-off does not cover is listed under What was not checked.
 
 
 Hand-off views
@@ -26,10 +29,12 @@ Hand-off views
 ``make handoff`` builds every view from the final database of the layout flow
 and gathers them in ``build/handoff/``. It runs whatever stages are out of
 date first, from synthesis to the GDS. The final database is the last stage
-that make runs, named by the make variable ``FINAL_STAGE`` (``6_final``, the
-routed and filled layout). Every view that carries timing is written in a
-session of the layout tool that loads one corner alone, because with both
-corners loaded the fast view would take the slow clock-to-output.
+that make runs, named by the make variable ``FINAL_STAGE``. It is ``7_eco``,
+the ECO stage on the routed and filled layout, which repairs the slew, load and
+timing that routing leaves, puts back any missing port buffer, routes the
+changed nets again and fills the rows. Every view that carries timing is
+written in a session of the layout tool that loads one corner alone, because
+with both corners loaded the fast view would take the slow clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +106,7 @@ Abstract
 ========
 
 The abstract is a ``CLASS BLOCK`` macro of 407.106 x 93.960 um, the die of the
-frozen outline (run 4). Signal pins lie on the die boundary on M4 (east and
+frozen outline (run 5). Signal pins lie on the die boundary on M4 (east and
 west edges) and M5 (north and south edges). ``VDD`` and ``VSS`` are pins on M9
 (see Power). Obstructions cover the whole outline on M1 to M8 and on the
 threshold-voltage implant layers. M9 holds only the supply pins and is left
@@ -112,7 +117,8 @@ database. It checks the size against the die, every port's name, direction,
 use, layers and shapes, that the supply pins lie on M9 alone, that M1 to M7 are
 obstructed over the whole outline, and that no obstruction covers a supply
 pin. ``make check-abstract-cases`` shows it failing on eight edited copies of
-the abstract, among them a moved pin and a missing port.
+the abstract, among them a moved pin and a missing port. In run 5 it passed on
+the final database, with all 481 ports.
 
 
 Pins
@@ -124,7 +130,7 @@ in alphabetical order of the port name. They run west to east on the north and
 south edges and south to north on the east and west edges, and on the east
 edge every ``be_redirect_`` port comes before the ``be_commit_`` ports. The
 table gives the span of pin centres in um from the lower-left corner of the
-die, with the block unrotated (run 4). The abstract gives the exact position of
+die, with the block unrotated (run 5). The abstract gives the exact position of
 every pin.
 
 .. list-table::
@@ -220,11 +226,10 @@ and you add no latency of your own for the block. Give your clock tree builder
 the insertion delay from the views, so that it starts the branch to the block
 that much earlier than the branches to its neighbours.
 
-The rising-edge values below are those of the views of run 4, as committed
-with that run's commit, which run 4s found equal to the views that run 4 built
-within sign-off's tolerance of 1%. The early value is the earliest
-register with the early derate, and the late value the latest with the late
-derate.
+The rising-edge values below are those of the views committed with commit
+96e0406, which run 5 built again from its layout and found equal to the
+committed ones. The early value is the earliest register with the early
+derate, and the late value the latest with the late derate.
 
 .. list-table::
    :header-rows: 1
@@ -238,43 +243,88 @@ derate.
      - Late at 20 ps slew (ps)
    * - ``clk_core``
      - SS
-     - 273.9
-     - 314.4
-     - 279.8
-     - 320.3
+     - 261.3
+     - 303.1
+     - 267.2
+     - 308.9
    * - ``clk_core``
      - FF
-     - 166.8
-     - 194.0
-     - 171.2
-     - 198.4
+     - 161.4
+     - 190.2
+     - 165.8
+     - 194.6
    * - ``pclk``
      - SS
-     - 47.8
-     - 51.5
-     - 53.6
-     - 57.3
+     - 49.2
+     - 52.9
+     - 55.0
+     - 58.7
    * - ``pclk``
      - FF
-     - 30.0
-     - 32.6
-     - 34.2
-     - 36.7
+     - 31.1
+     - 33.5
+     - 35.1
+     - 37.5
 
-The pin capacitance of ``clk_core`` is 2.42 fF at SS and 2.87 fF at FF, and
-that of ``pclk`` 4.69 fF and 5.15 fF (run 4).
+The pin capacitance of ``clk_core`` is 2.63 fF at SS and 3.08 fF at FF, and
+that of ``pclk`` 6.23 fF and 6.69 fF (run 5).
 
 Skew at the port registers
 --------------------------
 
 The port budgets count from the mean clock arrival at the registers inside the
 block, so a port register that sees its clock early or late against that mean
-takes the difference from your side of the budget. Sign-off holds the registers
-on port paths within 5% of the period (45.5 ps for ``clk_core``) of the mean
-at every corner, and run 4s passed that check. Its figure was not recorded. Each
-stand-alone SDC states, in the comment above its port delays, the mean early
-and late arrival over all registers and the range of the registers on port
-paths, measured on the database that it was built from.
+takes the difference from your side of the budget. Sign-off requires every
+register on a port path to see its clock within 5% of the period of the mean
+at every corner, which is 45.5 ps for ``clk_core`` and 500 ps for ``pclk`` in
+the functional mode. The table gives run 5's figures in the functional mode,
+as sign-off measured them with the block constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 22 16 36
+
+   * - Clock
+     - Corner
+     - Mean arrival (ps)
+     - Port registers
+     - Furthest port register from the mean (ps)
+   * - ``clk_core``
+     - SS
+     - 301.7
+     - 555
+     - 8.4
+   * - ``clk_core``
+     - TT
+     - 228.9
+     - 555
+     - 6.9
+   * - ``clk_core``
+     - FF
+     - 188.2
+     - 555
+     - 7.1
+   * - ``pclk``
+     - SS
+     - 84.9
+     - 83
+     - 0.4
+   * - ``pclk``
+     - TT
+     - 60.0
+     - 83
+     - 0.4
+   * - ``pclk``
+     - FF
+     - 46.4
+     - 83
+     - 0.5
+
+Each stand-alone SDC states, in the comment above its port delays, the mean
+early and late arrival over all registers and the range of the registers on
+port paths, measured on the database that it was built from. It counts the
+midway point between the early and late arrival, so its means differ from the
+table by a few ps (296.6 ps for ``clk_core`` at SS on run 5's layout).
 
 
 Port timing budgets
@@ -338,11 +388,24 @@ not by the specification. The ``clk_core`` chains take the L2 budget of the
 west edge, and the ``pclk`` chain the APB budget. In the shift mode every port
 has 4,000 ps, 40% of the 10 ns shift cycle.
 
-The block is timed with a ``BUFx2_ASAP7_75t_R`` driving every input and 5 fF
-on every output. The Liberty views give the real pin capacitance and the
+The block is timed in both modes with a ``BUFx2_ASAP7_75t_R`` driving every
+input and 5 fF on every output, in its constraints and in its sign-off
+configuration alike. The Liberty views give the real pin capacitance and the
 output delay as a function of load, so your timer uses your own drivers and
-loads. Run 4s passed sign-off's slack check on every port path, in both modes
-at SS, TT and FF. Its slack for each interface was not recorded.
+loads.
+
+The clock pins meet the root buffer of their trees, and the two address bits
+``apb_paddr[1:0]``, which the block does not read, meet nothing. Every other
+port meets exactly one buffer inside the block, which timing repair keeps
+through to the routed database, so the pin capacitance and the drive of a port
+do not depend on the logic behind it. Sign-off's electrical check found no
+port that meets logic without a buffer between (run 5).
+
+Run 5 passed sign-off's slack check on every path in both modes at SS, TT and
+FF. Its worst setup slack is +23.8 ps at SS, on a path inside the block. Its
+worst path to an output ends at ``be_commit_ready``, from the core reset
+synchronizer, with +78.9 ps at SS. Run 5 did not record the slack of each
+interface.
 
 Stand-alone constraints
 -----------------------
@@ -391,21 +454,39 @@ reset alone.
        stack and counters at 0, the configuration registers at their reset
        values, and the initialization sweep restarts. The loop starts no block
        until the first backend redirect, which names FTQ slot 63.
-     - The ``pclk`` half. An APB access that overlaps the reset completes with
-       ``apb_pslverr``, or normally when its response was taken before the
-       reset reached it.
+     - The ``pclk`` half, which answers the APB port by itself while the core
+       is in reset. An access in progress when the pin falls ends with
+       ``apb_pslverr`` and ``apb_prdata`` 0, unless its ``apb_pready`` would
+       rise at the first or second ``pclk`` edge after the fall. It then ends
+       normally, with the value from before the reset. At the third edge
+       either can happen, and a write can take effect although it ends with
+       ``apb_pslverr``. The reset then returns the register to its reset
+       value. New accesses are refused after one wait state until the later
+       of the 6th ``pclk`` edge after the fall and the 2nd after the rise, and
+       complete normally from the later of the 8th and the 3rd. Between the
+       two, either can happen.
    * - ``presetn`` alone
-     - The ``pclk`` half returns to idle. The slave takes no access before the
-       5th ``pclk`` edge after ``presetn`` rises.
+     - The ``pclk`` half returns to idle. ``apb_pready`` is low from the fall,
+       and an access in progress is abandoned. Its write takes effect when
+       the fall comes after its access phase began. The slave takes no access
+       before the 5th ``pclk`` edge after ``presetn`` rises, and an access
+       begun earlier completes at the 10th (each one edge later when the rise
+       falls within a setup time of an edge).
      - The core registers and counters keep their values. A core access in
-       flight is completed by the core half.
+       flight is completed by the core half, which then waits for the request
+       to go low.
 
-The raw pin also gates the valid and ready outputs of its domain low at once,
-and keeps them low until 2 cycles of its clock after the pin rises. For
+Each raw reset pin also gates the valid and ready outputs of its domain low at
+once, and keeps them low until 2 cycles of its clock after the pin rises. For
 ``rst_core_n`` these are ``dp_req_valid``, ``dp_flush``, ``dp_rsp_ready``,
 ``fetch_valid``, ``fetch_flush``, ``be_redirect_ready``, ``be_commit_ready``
 and ``l2_valid``. For ``presetn`` it is ``apb_pready``. So no port accepts or
 offers a transfer while the logic behind it is in reset.
+
+The response word that the core half returns has no reset, and changes only as
+the core acknowledges an access. So a core reset never changes a response
+while the ``pclk`` half takes it. The HALLWAY-FTB interface specification,
+section Accesses near a reset, gives every case with its exact edges.
 
 Your level must guarantee the following.
 
@@ -440,7 +521,7 @@ so ``scan_out`` is tied 0 in the RTL and an RTL simulation at your level shows
 100 MHz. In the functional mode you hold ``scan_en`` at 0. It is also the test
 enable of every clock gate, so a 1 opens every gate.
 
-.. list-table:: Scan chains (run 4)
+.. list-table:: Scan chains (run 5)
    :header-rows: 1
    :widths: 18 15 42 25
 
@@ -448,23 +529,32 @@ enable of every clock gate, so a 1 opens every gate.
      - Clock
      - Ports
      - Length (flops)
-   * - 0 to 14
+   * - 0 to 3
      - ``clk_core``
      - ``scan_in[n]``, ``scan_out[n]``
-     - 1,111 to 1,112 each
+     - 1,112 each
+   * - 4 to 14
+     - ``clk_core``
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 1,111 each
    * - 15
      - ``pclk``
      - ``scan_in[15]``, ``scan_out[15]``
      - 90
 
-The ``clk_core`` chains differ in length by 0.09% (run 4). A full load of the
+The ``clk_core`` chains differ in length by 0.09% (run 5). A full load of the
 longest chain takes 1,112 shift cycles, 11.12 us at 100 MHz. No chain ends on
-the first stage of a synchronizer. The scan shift simulation of run 4 passed
-through every chain.
+the first stage of a synchronizer. The scan shift simulation of run 5 passed
+through every chain of the final netlist.
 
 Every scan cell passes its inverted output to the next cell, so each cell
 inverts the shifted data. A chain of even length returns the bits as shifted
-in, and a chain of odd length returns their complement.
+in, and a chain of odd length returns their complement. In run 5, chains 0 to
+3 and 15 return the bits and chains 4 to 14 their complement.
+
+``scan_en`` meets one buffer and then a tree that the layout repairs for slew
+and load at every stage. Run 5's electrical check found no pin of the
+block over the slew or capacitance limit in either mode.
 
 ``scan_chains.json`` lists each chain's clock, ports, length and cells from
 ``scan_in`` to ``scan_out``. The scan stitch stage writes it again on every
@@ -483,7 +573,7 @@ grid uses M1 and M2 rails, M5, M6 and M7 straps, with denser M5 to M7 straps
 over the register files and M5 straps over the SRAMs, and M8 and M9 filled with
 straps 0.46 um wide, one net after the other at a pitch of 0.5 um. The M9
 straps of each net are its pins, 402 of them per net, each running y 2.151 to
-91.809 (run 4). The M8 straps stay inside, under the obstruction.
+91.809 (run 5). The M8 straps stay inside, under the obstruction.
 
 Bump model
 ----------
@@ -495,7 +585,7 @@ a 40 um pitch, in three rows at y = 6.6, 46.6 and 86.6 and ten columns at
 x = 20.91 + 40k for k = 0 to 9. ``VDD`` and ``VSS`` alternate in a
 checkerboard, with ``VDD`` at (140.91, 6.6), so that the first row lies over the
 register files. Each bump feeds every strap of its net under its pad, at
-crossings 2 um apart, which gives 1,680 feed points per net (run 4). The
+crossings 2 um apart, which gives 1,680 feed points per net (run 5). The
 sign-off configuration feeds the grid at these points only, and the power-grid
 stage lists them in ``build/layout/bumps.txt``. If your bumps or your grid
 reach the block elsewhere, the drop figures below no longer hold and must be
@@ -510,22 +600,26 @@ feed points, so the 2% is this block's share only. The drop in your grid and
 package up to the feed points adds to it, and the chip's budget must cover
 both.
 
-The grid of run 4 read 1.24% on ``VDD`` and 1.27% on ``VSS`` in sign-off's
-drop check, on a trial layout of the same netlist and grid made before run 4.
-The drop check of run 4s had not finished (see What was not checked).
+Run 5 read a drop of 1.25% (8.72 mV) on ``VDD`` and 1.33% (9.31 mV) on
+``VSS`` in sign-off's drop check, with the activity of the workload below and
+the specification's macro power added on top of Liberty's. The worst ``VDD``
+point is at the low half of the update copy's register file
+(``u_ftq.u_update_lo.u_ram``, near x 180.0, y 16.1), and the worst ``VSS``
+point in the channel between the two halves of the redirect copy, near x 160.8,
+y 27.5.
 
-Run 4s puts the block at 139.5 mW at the typical corner on the testbench's
-sustained workload, about 200 mA on each net at 0.70 V. That includes the 23
-macros at their Liberty power plus the specification's 1.5 mW for each SRAM
-and 0.8 mW for each register file. Both figures are estimates, because the macro
-models are typical only and the activity comes from a simulation without cell
-delays.
+Run 5 puts the block at 139.5 mW at the typical corner on the testbench's
+sustained workload, about 200 mA on each net at 0.70 V. Of this, 121.5 mW is
+the 23 macros, at their Liberty power plus the specification's 1.5 mW for each
+SRAM and 0.8 mW for each register file. Both figures are estimates, because
+the macro models are typical only and the activity comes from a simulation
+without cell delays.
 
 
 Routing over the block
 ======================
 
-Inside the block, signals are routed on M2 to M7 (run 4), and the grid uses M1,
+Inside the block, signals are routed on M2 to M7 (run 5), and the grid uses M1,
 M2 and M5 to M9. The abstract obstructs M1 to M8 over the whole outline, and M9
 is filled with the supply pins, so you cannot route signals over the block.
 
@@ -537,7 +631,7 @@ The block holds 16 ``fakeram_256x64`` SRAMs (16.72 x 42.0 um) for the main FTB
 and 7 ``fakeregfile_64x64`` register files (8.36 x 28.0 um) for the FTQ
 copies. The floorplan stage finds them by instance name and places them as
 fixed, from the frozen outline and the settings in ``flow/config.tcl``, which
-are those of run 4. The SRAMs form one row along the north edge, bank 0 to bank
+are those of run 5. The SRAMs form one row along the north edge, bank 0 to bank
 3 from west to east, in back-to-back pairs (MY, then R0) that share a pin
 channel. The register files form a row along the south edge under the fetch
 pins. The table gives the lower-left corner of each macro.
@@ -671,24 +765,37 @@ pins. The table gives the lower-left corner of each macro.
 What was not checked
 ====================
 
-* The block is not signed off. Run 4s failed the electrical check on 13 pins
-  of the scan-enable tree, whose slew is 0.435 ns at SS against 0.32 ns, and on
-  ``rst_core_n``, which reaches logic without an input buffer. Its mutants,
-  drc, ir and rtl checks and the record had not finished. The open items stand
-  in ``signoff/pending`` with their figures.
-* ``make check-abstract`` has not yet run on a signed-off database. It is
-  listed in ``signoff/pending`` until it passes there.
-* The static drop of run 4's grid comes from a trial layout, not from run 4s.
+* ASAP7 has no antenna rules, so sign-off's antenna check does not apply and
+  the layout was not checked for antenna effects.
 * The macros have typical-only timing and no layout. Every path through them
   is an estimate, and the GDS holds them as empty cells, so sign-off's DRC and
   LVS took them as their LEF pins.
+* ASAP7 has no LVS deck. Sign-off traced the metal and vias of the GDS to the
+  pins of the cells and extracted no device, so no transistor-level LVS was run.
+* The DRC deck ran on a sample of 82 of the die's 410 windows. In those windows
+  112,069 markers lie in 18 rules that stock ASAP7 blocks also break, and
+  sign-off does not judge them (run 5).
+* The static drop and the power are estimates. The macros draw their Liberty
+  power with the specification's figure for each macro added on top, and the
+  activity comes from a simulation without cell delays, which leaves out
+  glitch power.
 * The SS and FF parasitics come from one set of extraction rules, so they
-  differ in nothing but the corner that reads them.
+  differ in nothing but the corner that reads them. Nets with a non-default
+  rule, such as the clock trunk, were checked against the spacing of the LEF
+  and not of their rule.
+* Equivalence was proved with ``scan_en`` at 0, and the ``scan_out`` ports were
+  not compared. The scan path is covered by the scan shift simulation alone.
+* Sign-off's mutant check passed its bars, but six of its mutants were not
+  caught by the testbench (run 5).
+* The crossing check covers the structure of each crossing. The stability of
+  the crossing data and the pulse widths are left to the testbench.
+* Neither the Liberty files nor the constraints limit fanout, so fanout was not
+  checked.
 * The Liberty views model the functional mode only and hold no path inside the
   block. A chip timed with them leaves out the internal paths and the shift
   mode. For a flat check, read ``hallway_ftb.v`` and the SPEF of the block at
   its instance with the stand-alone constraints.
 * The stand-alone constraints were compared with ``constraints/func.sdc`` on
-  one routed database only, not on run 4.
+  one earlier routed database only, not on run 5's layout.
 * The views have not been compared against flat timing of a chip that holds
   the block.

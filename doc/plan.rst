@@ -1111,17 +1111,21 @@ arrival.
 Power grid and IR drop
 ======================
 
-The grid uses M1 and M2 rails, vertical M5 and horizontal M6 straps, and an
-M8 and M9 mesh. The M5 straps cross the macros to reach their supply pins,
-which are horizontal M4 stripes across each macro. M6, M8 and M9 run over
-everything.
+The grid uses M1 and M2 rails, vertical M5 and horizontal M6 straps, M7
+straps, and M8 and M9 filled with narrow straps of one net each (0.46 um at a
+1 um pitch). The M5 straps cross the macros to reach their supply pins, which
+are horizontal M4 stripes across each macro, and each regfile has dense M5, M6
+and M7 straps of its own because the seven regfiles draw about a third of the
+power in 60 x 28 um.
 
 The chip's bumps and its thick upper metals are not in the kit. They are
-modelled as feed points on the block's M9 stripes, on a 40 um pitch. VDD
-points are at x = 20, 60, 100 um and so on, and VSS points at x = 40, 80, 120
-um and so on, each in two rows at one quarter and three quarters of the
-height. Each point lands on the nearest M9 stripe of its net. The sign-off
-configuration feeds the grid at these points only.
+modelled as 16 um pads on a 40 um square pitch, VDD and VSS in a
+checkerboard, with a VDD bump at x = 140.91, y = 6.6 um on the die, so that
+the first row of bumps lies over the regfile row. That gives 15 bumps of each
+net in three rows. Each pad feeds every M9 strap of its net beneath it, at
+crossings with M8 at least 2 um apart, which gives 1,680 feed points on each
+net. The power-grid stage writes them into a file that the sign-off
+configuration includes, and sign-off feeds the grid at these points only.
 
 The specification's limit is a static drop of 2% on VDD and on VSS, which is
 14 mV at the typical corner (0.70 V). The limit is this level's share, because
@@ -1132,6 +1136,11 @@ the block draws about 77 mW, about 110 mA on each net (estimate). The 2% limit
 is tight at that density, so the M8 and M9 mesh is sized for it from the first
 layout. The design targets for the 14 mV are about 5 mV in the mesh, 6 mV in
 the straps and vias and 3 mV in the rails.
+
+Sign-off counts more than that: about 140 mW on the workload, because the
+macros' Liberty views give about 6 mW for each regfile and 3 mW for each SRAM
+and the specification's figures come on top. In run 5 the drop was 1.25% on
+VDD and 1.33% on VSS at that power (estimate, typical-only macro views).
 
 
 Sizes and margins

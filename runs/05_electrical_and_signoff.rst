@@ -119,3 +119,19 @@ stack's reset value), 25 (``l3_lookup_q`` stuck at 1), 28
 (``restart_valid`` stuck at 1), 91 (the round-robin ``|invalid`` stuck at 0),
 100 (the exit-type condition of ``taken``) and 105 (``bank_busy[3]`` stuck
 at 1). Both bars pass.
+
+Release run
+-----------
+
+``signoff run --release`` then ran on the same build, in a checkout of commit
+efa503e, which adds only ``runs/signoff.csv`` to 96e0406. It ran every check
+again, the record among them, in 26 minutes::
+
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS hallway_ftb: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``make handoff`` on that build wrote the 17 files of the hand-off with a
+manifest that names commit efa503e. Two builds of the same layout give GDS
+files that differ byte for byte, so the manifest's checksum of the GDS holds
+for that build only. No other file of the hand-off was seen to differ.
+

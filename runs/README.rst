@@ -18,4 +18,5 @@ Run Date and input                  Stage        WNS      TNS      Hold     Over
 4s  sign-off of run 4 (partial)     extracted    pass     0        +9.1     n/a      0         11,052   ``04_power_grid_and_final.rst``
 5   2026-12-20, commit 96e0406      7_eco        +13.0    0        +10.4    0        0         11,092   ``05_electrical_and_signoff.rst``
 5s  sign-off of run 5, PASS         extracted    +23.8    0        +9.7     n/a      0         11,092   ``05_electrical_and_signoff.rst``
+5r  release run on run 5, PASS     extracted    +23.8    0        +9.7     n/a      0         11,092   ``05_electrical_and_signoff.rst``
 === =============================== ============ ======== ======== ======== ======== ========= ======== ============================

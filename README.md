@@ -29,7 +29,7 @@ signal wires on M2 to M7.
 **Status.** Signed off. `make signoff` on a clean checkout of commit 96e0406
 (run 5) gave SIGNOFF PASS, with every check of the sign-off command passed or
 not applicable, and the project's own checks passed in the same run. Release
-1.0 comes from that design (see Releases). `signoff/pending` is empty. What
+1.0 is cut from that design (see Releases). `signoff/pending` is empty. What
 sign-off and the own checks leave unchecked is listed in the integration
 notes, under What was not checked. The `signoff` command is a tool that the
 project needs. The other tools are named in `tools/README.rst`.
@@ -99,6 +99,10 @@ the `signoff` command, which is the project's sign-off.
 | `tools/` | Bindings of the synthesis, layout, simulation and equivalence tools |
 
 ## Releases
+
+| Release | Commit | Verdict |
+|---|---|---|
+| v1.0 | efa503e, the design of 96e0406 with its sign-off record | `make signoff` on a clean checkout of 96e0406: SIGNOFF PASS, own checks passed (run 5); `signoff run --release` on that layout at efa503e: SIGNOFF PASS (run 5r) |
 
 The hand-off (`make handoff`) holds the merged GDS, the final netlist with its
 scan ports, the abstract LEF, Liberty and SPEF at SS and FF, stand-alone SDC

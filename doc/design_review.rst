@@ -276,7 +276,7 @@ inside that run. The other entries name a run record or a check.
        micro-buffer region fails the next-block loop by 277 ps. The floorplan
        section of the plan now describes the placement as built, with those
        slacks.
-     - run 5, placement trials (runs/05)
+     - run 5, its record's section Placement regions
    * - D4
      - The sign-off configuration carries about 3,400 generated bump feed
        points inline, so nothing shows that they match the grid that make

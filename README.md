@@ -36,7 +36,7 @@ project needs. The other tools are named in `tools/README.rst`.
 
 ## Targets and results
 
-Every figure is from run 5 (commit 96e0406, `runs/05_electrical_and_signoff.rst`).
+Every figure is from run 5 (commit 96e0406), whose record in `runs/` gives the reports behind them.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|

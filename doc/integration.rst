@@ -799,3 +799,8 @@ What was not checked
   one earlier routed database only, not on run 5's layout.
 * The views have not been compared against flat timing of a chip that holds
   the block.
+* With the stand-alone constraints, a plain timer reports the D pins of the
+  two reset synchronizers' first stages as unconstrained. Their inputs are the
+  asynchronous reset pins, which sign-off judges as reset crossings.
+* Two GDS files streamed from the same layout differ byte for byte, so the
+  manifest's checksum of the GDS holds for the build that wrote it.

@@ -100,6 +100,18 @@ Synthesized cells               49,527                48,003
 Placed cells, utilization       63,176, 66.3%         62,548, 66.8%
 =============================== ===================== =====================
 
+Items from ``report.json`` of the release run below, whose figures equal run
+5's (run 5's own folder was emptied by that run)::
+
+    slack       setup/func/SS   0.023844 ns (at least 0), u_apb.u_core.u_queue_counters.counts[0] to counts[31]
+    slack       hold/func/FF    0.009692 ns (at least 0), u_micro.g_entry[17] contents[76] to g_entry[18]
+    slack       setup/shift/SS  5.231 ns (at least 0), apb_penable to u_apb.u_slave.hold_data_q[5]
+    electrical  slew/func/SS    0 pins over; worst hold18269/A 0.22 ns (at most 0.32)
+    electrical  slew/shift/SS   0 pins over; worst hold18269/A 0.22 ns (at most 0.32)
+    ir          drop/VDD        1.2451 % (at most 2), 8.72 mV at u_ftq.u_update_lo.u_ram (180.004, 16.08)
+    ir          drop/VSS        1.3304 % (at most 2), 9.31 mV at _064238_ (160.812, 27.54)
+    lvs         opens           0 of 64380 nets open
+
 The own checks in the same ``make signoff`` passed: the APB unit bench, scan
 shift through all 16 chains (15 of 1,111 to 1,112 flops and one of 90), the
 four-state reset check on the RTL and on the final netlist (8,092 samples

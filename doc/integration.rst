@@ -785,8 +785,9 @@ What was not checked
   and not of their rule.
 * Equivalence was proved with ``scan_en`` at 0, and the ``scan_out`` ports were
   not compared. The scan path is covered by the scan shift simulation alone.
-* Sign-off's mutant check passed its bars, but six of its mutants were not
-  caught by the testbench (run 5).
+* Sign-off's mutant check passed its bars, and six of its mutants were not
+  caught by the testbench (run 5). By reasoning on the RTL, not by a proof, no
+  input sequence that the interface allows reaches any of them.
 * The crossing check covers the structure of each crossing. The stability of
   the crossing data and the pulse widths are left to the testbench.
 * Neither the Liberty files nor the constraints limit fanout, so fanout was not

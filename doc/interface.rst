@@ -291,7 +291,8 @@ East edge, ``clk_core``, budget 500 ps.
      - in
      - 1
      - clk_core
-     - Resolved direction.
+     - Resolved direction. Must be 1 for every exit type other than a
+       conditional branch, since those exits are always taken.
    * - ``be_commit_length``
      - in
      - 4

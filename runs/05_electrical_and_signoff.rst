@@ -126,11 +126,25 @@ LVS traced the GDS's metal to the cells' pins, since the kit has no LVS deck,
 and the 23 macros are black boxes without layout. Timing through the macros
 and the drop at the macros are estimates, since their views are typical only.
 
-Six mutants survive and need better tests: 20 (a constant bit of the return
-stack's reset value), 25 (``l3_lookup_q`` stuck at 1), 28
-(``restart_valid`` stuck at 1), 91 (the round-robin ``|invalid`` stuck at 0),
-100 (the exit-type condition of ``taken``) and 105 (``bank_busy[3]`` stuck
-at 1). Both bars pass.
+Six mutants survive, and no input sequence that the specification allows
+reaches any of them, by reasoning on the RTL (not proved by a tool):
+
+* 20, a bit of the return stack top's reset value: the first backend redirect
+  after a reset restores the stack top before any return can read it.
+* 25, ``l3_lookup_q`` stuck at 1: only a core reset of exactly one cycle could
+  show it, and a reset pin must stay low for at least 2 cycles.
+* 28, ``restart_valid`` stuck at 1 in the hold term: it needs a stall while
+  the loop is idle, which cannot happen.
+* 91, the round-robin ``|invalid`` stuck at 0: the pointer wraps to the same
+  entry after the 96 allocations that fill the buffer, and only a reset
+  invalidates entries.
+* 100, the exit-type condition of ``taken``: only a commit of an always-taken
+  exit with ``be_commit_taken`` at 0 reaches it. The interface now states that
+  such a commit is not allowed.
+* 105, bank 3's tag capture held on: the extra capture changes the tag only in
+  cycles after which bank 3 did no read, so its hit is 0 and the tag unused.
+
+Both bars pass.
 
 Release run
 -----------

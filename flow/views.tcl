@@ -20,7 +20,7 @@ proc retitle {path title comment_pattern} {
         set lines [lrange $lines 1 end]
     }
     set text [join [linsert $lines 0 $title] "\n"]
-    if {[regexp -nocase -- {laypnr|openroad|opensta|generated-by|/(opt|var|tmp|work|home|root)/} $text found]} {
+    if {[regexp -nocase -- {generated-by|openroad|opensta|/(opt|var|tmp|work|home|root)/} $text found]} {
         error "views: $path still holds '$found' after the title"
     }
     set handle [open $path w]

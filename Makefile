@@ -180,6 +180,41 @@ check-abstract-cases: $(LAYOUT_VIEWS)/$(TOP).lef
 		test $$? -eq 1 || exit 1; \
 	done
 
+# ECO 1, release 1.1: the 1.0 tree with the patches in eco/ applied to a copy under build/, synthesized
+# and sign-off checked on its own, and built as an ECO stage on 1.0's final routed database
+ECO_NAME := eco1
+ECO_DIR := build/$(ECO_NAME)
+ECO_TREE := $(ECO_DIR)/tree
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py tests/*.sv tests/cases/*))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_CONFIG := signoff/$(TOP)_$(ECO_NAME).toml
+
+.PHONY: eco-tree eco-synth
+
+# Copy the sources and apply the patches in order
+$(ECO_TREE)/.patched: $(call content,$(ECO_SOURCES) $(ECO_PATCHES))
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cp --parents $(ECO_SOURCES) $(ECO_TREE)/
+	for patch in $(ECO_PATCHES); do \
+		echo "eco: applying $$patch"; \
+		patch -p1 -s -d $(ECO_TREE) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+eco-tree: $(ECO_TREE)/.patched
+
+# Synthesize the patched RTL; this netlist is the ECO's synthesized netlist
+ifeq ($(ECO_SUBMAKE),)
+$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_TREE)/.patched $(call content,tools/synth.tcl $(SYNTH_SDC)) $(CELL_DIR)/dont_use_cells.txt
+	$(MAKE) --no-print-directory synth ECO_SUBMAKE=1 SYNTH_DIR=$(ECO_SYNTH_DIR) \
+		SYNTH_RTL="$(addprefix $(ECO_TREE)/,$(SYNTH_RTL))"
+endif
+
+eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
+
 clean:
 	rm -rf build/*
 

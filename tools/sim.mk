@@ -66,14 +66,15 @@ sim: $(SIM_DIR)/files.f
 
 # The APB unit bench reaches inside the APB block, so it runs here and not in the sign-off bench
 SIM_APB_DIR ?= build/tb_apb
-SIM_APB_FILES = rtl/sync_2ff.sv rtl/clock_gate.sv rtl/ftb_apb_slave.sv rtl/ftb_apb_counters.sv \
-  rtl/ftb_apb_core.sv rtl/ftb_apb.sv
+SIM_APB_ROOT ?= .
+SIM_APB_FILES = $(addprefix $(SIM_APB_ROOT)/,rtl/sync_2ff.sv rtl/clock_gate.sv rtl/ftb_apb_slave.sv \
+  rtl/ftb_apb_counters.sv rtl/ftb_apb_core.sv rtl/ftb_apb.sv)
 
 sim-apb:
 	@mkdir -p $(SIM_APB_DIR)
 	@echo "sim: building ftb_apb_tb in Verilator"
 	verilator $(SIM_VERILATOR_FLAGS) --top-module ftb_apb_tb --Mdir $(SIM_APB_DIR)/verilator \
-	  $(SIM_APB_FILES) $(SIM_CELLS) tests/ftb_apb_tb.sv -o ftb_apb_tb > $(SIM_APB_DIR)/verilator_build.log 2>&1 \
+	  $(SIM_APB_FILES) $(SIM_CELLS) $(SIM_APB_ROOT)/tests/ftb_apb_tb.sv -o ftb_apb_tb > $(SIM_APB_DIR)/verilator_build.log 2>&1 \
 	  || (tail -30 $(SIM_APB_DIR)/verilator_build.log; exit 1)
 	@log=$(SIM_APB_DIR)/ftb_apb_tb.log; \
 	  $(SIM_APB_DIR)/verilator/ftb_apb_tb $(SIM_PERIOD) > $$log 2>&1; \

@@ -215,6 +215,38 @@ endif
 
 eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
 
+# The ECO's final stage, on 1.0's final database (FINAL_STAGE under build/layout)
+ECO_STAGE := 8_eco1
+ECO_DB = $(ECO_LAYOUT_DIR)/$(ECO_STAGE).odb
+ECO_RTL = $(addprefix $(ECO_TREE)/,$(SYNTH_RTL))
+ECO_CHECKS_DIR = $(ECO_DIR)/checks
+ECO_CHECKS_NETLIST = $(ECO_CHECKS_DIR)/netlists/$(ECO_STAGE).v
+
+.PHONY: eco-views eco-handoff signoff-eco1
+
+# Write the ECO's views with the same rules as 1.0's, from its own layout folder
+eco-views: $(ECO_DB)
+	$(MAKE) --no-print-directory layout-views ECO_SUBMAKE=1 LAYOUT_DIR=$(ECO_LAYOUT_DIR) FINAL_STAGE=$(ECO_STAGE)
+
+# Sign off the ECO from a clean checkout: 1.0's database, the ECO stage, the ECO's sign-off run
+# and the own checks on the ECO's database; every step runs, and the target fails if any failed
+signoff-eco1: $(ECO_LAYOUT_DIR)/$(ECO_STAGE).gds eco-views
+	status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) sim-apb SIM_APB_ROOT=$(ECO_TREE) SIM_APB_DIR=$(ECO_DIR)/tb_apb || status=1; \
+	$(MAKE) check-scan ECO_SUBMAKE=1 LAYOUT_DIR=$(ECO_LAYOUT_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) \
+		NETLIST=$(ECO_CHECKS_NETLIST) CHAINS=$(ECO_LAYOUT_DIR)/scan_chains.json || status=1; \
+	$(MAKE) check-reset ECO_SUBMAKE=1 LAYOUT_DIR=$(ECO_LAYOUT_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) \
+		RESET_RTL_DIR=$(ECO_TREE)/rtl RESET_NETLIST=$(ECO_CHECKS_NETLIST) || status=1; \
+	$(MAKE) check-cells CHECK_NETLIST=$(ECO_LAYOUT_DIR)/$(ECO_STAGE).v || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_LAYOUT_DIR)/$(ECO_STAGE).def --layout-dir $(LAYOUT_DIR) \
+		--chains $(ECO_LAYOUT_DIR)/scan_chains.json || status=1; \
+	$(MAKE) check-abstract CHECK_LEF=$(ECO_LAYOUT_DIR)/views/$(TOP).lef \
+		CHECK_ABSTRACT_DEF=$(ECO_LAYOUT_DIR)/$(ECO_STAGE).def || status=1; \
+	$(MAKE) equiv ECO_SUBMAKE=1 SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_RTL)" \
+		EQ_NETLIST=$(ECO_LAYOUT_DIR)/$(ECO_STAGE).v EQ_NAME=final || status=1; \
+	echo "signoff-eco1: own checks and sign-off ended with status $$status"; exit $$status
+
 clean:
 	rm -rf build/*
 

@@ -557,6 +557,16 @@ then the restarting block's own push or pop.
   the stack as restored. The first redirect after a core reset is the
   exception given in Start after reset.
 
+A checkpoint holds only the pointer and the top, so a restore cannot repair an
+entry below the top that a wrong path has overwritten. This is a known
+limitation of the scheme. For example, with entries A, B and C on the stack
+and C on top, a wrong path returns twice and then calls twice, which writes
+its own addresses over B and C. The redirect restores the pointer and C, but
+B's entry still holds the wrong path's address. The correct path's return to
+C predicts well, and the next return predicts the wrong path's address and
+mispredicts once. The backend's redirect for that return pops past the bad
+entry, so the stack is correct again after that one redirect.
+
 
 Fetch target queue
 ==================

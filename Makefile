@@ -11,7 +11,7 @@ SIGNOFF_FLAGS ?= --record
 CELL_DIR ?= build/synth/cells
 
 .PHONY: all test ci-function ci-flow ci-early ci-equiv ci-checks signoff signoff-only \
-	cells check-cells check-floorplan model handoff clean
+	cells check-cells check-floorplan model handoff handoff-1.0 handoff-stage clean
 
 all: handoff
 
@@ -127,14 +127,22 @@ layout-views: $(LAYOUT_VIEWS)/$(TOP).lef $(foreach process,$(PROCESSES),$(LAYOUT
 
 # The final stage writes its netlist, and the scan stitch stage the chain order, beside the database
 $(LAYOUT_DIR)/$(FINAL_STAGE).v: $(FINAL_DB)
+ifeq ($(ECO_SUBMAKE),)
 $(LAYOUT_DIR)/scan_chains.json: $(LAYOUT_DIR)/3_scan_stitch.odb ;
+endif
 
 # Gather the views into one folder with a manifest of sizes, checksums and the commit
 HANDOFF_FILES = $(LAYOUT_DIR)/$(FINAL_STAGE).gds $(LAYOUT_DIR)/$(FINAL_STAGE).v $(LAYOUT_VIEWS)/$(TOP).lef \
 	$(foreach process,$(PROCESSES),$(LAYOUT_VIEWS)/$(TOP)_$(process).lib $(LAYOUT_VIEWS)/$(TOP)_$(process).spef \
 		$(foreach mode,$(MODES),$(LAYOUT_VIEWS)/$(TOP)_$(mode)_$(process).sdc)) \
 	$(LAYOUT_DIR)/scan_chains.json scripts/cell_list.py $(CELL_DIR)/allowed_cells.txt
-handoff: $(HANDOFF_FILES) FORCE
+# Hand off release 1.1 from the ECO's layout; handoff-1.0 gathers release 1.0's from its own
+handoff:
+	$(MAKE) --no-print-directory handoff-stage ECO_SUBMAKE=1 LAYOUT_DIR=$(ECO_LAYOUT_DIR) FINAL_STAGE=$(ECO_STAGE)
+
+handoff-1.0: handoff-stage
+
+handoff-stage: $(HANDOFF_FILES) FORCE
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/cells
 	cp $(LAYOUT_DIR)/$(FINAL_STAGE).gds $(HANDOFF_DIR)/$(TOP).gds
@@ -222,7 +230,7 @@ ECO_RTL = $(addprefix $(ECO_TREE)/,$(SYNTH_RTL))
 ECO_CHECKS_DIR = $(ECO_DIR)/checks
 ECO_CHECKS_NETLIST = $(ECO_CHECKS_DIR)/netlists/$(ECO_STAGE).v
 
-.PHONY: eco-views eco-handoff signoff-eco1
+.PHONY: eco-views signoff-eco1
 
 # Write the ECO's views with the same rules as 1.0's, from its own layout folder
 eco-views: $(ECO_DB)

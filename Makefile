@@ -201,8 +201,14 @@ ECO_CONFIG := signoff/$(TOP)_$(ECO_NAME).toml
 
 .PHONY: eco-tree eco-synth
 
+# Note the list of patches, so that a removed or renamed patch also rebuilds the copy
+$(ECO_DIR)/patches.list: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(ECO_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
 # Copy the sources and apply the patches in order
-$(ECO_TREE)/.patched: $(call content,$(ECO_SOURCES) $(ECO_PATCHES))
+$(ECO_TREE)/.patched: $(call content,$(ECO_SOURCES) $(ECO_PATCHES)) $(ECO_DIR)/patches.list
 	rm -rf $(ECO_TREE)
 	mkdir -p $(ECO_TREE)
 	cp --parents $(ECO_SOURCES) $(ECO_TREE)/

@@ -245,7 +245,8 @@ East edge, ``clk_core``, budget 500 ps.
      - clk_core
      - Exit type code of the resolving exit. 0 means no exit (an exception
        or an interrupt) and causes no return stack action. 6 and 7 are
-       handled as 5.
+       handled as 5. The kind and the length are not used when the redirect
+       names the last committed slot.
    * - ``be_redirect_length``
      - in
      - 4
@@ -773,8 +774,9 @@ Requests that meet
    * - A commit of slot i and a redirect naming the last committed slot, in
        one cycle
      - The commit acts. The redirect then acts as if it named slot i, which
-       is now the last committed slot. It restores slot i's checkpoint,
-       ``dp_flush_tag`` is slot i's tag and ``fetch_flush_index`` is i.
+       is now the last committed slot. The return stack becomes the stack
+       after block i, as in the row below, ``dp_flush_tag`` is slot i's tag
+       and ``fetch_flush_index`` is i.
    * - A commit of slot i and a redirect naming a younger slot, in one cycle
      - Both act. The commit frees the previous last committed slot.
    * - A redirect accepted in cycle r and an override decided in L4 in
@@ -792,8 +794,12 @@ Requests that meet
        that the first keeps.
    * - A redirect naming the last committed slot
      - Every uncommitted block and every block in L0 to L4 is discarded. The
-       return stack is restored from that slot's checkpoint and then pushed
-       or popped by the kind. ``dp_flush_tag`` is that slot's tag and
+       return stack becomes the stack that the committed blocks leave, that
+       is, the stack after that slot's block, with the block's own call
+       pushed or return popped, whatever the redirect's kind. The block's
+       exit is the one it was enqueued with, or the one that the last
+       redirect naming it gave while it was uncommitted. ``dp_flush_tag`` is
+       that slot's tag and
        ``fetch_flush_index`` is that slot. The prefetch walker restarts at
        the next slot, and ``STATUS`` shows an occupancy of 0.
    * - A redirect naming slot 63 before the first commit after a core reset

@@ -261,9 +261,9 @@ beside each consumer (the loop, the FTQ pointers and the return stack). It
 acts two cycles after it is accepted. It names an FTQ slot, the correct next
 address, the exit kind and the offset of the resolving exit in the block
 (``be_redirect_length``). It discards every block in L0 to L4 and every FTQ
-slot younger than the named one, restores the return stack from the named
-slot's checkpoint, pushes or pops for a call or return, pulses ``fetch_flush``
-and ``dp_flush`` and restarts the loop at the given address.
+slot younger than the named one, restores the return stack (see Return
+stack), pulses ``fetch_flush`` and ``dp_flush`` and restarts the loop at the
+given address.
 
 Start after reset
 -----------------
@@ -551,11 +551,23 @@ then the restarting block's own push or pop.
 
 * On an override of block n, the checkpoint is block n's, and the push or
   pop follows the confirmed block's exit.
-* On a backend redirect, the checkpoint is the named slot's. Then a call
-  redirect (kind 3) pushes ``start + be_redirect_length + 1``, with the named
-  slot's start, and a return redirect (kind 4) pops. The other kinds leave
-  the stack as restored. The first redirect after a core reset is the
-  exception given in Start after reset.
+* On a backend redirect naming an uncommitted slot, the checkpoint is the
+  named slot's. Then a call redirect (kind 3) pushes
+  ``start + be_redirect_length + 1``, with the named slot's start, and a
+  return redirect (kind 4) pops. The other kinds leave the stack as restored.
+* On a backend redirect naming the last committed slot, the stack becomes the
+  stack after that block, whatever the kind, because that block has been
+  executed with its exit. The FTQ reads the checkpoint of the next slot, with
+  no push or pop, when that slot was written after the block was last
+  resolved. That is the case when a block after it is in the FTQ, and also
+  after a redirect that named the same slot and discarded such a block, until
+  the next enqueue. Otherwise the committed block is the newest one, and the
+  restore applies its own checkpoint and then its own push or pop. Registers
+  in the FTQ keep the newest block's push, pop and length, loaded at each
+  enqueue and by each redirect naming an uncommitted slot (from its kind and
+  length), and a flag that the next slot still holds the stack after it.
+* The first redirect after a core reset is the exception given in Start
+  after reset.
 
 A checkpoint holds only the pointer and the top, so a restore cannot repair an
 entry below the top that a wrong path has overwritten. This is a known

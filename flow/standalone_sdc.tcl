@@ -52,8 +52,8 @@ proc port_register_names {} {
 }
 
 # Measure the early and late arrival at every sink
-# The reference-pin form reads a -max input and a -min output delay from the late arrival and the
-# others from the early one, so both means are kept.
+# The timer reads every -max delay of the reference-pin form from the reference register's late
+# arrival and every -min delay from its early one, for inputs and outputs alike, so both means are kept.
 set port_registers [port_register_names]
 set arrivals {}
 foreach clock [all_clocks] {
@@ -92,17 +92,52 @@ foreach clock [all_clocks] {
     }
 }
 
-# Read the source constraints line by line
+# Read the source text once, with continued lines joined
 set handle [open $source_sdc r]
-set lines [split [string map [list "\\\n" " "] [read $handle]] "\n"]
+set source_text [string map [list "\\\n" " "] [read $handle]]
 close $handle
+
+# Find the asynchronous reset pins
+# A plain timer counts an endpoint as constrained only where a clocked arrival reaches it. The source
+# gives each reset pin no input delay, only a set_max_delay bound and a cut hold check, so the first
+# stage of its synchronizer would be handed off as unconstrained. Such a pin gets its clock here.
+set reset_clocks {}
+foreach {match port} [regexp -all -inline -line {^\s*set_false_path\s+-hold\s+-from\s+\[get_ports\s+([^\]\s]+)\]\s*$} $source_text] {
+    if {![regexp -line "^\\s*set_max_delay\\s.*-from\\s+\\\[get_ports\\s+[string map {[ \\[ ] \\]} $port]\\\]" $source_text]} {
+        continue
+    }
+    set clocks {}
+    set clocked 0
+    foreach end [find_timing_paths -path_delay max -from [get_ports $port] -group_path_count 100000] {
+        set start_clock [get_property $end startpoint_clock]
+        if {$start_clock ni {"" NULL}} {
+            set clocked 1
+        }
+        set end_clock [get_property $end endpoint_clock]
+        if {$end_clock ni {"" NULL}} {
+            dict set clocks [get_name $end_clock] 1
+        }
+    }
+    if {$clocked} {
+        continue
+    }
+    if {[dict size $clocks] != 1} {
+        error "standalone_sdc: the reset pin $port reaches [dict size $clocks] clocks ([dict keys $clocks]), not one"
+    }
+    set clock [lindex [dict keys $clocks] 0]
+    dict set reset_clocks $port $clock
+    puts "standalone_sdc: $port has a bound and no clocked arrival, so it is timed from $clock"
+}
+
+# Read the source constraints line by line
+set lines [split $source_text "\n"]
 
 # Describe how the numbers were found
 set derivation [list \
     "# Port budgets count from the mean clock arrival at the registers of the final tree, measured on" \
     "# the $final_stage layout with its extracted parasitics at $process alone. The clocks are propagated," \
-    "# and each port delay holds that arrival as a number: a -max input and a -min output delay add or" \
-    "# take off the mean late arrival, the others the mean early one, with no credit for the common" \
+    "# and each port delay holds that arrival as a number: a -max delay adds or takes off the mean late" \
+    "# arrival and a -min delay the mean early one, as the timer reads them, with no credit for the common" \
     "# clock path. Macros and clock gates are not counted. Rebuild this file with make handoff."]
 dict for {name figures} $arrivals {
     lassign $figures count mean_early mean_late middle spread
@@ -119,6 +154,8 @@ set numbers {}
 set outside {}
 set written {}
 set pending_comment {}
+set reset_written {}
+set output_arrivals {}
 set in_tree_guard 0
 set derivation_written 0
 set title_done 0
@@ -173,6 +210,19 @@ foreach line $lines {
         continue
     }
 
+    # Time each reset pin from its clock, ahead of the first bound on it
+    if {[regexp {^\s*set_max_delay\s.*-from\s+\[get_ports\s+\{?([^\]\}\s]+)\}?\]} $line -> port]
+        && [dict exists $reset_clocks $port] && $port ni $reset_written} {
+        set clock [dict get $reset_clocks $port]
+        lappend written \
+            "# $port is asynchronous and has no port budget. It is timed from $clock at no delay only so that" \
+            "# a timer sees a clocked arrival at its synchronizer, since an endpoint that only a bound reaches" \
+            "# counts as unconstrained. The bound and the cut hold check on $port replace every check of" \
+            "# $clock on its paths, so its figures are those of the project's constraints." \
+            "set_input_delay 0 -clock $clock \[get_ports $port\]" ""
+        lappend reset_written $port
+    }
+
     # Write each port delay against the clock's mean arrival
     if {[regexp {^\s*(set_(input|output)_delay)\s+\{\*\}\$(\w+)\s+-(min|max)\s+(\S+)\s+(.+)$} $line -> command direction variable side value objects]} {
         if {![dict exists $outside $variable]} {
@@ -189,16 +239,55 @@ foreach line $lines {
         }
         set clock [dict get $outside $variable]
         lassign [dict get $arrivals $clock] count mean_early mean_late
-        set late_side [expr {($direction eq "input") == ($side eq "max")}]
-        set arrival [expr {$late_side ? $mean_late : $mean_early}]
+        set arrival [expr {$side eq "max" ? $mean_late : $mean_early}]
         set delay [expr {$direction eq "input" ? $value + $arrival : $value - $arrival}]
         set line [format "%s -clock %s -%s %.1f %s" $command $clock $side $delay $objects]
+        if {$direction eq "output" && $side eq "max"} {
+            foreach port [uplevel #0 [list subst $objects]] {
+                dict set output_arrivals [get_full_name $port] [list $clock [format %.1f $arrival]]
+            }
+        }
+    }
+
+    # Shorten a bound to outputs by the arrival that their delays took off
+    # A bound with -ignore_clock_latency takes the whole output delay off, and in the source that delay
+    # counts from the clock's arrival, which the bound ignores. Here the delay is already shortened by
+    # that arrival, so the bound must be shortened by the same number to keep the source's figure.
+    if {[regexp {^\s*set_max_delay\s+(\S+)\s+(.*-ignore_clock_latency.*)$} $line -> value rest]
+        && [regexp {\s-to\s+(\$\w+|\[get_ports\s+(?:\{[^\}]*\}|[^\]\s]+)\])} $rest -> objects]} {
+        set found {}
+        foreach port [uplevel #0 [list subst $objects]] {
+            set name [get_full_name $port]
+            if {![dict exists $output_arrivals $name]} {
+                error "standalone_sdc: '$line' ends at $name, which has no -max output delay above it"
+            }
+            dict set found [dict get $output_arrivals $name] 1
+        }
+        if {[dict size $found] != 1} {
+            error "standalone_sdc: '$line' ends at outputs of [dict size $found] clock arrivals, not one"
+        }
+        lassign [lindex [dict keys $found] 0] clock arrival
+        if {[regexp {^\$(\w+)$} $value -> name]} {
+            if {![dict exists $numbers $name]} {
+                error "standalone_sdc: '$line' uses $name, which is not set to a number"
+            }
+            set value [dict get $numbers $name]
+        }
+        set line [format "set_max_delay %.1f %s" [expr {$value - $arrival}] $rest]
+        lappend pending_comment \
+            "# The output delays above already take off $clock's mean late arrival of $arrival ps, which this" \
+            "# bound ignores, so the bound is $value ps less that arrival."
     }
     lappend written {*}$pending_comment
     set pending_comment {}
     lappend written $line
 }
 lappend written {*}$pending_comment
+foreach port [dict keys $reset_clocks] {
+    if {$port ni $reset_written} {
+        error "standalone_sdc: $source_sdc has no set_max_delay line from $port to write its input delay above"
+    }
+}
 
 # Refuse anything that still needs the sign-off install
 set text [join $written "\n"]

@@ -180,6 +180,35 @@ check-abstract-cases: $(LAYOUT_VIEWS)/$(TOP).lef
 		test $$? -eq 1 || exit 1; \
 	done
 
+# Time the final layout with the project's and with the stand-alone constraints of one mode, each
+# corner and each set in a session of its own, and compare them group by group (after make handoff)
+TIMER ?= sta
+COMPARE_MODE ?= func
+COMPARE_DIR ?= build/compare
+COMPARE_STANDALONE_DIR ?= $(LAYOUT_VIEWS)
+COMPARE_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) LAYOUT_FINAL_STAGE=$(FINAL_STAGE) \
+	COMPARE_DIR=$(abspath $(COMPARE_DIR)) COMPARE_MODE=$(COMPARE_MODE)
+COMPARE_FIGURES = $(foreach process,$(PROCESSES),$(COMPARE_DIR)/project_$(COMPARE_MODE)_$(process).tsv \
+	$(COMPARE_DIR)/standalone_$(COMPARE_MODE)_$(process).tsv)
+
+# Time one constraint set at one corner
+define compare_session
+	@mkdir -p $(COMPARE_DIR)
+	rm -f $@
+	set -o pipefail; $(COMPARE_ENV) COMPARE_STEP=time COMPARE_LABEL=$(1) COMPARE_PROCESS=$(2) COMPARE_SDC=$(3) \
+		$(TIMER) -no_init -exit flow/compare_sdc.tcl 2>&1 | tee $(COMPARE_DIR)/$(1)_$(COMPARE_MODE)_$(2).log
+endef
+
+$(COMPARE_DIR)/project_$(COMPARE_MODE)_%.tsv: FORCE
+	$(call compare_session,project,$*,$(abspath constraints/$(COMPARE_MODE).sdc))
+
+$(COMPARE_DIR)/standalone_$(COMPARE_MODE)_%.tsv: FORCE
+	$(call compare_session,standalone,$*,$(abspath $(COMPARE_STANDALONE_DIR))/$(TOP)_$(COMPARE_MODE)_$*.sdc)
+
+.PHONY: compare-sdc
+compare-sdc: $(COMPARE_FIGURES)
+	$(COMPARE_ENV) COMPARE_STEP=compare COMPARE_PROCESSES="$(PROCESSES)" tclsh flow/compare_sdc.tcl
+
 # ECO 1, release 1.1: the 1.0 tree with the patches in eco/ applied to a copy under build/, synthesized
 # and sign-off checked on its own, and built as an ECO stage on 1.0's final routed database
 ECO_NAME := eco1

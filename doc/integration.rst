@@ -407,6 +407,111 @@ worst path to an output ends at ``be_commit_ready``, from the core reset
 synchronizer, with +78.9 ps at SS. Run 5 did not record the slack of each
 interface.
 
+Slack by interface
+------------------
+
+The table gives the worst slack at the ports of each interface in both modes,
+setup at SS and hold at FF, with the port where it occurs. The figures are run
+5's and will be replaced by those of the release run that follows.
+``make interface-slack`` builds the table in
+``build/interface_slack/table.rst`` from the folder of a sign-off run, which is
+``build/signoff/hallway_ftb/`` unless you name another with ``INTERFACE_RUN``.
+It times the database, the SS and FF parasitics and the libraries of that run
+with ``constraints/func.sdc`` and ``constraints/shift.sdc``, one mode and
+corner in each session, so the figures are sign-off's timing and not that of
+the stand-alone constraints. On run 5 each figure equals, within 0.01 ps, the
+slack that sign-off's own timing report gives for the same port path.
+
+An input column covers every path from an input of the interface to a register
+or macro, and an output column every path from a register or macro to an
+output. The bounded paths from ``rst_core_n`` and ``presetn`` to the outputs
+that they gate are not in the table. The worst of them ends at
+``be_redirect_ready`` with +81.2 ps at SS in the functional mode (run 5). In the
+shift mode every port has 4,000 ps of the 10 ns cycle, so the setup slack is
+large.
+
+.. list-table:: Worst port slack by interface, timed on the sign-off run's database, parasitics and libraries with the project's constraints
+   :header-rows: 1
+
+   * - Interface
+     - Mode
+     - Setup at SS, input to register (ps)
+     - Setup at SS, register to output (ps)
+     - Hold at FF, input to register (ps)
+     - Hold at FF, register to output (ps)
+   * - ``dp_``
+     - func
+     - +98.0 (``dp_rsp_tag[4]``)
+     - +107.5 (``dp_rsp_ready``)
+     - +42.9 (``dp_rsp_tag[5]``)
+     - +63.0 (``dp_rsp_ready``)
+   * - ``dp_``
+     - shift
+     - +5589.0 (``dp_rsp_tag[4]``)
+     - +5598.4 (``dp_rsp_ready``)
+     - +42.9 (``dp_rsp_tag[5]``)
+     - +63.0 (``dp_rsp_ready``)
+   * - ``fetch_``
+     - func
+     - +51.0 (``fetch_ready``)
+     - +105.9 (``fetch_valid``)
+     - +22.1 (``fetch_ready``)
+     - +49.8 (``fetch_exit_type[1]``)
+   * - ``fetch_``
+     - shift
+     - +5502.0 (``fetch_ready``)
+     - +5556.9 (``fetch_valid``)
+     - +22.1 (``fetch_ready``)
+     - +49.8 (``fetch_exit_type[1]``)
+   * - ``be_``
+     - func
+     - +47.5 (``be_redirect_kind[1]``)
+     - +78.9 (``be_commit_ready``)
+     - +18.9 (``be_commit_target[15]``)
+     - +113.0 (``be_redirect_ready``)
+   * - ``be_``
+     - shift
+     - +5638.4 (``be_redirect_kind[1]``)
+     - +5669.9 (``be_commit_ready``)
+     - +18.9 (``be_commit_target[15]``)
+     - +113.0 (``be_redirect_ready``)
+   * - ``l2_``
+     - func
+     - +30.0 (``l2_ready``)
+     - +117.3 (``l2_valid``)
+     - +21.2 (``l2_ready``)
+     - +61.4 (``l2_line_addr[3]``)
+   * - ``l2_``
+     - shift
+     - +5571.0 (``l2_ready``)
+     - +5658.3 (``l2_valid``)
+     - +21.2 (``l2_ready``)
+     - +61.4 (``l2_line_addr[3]``)
+   * - ``apb_``
+     - func
+     - +5231.0 (``apb_penable``)
+     - +5428.6 (``apb_pready``)
+     - +12.5 (``apb_pwdata[7]``)
+     - +53.6 (``apb_prdata[0]``)
+   * - ``apb_``
+     - shift
+     - +5231.0 (``apb_penable``)
+     - +5428.6 (``apb_pready``)
+     - +12.5 (``apb_pwdata[7]``)
+     - +53.6 (``apb_prdata[0]``)
+   * - ``scan_``
+     - func
+     - +158.8 (``scan_in[7]``)
+     - +216.6 (``scan_out[0]``)
+     - +13.6 (``scan_in[15]``)
+     - +57.2 (``scan_out[10]``)
+   * - ``scan_``
+     - shift
+     - +5574.7 (``scan_in[15]``)
+     - +5518.1 (``scan_out[15]``)
+     - +13.6 (``scan_in[15]``)
+     - +57.2 (``scan_out[10]``)
+
 Stand-alone constraints
 -----------------------
 

@@ -6,10 +6,11 @@ set compare_dir $::env(COMPARE_DIR)
 set mode [expr {[info exists ::env(COMPARE_MODE)] ? $::env(COMPARE_MODE) : "func"}]
 
 # Port groups differ by the port delays alone. The project's constraints count them from the one
-# register that sign-off's helper finds nearest the mean clock arrival, the stand-alone ones from the
-# mean itself, rounded to 0.1 ps. On 1.0's layout that register's early and late arrivals lie up to
-# 1.4 ps from the means, so 2 ps covers both. A delay counted from the wrong side of the tree moves a
-# group by the spread between early and late arrival, 7 ps or more, and a lost constraint by far more.
+# register that the sign-off helper picks near the mean clock arrival, with the macros counted, since
+# this timer holds no database to name them. The stand-alone ones count from the mean itself, rounded
+# to 0.1 ps. On 1.0's layout the two lie up to 1.4 ps apart early or late, so 2 ps covers them. A delay
+# counted from the wrong side of the tree moves a group by the spread between early and late arrival,
+# 7 ps or more, and a lost constraint by far more.
 set tolerance 2.0
 
 # Compare the figures of both constraint sets, corner by corner
@@ -98,14 +99,27 @@ set process $::env(COMPARE_PROCESS)
 set label $::env(COMPARE_LABEL)
 set constraints $::env(COMPARE_SDC)
 set final_stage [expr {[info exists ::env(LAYOUT_FINAL_STAGE)] ? $::env(LAYOUT_FINAL_STAGE) : "7_eco"}]
+# With the shift mode's scan_en at 1, the kit's view of the clock gates drops the clock through every
+# gate. Sign-off times with its own copy of those libraries, kept in a run's liberty folder under the
+# kit's path, and COMPARE_LIBERTY_RUN names such a run to read its copy wherever it holds one.
 suppress_msg 1212
+set liberty_run [expr {[info exists ::env(COMPARE_LIBERTY_RUN)] ? $::env(COMPARE_LIBERTY_RUN) : ""}]
+set libraries {}
 foreach {suffix tag} $vt_flavours {
     foreach {group pattern} $lib_groups {
-        read_liberty $lib_dir/[format $pattern $tag $process]
+        lappend libraries $lib_dir/[format $pattern $tag $process]
     }
 }
 foreach master $macro_masters {
-    read_liberty $lib_dir/$master.lib
+    lappend libraries $lib_dir/$master.lib
+}
+foreach library $libraries {
+    set copy $liberty_run/liberty[file normalize $library]
+    if {$liberty_run ne "" && [file exists $copy]} {
+        puts "compare_sdc: reading sign-off's copy of [file tail $library]"
+        set library $copy
+    }
+    read_liberty $library
 }
 
 # Read the final netlist and its extracted parasitics

@@ -211,8 +211,8 @@ $(COMPARE_DIR)/standalone_$(COMPARE_MODE)_%.tsv: FORCE
 compare-sdc: $(COMPARE_FIGURES)
 	$(COMPARE_ENV) COMPARE_STEP=compare COMPARE_PROCESSES="$(PROCESSES)" tclsh flow/compare_sdc.tcl
 
-# Worst setup slack at SS and hold slack at FF of each interface in both modes, timed on the netlist
-# and parasitics of a sign-off run with the project's constraints, each mode and corner in a session
+# Worst setup slack at SS and hold slack at FF of each interface in both modes, timed on the database,
+# parasitics and libraries of a sign-off run with the project's constraints, each mode and corner apart
 INTERFACE_RUN ?= build/signoff/$(TOP)
 INTERFACE_DIR ?= build/interface_slack
 INTERFACE_FIGURES = $(foreach mode,$(MODES),$(foreach process,$(PROCESSES),$(INTERFACE_DIR)/$(mode)_$(process).tsv))
@@ -226,8 +226,7 @@ $(INTERFACE_DIR)/%.tsv: FORCE
 
 .PHONY: interface-slack
 interface-slack: $(INTERFACE_FIGURES)
-	set -o pipefail; INTERFACE_STEP=table INTERFACE_DIR=$(abspath $(INTERFACE_DIR)) tclsh flow/interface_slack.tcl \
-		| tee $(INTERFACE_DIR)/table.rst
+	INTERFACE_STEP=table INTERFACE_DIR=$(abspath $(INTERFACE_DIR)) tclsh flow/interface_slack.tcl
 
 # ECO 1, release 1.1: the 1.0 tree with the patches in eco/ applied to a copy under build/, synthesized
 # and sign-off checked on its own, and built as an ECO stage on 1.0's final routed database

@@ -27,21 +27,22 @@ if {$step eq "table"} {
     }
 
     # Write the table as reStructuredText
+    set table {}
     set columns {{in setup} {out setup} {in hold} {out hold}}
     set missing {}
-    puts ".. list-table:: Worst port slack by interface, timed on the sign-off run's database, parasitics and libraries with the project's constraints"
-    puts "   :header-rows: 1"
-    puts ""
-    puts "   * - Interface"
-    puts "     - Mode"
-    puts "     - Setup at SS, input to register (ps)"
-    puts "     - Setup at SS, register to output (ps)"
-    puts "     - Hold at FF, input to register (ps)"
-    puts "     - Hold at FF, register to output (ps)"
+    lappend table ".. list-table:: Worst port slack by interface, timed on the sign-off run's database, parasitics and libraries with the project's constraints"
+    lappend table "   :header-rows: 1"
+    lappend table ""
+    lappend table "   * - Interface"
+    lappend table "     - Mode"
+    lappend table "     - Setup at SS, input to register (ps)"
+    lappend table "     - Setup at SS, register to output (ps)"
+    lappend table "     - Hold at FF, input to register (ps)"
+    lappend table "     - Hold at FF, register to output (ps)"
     foreach interface $interfaces {
         foreach mode $modes {
-            puts "   * - ``${interface}_``"
-            puts "     - $mode"
+            lappend table "   * - ``${interface}_``"
+            lappend table "     - $mode"
             foreach column $columns {
                 lassign $column direction check
                 set cell "none"
@@ -53,10 +54,15 @@ if {$step eq "table"} {
                 } else {
                     set cell [format "%+.1f (``%s``)" $slack $port]
                 }
-                puts "     - $cell"
+                lappend table "     - $cell"
             }
         }
     }
+    set handle [open $result_dir/table.rst w]
+    puts $handle [join $table "\n"]
+    close $handle
+    puts [join $table "\n"]
+    puts "interface_slack: wrote $result_dir/table.rst"
     puts ""
     foreach item $missing {
         puts "interface_slack: FAIL no figure for $item"

@@ -207,9 +207,31 @@ $(COMPARE_DIR)/project_$(COMPARE_MODE)_%.tsv: FORCE
 $(COMPARE_DIR)/standalone_$(COMPARE_MODE)_%.tsv: FORCE
 	$(call compare_session,standalone,$*,$(abspath $(COMPARE_STANDALONE_DIR))/$(TOP)_$(COMPARE_MODE)_$*.sdc)
 
-.PHONY: compare-sdc
+.PHONY: compare-sdc compare-sdc-cases
 compare-sdc: $(COMPARE_FIGURES)
 	$(COMPARE_ENV) COMPARE_STEP=compare COMPARE_PROCESSES="$(PROCESSES)" tclsh flow/compare_sdc.tcl
+
+# Show that the comparison passes on the built constraints and fails on each edit of them
+COMPARE_CASES_DIR = $(COMPARE_DIR)/cases
+compare-sdc-cases: compare-sdc
+	@for edit in tests/cases/bad_sdc_*.awk; do \
+		case=$$(basename $$edit .awk); \
+		echo "compare-sdc-cases: $$case must fail"; \
+		mkdir -p $(COMPARE_CASES_DIR)/$$case; \
+		for process in $(PROCESSES); do \
+			sdc=$(TOP)_$(COMPARE_MODE)_$$process.sdc; \
+			awk -f $$edit $(COMPARE_STANDALONE_DIR)/$$sdc > $(COMPARE_CASES_DIR)/$$case/$$sdc || exit 2; \
+			if cmp -s $(COMPARE_STANDALONE_DIR)/$$sdc $(COMPARE_CASES_DIR)/$$case/$$sdc; then \
+				echo "compare-sdc-cases: $$edit changed nothing in $$sdc"; exit 1; \
+			fi; \
+			cp $(COMPARE_DIR)/project_$(COMPARE_MODE)_$$process.tsv $(COMPARE_CASES_DIR)/$$case/; \
+		done; \
+		$(MAKE) --no-print-directory compare-sdc COMPARE_DIR=$(COMPARE_CASES_DIR)/$$case \
+			COMPARE_STANDALONE_DIR=$(COMPARE_CASES_DIR)/$$case \
+			$(foreach process,$(PROCESSES),-o $(COMPARE_CASES_DIR)/$$case/project_$(COMPARE_MODE)_$(process).tsv) \
+			> $(COMPARE_CASES_DIR)/$$case/compare.log 2>&1 && { echo "compare-sdc-cases: $$case passed"; exit 1; }; \
+		grep "compare_sdc: FAIL" $(COMPARE_CASES_DIR)/$$case/compare.log || { echo "compare-sdc-cases: $$case did not run"; exit 1; }; \
+	done
 
 # Worst setup slack at SS and hold slack at FF of each interface in both modes, timed on the database,
 # parasitics and libraries of a sign-off run with the project's constraints, each mode and corner apart

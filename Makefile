@@ -188,6 +188,76 @@ check-abstract-cases: $(LAYOUT_VIEWS)/$(TOP).lef
 		test $$? -eq 1 || exit 1; \
 	done
 
+# Time the final layout with the project's and with the stand-alone constraints of one mode, each
+# corner and each set in a session of its own, and compare them group by group (after make handoff)
+TIMER ?= sta
+COMPARE_MODE ?= func
+COMPARE_DIR ?= build/compare
+COMPARE_STANDALONE_DIR ?= $(LAYOUT_VIEWS)
+COMPARE_LIBERTY_RUN ?=
+COMPARE_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) LAYOUT_FINAL_STAGE=$(FINAL_STAGE) \
+	COMPARE_DIR=$(abspath $(COMPARE_DIR)) COMPARE_MODE=$(COMPARE_MODE) \
+	$(if $(COMPARE_LIBERTY_RUN),COMPARE_LIBERTY_RUN=$(abspath $(COMPARE_LIBERTY_RUN)))
+COMPARE_FIGURES = $(foreach process,$(PROCESSES),$(COMPARE_DIR)/project_$(COMPARE_MODE)_$(process).tsv \
+	$(COMPARE_DIR)/standalone_$(COMPARE_MODE)_$(process).tsv)
+
+# Time one constraint set at one corner
+define compare_session
+	@mkdir -p $(COMPARE_DIR)
+	rm -f $@
+	set -o pipefail; $(COMPARE_ENV) COMPARE_STEP=time COMPARE_LABEL=$(1) COMPARE_PROCESS=$(2) COMPARE_SDC=$(3) \
+		$(TIMER) -no_init -exit flow/compare_sdc.tcl 2>&1 | tee $(COMPARE_DIR)/$(1)_$(COMPARE_MODE)_$(2).log
+endef
+
+$(COMPARE_DIR)/project_$(COMPARE_MODE)_%.tsv: FORCE
+	$(call compare_session,project,$*,$(abspath constraints/$(COMPARE_MODE).sdc))
+
+$(COMPARE_DIR)/standalone_$(COMPARE_MODE)_%.tsv: FORCE
+	$(call compare_session,standalone,$*,$(abspath $(COMPARE_STANDALONE_DIR))/$(TOP)_$(COMPARE_MODE)_$*.sdc)
+
+.PHONY: compare-sdc compare-sdc-cases
+compare-sdc: $(COMPARE_FIGURES)
+	$(COMPARE_ENV) COMPARE_STEP=compare COMPARE_PROCESSES="$(PROCESSES)" tclsh flow/compare_sdc.tcl
+
+# Show that the comparison passes on the built constraints and fails on each edit of them
+COMPARE_CASES_DIR = $(COMPARE_DIR)/cases
+compare-sdc-cases: compare-sdc
+	@for edit in tests/cases/bad_sdc_*.awk; do \
+		case=$$(basename $$edit .awk); \
+		echo "compare-sdc-cases: $$case must fail"; \
+		mkdir -p $(COMPARE_CASES_DIR)/$$case; \
+		for process in $(PROCESSES); do \
+			sdc=$(TOP)_$(COMPARE_MODE)_$$process.sdc; \
+			awk -f $$edit $(COMPARE_STANDALONE_DIR)/$$sdc > $(COMPARE_CASES_DIR)/$$case/$$sdc || exit 2; \
+			if cmp -s $(COMPARE_STANDALONE_DIR)/$$sdc $(COMPARE_CASES_DIR)/$$case/$$sdc; then \
+				echo "compare-sdc-cases: $$edit changed nothing in $$sdc"; exit 1; \
+			fi; \
+			cp $(COMPARE_DIR)/project_$(COMPARE_MODE)_$$process.tsv $(COMPARE_CASES_DIR)/$$case/; \
+		done; \
+		$(MAKE) --no-print-directory compare-sdc COMPARE_DIR=$(COMPARE_CASES_DIR)/$$case \
+			COMPARE_STANDALONE_DIR=$(COMPARE_CASES_DIR)/$$case \
+			$(foreach process,$(PROCESSES),-o $(COMPARE_CASES_DIR)/$$case/project_$(COMPARE_MODE)_$(process).tsv) \
+			> $(COMPARE_CASES_DIR)/$$case/compare.log 2>&1 && { echo "compare-sdc-cases: $$case passed"; exit 1; }; \
+		grep "compare_sdc: FAIL" $(COMPARE_CASES_DIR)/$$case/compare.log || { echo "compare-sdc-cases: $$case did not run"; exit 1; }; \
+	done
+
+# Worst setup slack at SS and hold slack at FF of each interface in both modes, timed on the database,
+# parasitics and libraries of a sign-off run with the project's constraints, each mode and corner apart
+INTERFACE_RUN ?= build/signoff/$(TOP)
+INTERFACE_DIR ?= build/interface_slack
+INTERFACE_FIGURES = $(foreach mode,$(MODES),$(foreach process,$(PROCESSES),$(INTERFACE_DIR)/$(mode)_$(process).tsv))
+
+$(INTERFACE_DIR)/%.tsv: FORCE
+	@mkdir -p $(INTERFACE_DIR)
+	rm -f $@
+	set -o pipefail; INTERFACE_STEP=time INTERFACE_DIR=$(abspath $(INTERFACE_DIR)) INTERFACE_RUN=$(abspath $(INTERFACE_RUN)) \
+		INTERFACE_MODE=$(word 1,$(subst _, ,$*)) INTERFACE_PROCESS=$(word 2,$(subst _, ,$*)) \
+		$(OPENROAD) -no_splash -no_init -threads 1 -exit flow/interface_slack.tcl 2>&1 | tee $(INTERFACE_DIR)/$*.log
+
+.PHONY: interface-slack
+interface-slack: $(INTERFACE_FIGURES)
+	INTERFACE_STEP=table INTERFACE_DIR=$(abspath $(INTERFACE_DIR)) tclsh flow/interface_slack.tcl
+
 # ECO 1, release 1.1: the 1.0 tree with the patches in eco/ applied to a copy under build/, synthesized
 # and sign-off checked on its own, and built as an ECO stage on 1.0's final routed database
 ECO_NAME := eco1

@@ -600,8 +600,8 @@ Your level must guarantee the following.
   pulse or a glitch can fall between two clock edges and be missed by the
   synchronizer, while the gated outputs still drop for its length.
 * After a core reset, the first backend redirect names FTQ slot 63.
-  ``be_commit_ready`` rises 263 ``clk_core`` cycles after ``rst_core_n`` rises,
-  once the initialization sweep is done, or 264 when the rise falls within a
+  ``be_commit_ready`` rises 259 ``clk_core`` cycles after ``rst_core_n`` rises,
+  once the initialization sweep is done, or 260 when the rise falls within a
   setup time of a clock edge.
 * The APB master waits for ``apb_pready`` in every access.
 

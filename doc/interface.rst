@@ -486,8 +486,8 @@ edge after the rise (see Configuration accesses). So no port accepts or offers
 a transfer while the logic behind it is in reset.
 
 After a core reset, ``be_commit_ready`` stays low through the 256 cycles of
-the initialization sweep as well, and rises 263 ``clk_core`` cycles after
-``rst_core_n`` rises (264 when the rise falls within a setup time of a clock
+the initialization sweep as well, and rises 259 ``clk_core`` cycles after
+``rst_core_n`` rises (260 when the rise falls within a setup time of a clock
 edge).
 
 Each reset pin must stay low for at least 2 cycles of its own clock. A shorter
@@ -565,7 +565,7 @@ and ignore writes.
      - ``CNT_REDIRECT``
      - RW
      - 0
-     - [31:0] backend redirects accepted, counted in r+1
+     - [31:0] backend redirects accepted, counted in r+2
    * - 0x114
      - ``CNT_ENQUEUE``
      - RW
@@ -611,7 +611,11 @@ and ignore writes.
      - [31:0] micro-buffer writes performed, including rewrites that change
        only the counter
 
-The counters are 32 bits and wrap. A write loads ``apb_pwdata``. Each group of
+The counters are 32 bits and wrap. A write loads ``apb_pwdata``. The events
+are registered at the counters, so a counter counts an event in the cycle
+after the event, and a read sees the new value from the cycle after that. A
+redirect accepted in cycle r, for example, is an event in r+1 and is counted
+in r+2. Each group of
 counters has one clock gate: the lookup group (0x100 to 0x10C), the queue group
 (0x110 to 0x120) and the update group (0x124 to 0x130). The initialization
 sweep's writes are not counted in ``CNT_FTB_WRITE``.
@@ -875,8 +879,38 @@ Requests that meet
    * - The FTQ holding 63 uncommitted blocks
      - The loop stops issuing blocks before the 64th and resumes when a
        commit frees a slot. No block is lost.
-   * - An APB write to a counter in the cycle in which the counter counts
-     - The written value is loaded and that cycle's event is not counted.
+   * - An APB write to a counter, performed in the core domain in cycle c,
+       and events of that counter
+     - The written value is loaded in c. The event of cycle c-1, which
+       would be counted in c, is lost. The event of cycle c is counted in
+       c+1, on top of the written value.
    * - An APB write to ``WB_TIMEOUT`` while writes are waiting
      - The head keeps its waited cycles and they are compared with the new
        value.
+
+
+Changes from release 1.0
+========================
+
+These rows differ from release 1.0. The first two are changes of the RTL, and
+the last two correct the document to what both releases do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Rule
+     - Release 1.0
+   * - Return stack after a redirect naming the last committed slot
+     - That slot's checkpoint (the stack before its block), then the push or
+       pop of the redirect's kind. The committed block's own call or return
+       was lost.
+   * - ``be_redirect_ready`` and ``dp_rsp_ready`` after a core reset
+     - Rose 3 cycles after ``rst_core_n`` rose, a cycle after the other
+       outputs, so a redirect valid in the cycle before was not taken.
+   * - ``be_commit_ready`` after a core reset
+     - The same RTL. The document gave 263 cycles (264).
+   * - Cycle in which a counter counts, and a write meeting a count
+     - The same RTL. The document gave the event's own cycle (for
+       ``CNT_REDIRECT``, r+1), and stated that a write drops the event of its
+       own cycle.

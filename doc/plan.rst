@@ -806,8 +806,10 @@ After a core reset the sweep writes invalid words into all 256 rows of all 16
 SRAMs in parallel, one row per cycle, in 256 cycles. Until it ends every
 lookup reports an FTB miss and ``be_commit_ready`` stays low.
 ``STATUS.SWEEP_DONE`` shows its end. The sweep ends, and ``be_commit_ready``
-rises, 263 ``clk_core`` cycles after ``rst_core_n`` rises, counting the reset
-synchronizer.
+rises, 259 ``clk_core`` cycles after ``rst_core_n`` rises, counting the reset
+synchronizer. The synchronizer releases the core at the 2nd clock edge after
+the rise, the sweep writes its rows at the 3rd to the 258th edge, and the
+ready register rises at the 259th.
 
 
 Prefetch walker and recent-line filter
@@ -1346,3 +1348,25 @@ At 4.5:1 on the row and site grid that gives a core of 402.786 x 89.640 um
      - 62%
      - not measured
      - 66.3% after routing (run 4), from repair and clock buffers
+
+
+Changes from release 1.0
+========================
+
+Release 1.1 is the first ECO of the block. Its RTL differs from release 1.0
+in two places, and its documents correct two figures that the RTL never met.
+
+* A backend redirect naming the last committed slot now leaves the return
+  stack that the committed blocks imply (see Return stack). Release 1.0
+  restored that slot's own checkpoint, the stack before the block, and then
+  applied the redirect's kind, so the block's own call or return was lost
+  and every return up that call chain mispredicted.
+* ``be_redirect_ready`` and ``dp_rsp_ready`` now rise with the other port
+  gates, 2 cycles after ``rst_core_n`` rises. Release 1.0 raised them a cycle
+  later from a flop on the synchronized reset, so a redirect in the first
+  cycle out of reset was not taken.
+* ``be_commit_ready`` rises after 259 cycles in both releases. Release 1.0's
+  documents gave 263.
+* Each counter counts an event in the cycle after it in both releases.
+  Release 1.0's documents gave the event's own cycle, and so named the wrong
+  event as lost when a write meets a count.

@@ -8,7 +8,9 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Only faults that could be shown with a failing case were kept. Rows
 R1 to R17 are those faults. Rows C1 to C5 are five further cases. Rows D1
 to D6 were found later, in a review of the landed design: its reset
-handling, its tests, its floorplan and its files. Every fix below is
+handling, its tests, its floorplan and its files. Rows E1 to E5 came from a
+reading of release 1.0's RTL against the plan and the interface, and are
+handled in release 1.1, the block's first ECO. Every fix below is
 part of the HALLWAY-FTB block specification or the HALLWAY-FTB interface
 specification.
 
@@ -301,3 +303,68 @@ inside that run. The other entries name a run record or a check.
        includes, which also hold the tool check. The views step writes the
        project's own first line, in the committed and the built views alike.
      - CI, and sign-off's rebuilt check on the views, run 5
+   * - E1
+     - After the redirect to slot 63 that starts the loop, block A in slot 0
+       ends in a call to F, and F's first block is written into slot 1. The
+       backend commits slot 0, then takes an interrupt and names slot 0, the
+       last committed slot, with kind 0. The return stack is restored from
+       slot 0's checkpoint, the stack before A, and kind 0 does nothing, so
+       the stack is one entry short. F's return mispredicts, and so does
+       every return up that call chain. A committed return is undone the
+       same way, also when the commit and the redirect meet in one cycle.
+       The plan and the interface stated the same wrong rule.
+     - serious
+     - RTL and documents changed. After a redirect naming the last
+       committed slot, the stack is the one after that block, whatever the
+       kind: the next slot's checkpoint where that slot was written after
+       the block was last resolved, else the block's own checkpoint with its
+       own push or pop, kept in new FTQ registers. The backend cannot give
+       the committed block's exit, so the fix is in this block. The
+       interface gives the outcome for every kind and for the same-cycle
+       commit.
+     - bench run test=directed_b, cases e1_first_call, e1_first_early,
+       e1_return_early, e1_return_same_cycle and e1_last_committed (they
+       fail on release 1.0, run 6)
+   * - E2
+     - ``be_redirect_ready`` and ``dp_rsp_ready`` come from flops on the
+       synchronized reset, so they rise a cycle after the 2 cycles that
+       Ports in reset gives. A backend that follows the rule that a redirect
+       is taken in the cycle in which it is valid loses its first redirect
+       after reset, and the loop never starts.
+     - minor
+     - RTL changed. Both readies are the port gate itself, as for the other
+       outputs, and the redirect register no longer waits for a ready flop.
+       The document stays, because a backend may rely on it.
+     - every bench run, check E2 ready after reset, and test=reset with a
+       redirect offered through the reset (run 6)
+   * - E3
+     - ``be_commit_ready`` rises 259 ``clk_core`` cycles after
+       ``rst_core_n`` rises, not the 263 that Initialization sweep and
+       Ports in reset give. The bench checked a window of 256 to 264, so it
+       passed either way.
+     - minor
+     - Documents changed to 259. The backend waits for the ready, so the
+       RTL's count serves it. The plan gives the count edge by edge.
+     - every bench run, check E3 commit ready after reset, now exact (run 6)
+   * - E4
+     - The counters register every event before counting, so a counter
+       counts a cycle after the cycle that the Registers table gives
+       (``CNT_REDIRECT`` counted in r+1). An APB write in the counting cycle
+       then keeps the event that Requests that meet calls lost, and loses
+       the event of the cycle before.
+     - minor
+     - Documents changed. A counter counts an event in the cycle after it,
+       and a write performed in cycle c loses the event of c-1 and counts
+       the event of c on top of the written value. Software cannot time a
+       write to a core cycle, so the later count costs it nothing, and the
+       registered events keep the counters off the paths of every unit.
+     - the APB slave's unit bench (make sim-apb on the ECO's sources), cases
+       E4 counter cycle and E4 write meets an event (run 6)
+   * - E5
+     - The checkpoint of pointer and top cannot repair an entry below the
+       top that a wrong path has overwritten (return, return, call, call),
+       so a return on the correct path can mispredict once.
+     - minor
+     - None. It is inherent to the scheme and corrects itself after one
+       redirect. The plan's Return stack section states it with the case.
+     - none

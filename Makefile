@@ -299,14 +299,55 @@ endif
 
 eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
 
-# The ECO's final stage, on 1.0's final database (FINAL_STAGE under build/layout)
-ECO_STAGE := 8_eco1
+# The ECO's final stage starts from 1.0's final database (FINAL_STAGE under build/layout) and copies
+# into it the cones of the endpoints whose function changed, under names that start with the prefix
+ECO_PREFIX := $(ECO_NAME)_
+ECO_STAGE := 8_$(ECO_NAME)
 ECO_DB = $(ECO_LAYOUT_DIR)/$(ECO_STAGE).odb
 ECO_RTL = $(addprefix $(ECO_TREE)/,$(SYNTH_RTL))
 ECO_CHECKS_DIR = $(ECO_DIR)/checks
 ECO_CHECKS_NETLIST = $(ECO_CHECKS_DIR)/netlists/$(ECO_STAGE).v
+ECO_CONES_TCL := $(ECO_LAYOUT_DIR)/cones.tcl
+ECO_CONES_REPORT := $(ECO_LAYOUT_DIR)/cones.rpt
+ECO_CHANGES := $(ECO_LAYOUT_DIR)/reports/$(ECO_STAGE)_changes.tsv
+ECO_STAGE_FILES := $(addprefix $(ECO_LAYOUT_DIR)/$(ECO_STAGE).,odb def v sdc) $(ECO_LAYOUT_DIR)/scan_chains.json $(ECO_CHANGES)
+ECO_FROZEN := $(ECO_LAYOUT_DIR)/frozen.toml
+ECO_LEFS = $(foreach flavour,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
+ECO_LIBERTY = $(foreach flavour,RVT LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
+	$(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(flavour)_SS_nldm_*.lib*)))
 
-.PHONY: eco-views signoff-eco1
+.PHONY: eco-edits eco-layout eco-views signoff-eco1
+
+# The sub-makes that take the ECO's layout folder as the final one leave out the rules that build it
+ifeq ($(ECO_SUBMAKE),)
+# Compare every endpoint's cone between the two synthesized netlists and write the edits
+$(ECO_CONES_TCL) $(ECO_CONES_REPORT) &: $(call content,scripts/eco_cones.py $(SYNTH_NETLIST) $(ECO_SYNTH_DIR)/$(TOP).v \
+		$(LAYOUT_DIR)/$(FINAL_STAGE).v)
+	@mkdir -p $(ECO_LAYOUT_DIR)
+	@test $(words $(ECO_LIBERTY)) -eq 15 || (echo "eco: expected 15 Liberty files under $(KIT_DIR)"; exit 1)
+	$(PYTHON) scripts/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_DIR)/$(TOP).v \
+		--database $(LAYOUT_DIR)/$(FINAL_STAGE).v --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) \
+		--prefix $(ECO_PREFIX) --work $(ECO_LAYOUT_DIR)/cones --tcl $(ECO_CONES_TCL) --report $(ECO_CONES_REPORT)
+
+eco-edits: $(ECO_CONES_TCL)
+
+include tools/eco.mk
+
+# Stream the ECO's layout with the kit's cells
+$(ECO_LAYOUT_DIR)/$(ECO_STAGE).gds: $(call content,scripts/merge_gds.py) $(ECO_LAYOUT_DIR)/$(ECO_STAGE).odb
+	@mkdir -p $(ECO_LAYOUT_DIR)/logs
+	set -o pipefail; $(PYTHON) scripts/merge_gds.py $(ECO_LAYOUT_DIR)/$(ECO_STAGE).def $@ --top $(TOP) \
+		--tech $(KIT_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
+		--black-boxes '$(GDS_BLACK_BOXES)' 2>&1 | tee $(ECO_LAYOUT_DIR)/logs/$(ECO_STAGE)_gds.log
+
+# List the changed cells as the frozen comparison's exceptions; signoff/ keeps a copy
+$(ECO_FROZEN): $(call content,scripts/eco_frozen.py) $(ECO_CHANGES)
+	$(PYTHON) scripts/eco_frozen.py --changes $(ECO_CHANGES) --start $(LAYOUT_DIR)/$(FINAL_STAGE).def \
+		--prefix $(ECO_PREFIX) --out $@
+
+eco-layout: $(ECO_LAYOUT_DIR)/$(ECO_STAGE).gds $(ECO_FROZEN)
+endif
 
 # Write the ECO's views with the same rules as 1.0's, from its own layout folder
 eco-views: $(ECO_DB)
@@ -314,7 +355,7 @@ eco-views: $(ECO_DB)
 
 # Sign off the ECO from a clean checkout: 1.0's database, the ECO stage, the ECO's sign-off run
 # and the own checks on the ECO's database; every step runs, and the target fails if any failed
-signoff-eco1: $(ECO_LAYOUT_DIR)/$(ECO_STAGE).gds eco-views
+signoff-eco1: $(ECO_LAYOUT_DIR)/$(ECO_STAGE).gds $(ECO_FROZEN) eco-views
 	status=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) sim-apb SIM_APB_ROOT=$(ECO_TREE) SIM_APB_DIR=$(ECO_DIR)/tb_apb || status=1; \

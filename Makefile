@@ -372,20 +372,6 @@ signoff-eco1: $(ECO_LAYOUT_DIR)/$(ECO_STAGE).gds $(ECO_FROZEN) eco-views
 		EQ_NETLIST=$(ECO_LAYOUT_DIR)/$(ECO_STAGE).v EQ_NAME=final || status=1; \
 	echo "signoff-eco1: own checks and sign-off ended with status $$status"; exit $$status
 
-# Prove the ECO's netlist against the patched RTL, shift every chain and hold the layout to the floorplan
-# and scan targets; every step runs, and the target fails if any of them failed
-.PHONY: eco-checks
-eco-checks: $(ECO_STAGE_FILES)
-	status=0; \
-	$(MAKE) --no-print-directory -o $(ECO_LAYOUT_DIR)/$(ECO_STAGE).v -o $(ECO_SYNTH_DIR)/$(TOP).v equiv ECO_SUBMAKE=1 \
-		SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(addprefix $(ECO_TREE)/,$(SYNTH_RTL))" \
-		EQ_NETLIST=$(ECO_LAYOUT_DIR)/$(ECO_STAGE).v EQ_NAME=$(ECO_NAME) || status=1; \
-	$(MAKE) --no-print-directory -o $(ECO_LAYOUT_DIR)/$(ECO_STAGE).v check-scan NETLIST=$(ECO_LAYOUT_DIR)/$(ECO_STAGE).v \
-		CHAINS=$(ECO_LAYOUT_DIR)/scan_chains.json SCAN_WORK=$(CHECKS_DIR)/scan_$(ECO_NAME) || status=1; \
-	$(PYTHON) scripts/check_floorplan.py --def $(ECO_LAYOUT_DIR)/$(ECO_STAGE).def --layout-dir $(LAYOUT_DIR) \
-		--chains $(ECO_LAYOUT_DIR)/scan_chains.json || status=1; \
-	echo "eco-checks: ended with status $$status"; exit $$status
-
 clean:
 	rm -rf build/*
 

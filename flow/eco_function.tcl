@@ -632,7 +632,23 @@ puts "eco_function: [llength $rerouted] nets to route"
 global_route -end_incremental -congestion_report_file $report_dir/${eco_stage}_congestion.rpt
 puts "eco_function: detailed routing"
 set started [clock seconds]
-detailed_route -output_drc $report_dir/${eco_stage}_drc.rpt -verbose 1
+# The router can stop on a pin that it finds no access to, on a net that the ECO did not touch
+# (DRT-1231). The wires of every signal net are then taken off and the whole design is routed again
+# on its guides, which cost little slack on a block of this kind.
+if {[catch {detailed_route -output_drc $report_dir/${eco_stage}_drc.rpt -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} {
+        error $message
+    }
+    puts "eco_function: the router found no access to a pin, routing every signal net again"
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            lappend rerouted [$net getName]
+        }
+    }
+    set rerouted [lsort -unique $rerouted]
+    detailed_route -output_drc $report_dir/${eco_stage}_drc.rpt -verbose 1
+}
 set markers [finish_route]
 set route_seconds [expr {[clock seconds] - $started}]
 puts "eco_function: detailed routing took $route_seconds s, $markers router violations"

@@ -649,9 +649,39 @@ if {[catch {detailed_route -output_drc $report_dir/${eco_stage}_drc.rpt -verbose
     set rerouted [lsort -unique $rerouted]
     detailed_route -output_drc $report_dir/${eco_stage}_drc.rpt -verbose 1
 }
+set route_seconds [expr {[clock seconds] - $started}]
+puts "eco_function: detailed routing took $route_seconds s"
+
+# Repair on extracted wires what still misses, with the standing cells locked, routing each round again
+# Estimates of the new nets fell short of their routes by up to 140 ps on the E1 patch.
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
+set figures_routed_first [report_slack "after the first route"]
+set missed 0
+foreach figure $figures_routed_first {
+    if {[lindex $figure 4] ne "-" && [lindex $figure 4] < ([lindex $figure 1] eq "max" ? $setup_margin : 0)} {
+        set missed 1
+    }
+}
+if {$missed} {
+    puts "eco_function: repairing the changed paths on extracted wires"
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $kit_dir/rcx_patterns.rules] \
+        -repair_args {-skip_cell_moves} -hold_args {-hold_missed_only -skip_cell_moves} \
+        -route_args [list -output_drc $report_dir/${eco_stage}_drc.rpt]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
 set markers [finish_route]
 set route_seconds [expr {[clock seconds] - $started}]
-puts "eco_function: detailed routing took $route_seconds s, $markers router violations"
+puts "eco_function: routing and repair took $route_seconds s, $markers router violations"
 
 # Fill the rows again and join the supplies, then check
 filler_placement $fillers
@@ -713,6 +743,17 @@ dict for {name record} $start_cells {
     }
 }
 
+# Count the nets whose pins changed or moved, after every repair
+set rerouted {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        set name [$net getName]
+        if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_shape $net]} {
+            lappend rerouted $name
+        }
+    }
+}
+
 # Write the summary and the lists of changed cells
 set seconds [expr {([clock milliseconds] - $stage_start) / 1000.0}]
 set handle [open $report_dir/${eco_stage}_summary.rpt w]
@@ -729,7 +770,8 @@ puts $handle "nets_rerouted [llength $rerouted]"
 puts $handle "router_violations $markers"
 puts $handle "wiring_faults $faults"
 puts $handle [format "%-16s %-11s %-6s %10s %12s %12s" step scene check worst_ps total_ps new_paths_ps]
-foreach {step figures} [list start $figures_start placed $figures_placed repaired $figures_repaired routed $figures_routed] {
+foreach {step figures} [list start $figures_start placed $figures_placed repaired $figures_repaired \
+        routed_first $figures_routed_first routed $figures_routed] {
     foreach figure $figures {
         lassign $figure scene side worst total through
         puts $handle [format "%-16s %-11s %-6s %10s %12s %12s" $step $scene [expr {$side eq "max" ? "setup" : "hold"}] \

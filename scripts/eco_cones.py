@@ -571,9 +571,21 @@ def simulate(netlist, signatures, functions, nets, leaf_values, width):
     return values
 
 
+# Random leaf values in blocks of falling and rising density of ones, so that rare conditions
+# such as wide compares are reached too
+DENSITIES = (1, 1, 2, -2, 3, -3, 5, -5)
+
+
 def random_bits(width):
     import random
-    return random.getrandbits(width)
+    block = max(1, width // len(DENSITIES))
+    value = 0
+    for index, density in enumerate(DENSITIES):
+        bits = random.getrandbits(block)
+        for _ in range(abs(density) - 1):
+            bits = bits & random.getrandbits(block) if density > 0 else bits | random.getrandbits(block)
+        value |= bits << (index * block)
+    return value & ((1 << width) - 1)
 
 
 # Write the cones of the given endpoints as one combinational module over the leaves
@@ -637,19 +649,26 @@ def prove(old, new, old_signatures, new_signatures, functions, pairs, work):
     write_cones(new, new_signatures, functions, [pair[1] for pair in pairs], leaf_names, f"{work}/new.v")
     for side in ("old", "new"):
         script = f"read_verilog {work}/{side}.v; hierarchy -top cones; proc; opt_clean; techmap; aigmap; " \
-                 f"write_aiger -zinit {work}/{side}.aig"
+                 f"write_aiger -zinit -map {work}/{side}.map {work}/{side}.aig"
         result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True,
                                 env=dict(os.environ, TMPDIR="/tmp"))
         if result.returncode != 0:
             fail(f"writing the {side} cones as AIGER failed: {result.stderr.strip()[-400:]}")
+    outputs = {}
+    with open(f"{work}/new.map") as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 4 and words[0] == "output":
+                outputs[int(words[1])] = int(words[3][1:])
     result = subprocess.run(["yosys-abc", "-c", f"&r {work}/old.aig; &cec {work}/new.aig"], capture_output=True,
                             text=True, env=dict(os.environ, TMPDIR="/tmp"))
     with open(f"{work}/cec.log", "w") as handle:
         handle.write(result.stdout + result.stderr)
     if re.search(r"Networks are equivalent", result.stdout):
-        return True
+        return None
     if re.search(r"Networks are NOT EQUIVALENT|Networks are not equivalent", result.stdout):
-        return False
+        match = re.search(r"zero-based number (\d+)", result.stdout)
+        return outputs.get(int(match.group(1)), -1) if match else -1
     fail(f"the equivalence proof of the cones gave no verdict, see {work}/cec.log")
 
 
@@ -670,18 +689,31 @@ def cone_leaves(signatures, start):
             stack.append(netlist.cells[cell]["pins"][input_pin])
 
 
-# Split the endpoints that random runs cannot tell apart into proved and differing
-def prove_all(old, new, old_signatures, new_signatures, functions, pairs, work, depth=0):
-    if not pairs:
-        return []
-    print(f"eco_cones: proving {len(pairs)} endpoints equal", flush=True)
-    if prove(old, new, old_signatures, new_signatures, functions, [pair[1:] for pair in pairs], f"{work}/proof"):
-        return []
-    if len(pairs) == 1:
-        return [pairs[0][0]]
-    half = len(pairs) // 2
-    return prove_all(old, new, old_signatures, new_signatures, functions, pairs[:half], work, depth + 1) + \
-        prove_all(old, new, old_signatures, new_signatures, functions, pairs[half:], work, depth + 1)
+# Prove the endpoints that random runs cannot tell apart equal, taking out each one that a
+# counterexample names, or halving the set where none is named
+def prove_all(old, new, old_signatures, new_signatures, functions, pairs, work):
+    differing = []
+    pending = [list(pairs)]
+    while pending:
+        group = pending.pop()
+        while group:
+            print(f"eco_cones: proving {len(group)} endpoints equal", flush=True)
+            index = prove(old, new, old_signatures, new_signatures, functions, [pair[1:] for pair in group],
+                          f"{work}/proof")
+            if index is None:
+                break
+            if len(group) == 1:
+                differing.append(group[0][0])
+                break
+            if index >= 0:
+                print(f"eco_cones: {group[index][0]} differs", flush=True)
+                differing.append(group[index][0])
+                group = group[:index] + group[index + 1:]
+            else:
+                half = len(group) // 2
+                pending.append(group[half:])
+                group = group[:half]
+    return differing
 
 
 # Name of a database object as the database keeps it: an escaped Verilog name keeps its brackets escaped
@@ -896,7 +928,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="cell Liberty files, for the cells' functions")
     parser.add_argument("--prefix", default="eco1_", help="start of the names of new cells and nets")
     parser.add_argument("--work", required=True, help="folder for the equivalence proofs of the cones")
-    parser.add_argument("--patterns", type=int, default=1024, help="random patterns that tell cones apart")
+    parser.add_argument("--patterns", type=int, default=4096, help="random patterns that tell cones apart")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--tcl", required=True, help="Tcl file of edits to write")
     parser.add_argument("--report", required=True, help="summary report to write")

@@ -603,6 +603,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+set_effort high
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
@@ -674,7 +675,7 @@ if {$missed} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $kit_dir/rcx_patterns.rules] \
         -repair_args {-skip_cell_moves} -hold_args {-hold_missed_only -skip_cell_moves} \
-        -route_args [list -output_drc $report_dir/${eco_stage}_drc.rpt]
+        -route_args [list -output_drc $report_dir/${eco_stage}_drc.rpt] -more_rounds
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }

@@ -665,6 +665,7 @@ foreach figure $figures_routed_first {
 }
 if {$missed} {
     puts "eco_function: repairing the changed paths on extracted wires"
+    set_effort normal
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells [$inst getName]]} {
@@ -675,7 +676,7 @@ if {$missed} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $kit_dir/rcx_patterns.rules] \
         -repair_args {-skip_cell_moves} -hold_args {-hold_missed_only -skip_cell_moves} \
-        -route_args [list -output_drc $report_dir/${eco_stage}_drc.rpt] -more_rounds
+        -route_args [list -output_drc $report_dir/${eco_stage}_drc.rpt]
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }

@@ -603,10 +603,35 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# Keep repair to the new cells and the nets whose pins changed: every standing cell and every standing
+# net that the edits left alone are kept as they are for the repair
+proc keep_standing {} {
+    set kept {}
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend kept $inst
+        }
+    }
+    foreach net [$::block getNets] {
+        set name [$net getName]
+        if {![$net isSpecial] && ![$net isDoNotTouch] && [dict exists $::start_nets $name] &&
+            [dict get $::start_nets $name] eq [net_shape $net]} {
+            $net setDoNotTouch 1
+            lappend kept $net
+        }
+    }
+    return $kept
+}
+
 set_effort high
+set kept [keep_standing]
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+foreach object $kept {
+    $object setDoNotTouch 0
+}
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -673,10 +698,14 @@ if {$missed} {
             lappend locked $inst
         }
     }
+    set kept [keep_standing]
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $kit_dir/rcx_patterns.rules] \
         -repair_args {-skip_cell_moves} -hold_args {-hold_missed_only -skip_cell_moves} \
         -route_args [list -output_drc $report_dir/${eco_stage}_drc.rpt]
+    foreach object $kept {
+        $object setDoNotTouch 0
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }

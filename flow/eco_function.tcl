@@ -580,14 +580,9 @@ close $handle
 puts "eco_function: chain order written to $scan_chain_file"
 
 # Read the changed paths on the placement
-# Every net is estimated first, so that repair can estimate the nets that it changes, and then the
-# standing nets take their extracted wires again. Nets that the extraction lacks, or whose pins
-# changed, keep their estimates.
+# Every net is timed on estimates from the placement, as repair sees them; standing paths that the
+# estimates show short of time are kept from repair below
 estimate_parasitics -placement
-foreach corner [dict keys $corners] {
-    read_spef -corner $corner $layout_dir/${eco_stage}_start.spef
-    read_spef -corner shift_$corner $layout_dir/${eco_stage}_start.spef
-}
 set path_report $report_dir/${eco_stage}_paths.rpt
 file delete $path_report
 set figures_placed [report_slack "after placement"]

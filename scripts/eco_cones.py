@@ -3,8 +3,12 @@
 
 import argparse
 import collections
+import gzip
 import json
+import os
+import random
 import re
+import subprocess
 import sys
 
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d*'[bBhHdDoO][0-9a-fA-FxXzZ_]+)|(\d+)|(\S)")
@@ -277,10 +281,6 @@ class Netlist:
     def master_of(self, cell_name):
         return self.masters[self.cells[cell_name]["master"]]
 
-    def output_pins(self, cell_name):
-        master = self.master_of(cell_name)
-        return [pin for pin in self.cells[cell_name]["pins"] if master["pins"][pin]["direction"] == "OUTPUT"]
-
     def input_pins(self, cell_name):
         master = self.master_of(cell_name)
         return [pin for pin in self.cells[cell_name]["pins"] if master["pins"][pin]["direction"] != "OUTPUT"]
@@ -406,7 +406,6 @@ def endpoints(netlist):
 
 # Read the output functions of the cells from Liberty
 def read_liberty(paths):
-    import gzip
     functions = {}
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
@@ -520,7 +519,7 @@ def translate(function, pins):
 
 
 class Functions:
-    def __init__(self, liberty, netlists):
+    def __init__(self, liberty):
         self.liberty = liberty
         self.cache = {}
 
@@ -577,7 +576,6 @@ DENSITIES = (1, 1, 2, -2, 3, -3, 5, -5)
 
 
 def random_bits(width):
-    import random
     block = max(1, width // len(DENSITIES))
     value = 0
     for index, density in enumerate(DENSITIES):
@@ -635,8 +633,6 @@ def write_cones(netlist, signatures, functions, endpoint_nets, leaf_names, path)
 
 # Prove the endpoints that differ in structure alone equal, or name those that differ
 def prove(old, new, old_signatures, new_signatures, functions, pairs, work):
-    import os
-    import subprocess
     os.makedirs(work, exist_ok=True)
     leaves = set()
     for signatures, index in ((old_signatures, 0), (new_signatures, 1)):
@@ -785,8 +781,7 @@ def clock_gate_copies(database, synthesized):
 
 
 class Edits:
-    def __init__(self, old, new, database, prefix):
-        self.old = old
+    def __init__(self, new, database, prefix):
         self.new = new
         self.database = database
         self.prefix = prefix
@@ -932,14 +927,13 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--tcl", required=True, help="Tcl file of edits to write")
     parser.add_argument("--report", required=True, help="summary report to write")
-    parser.add_argument("--json", help="summary as JSON, for the later steps")
+    parser.add_argument("--json", help="summary to write as JSON too")
     arguments = parser.parse_args()
 
-    import random
     random.seed(arguments.seed)
     print("eco_cones: reading LEF and Liberty", flush=True)
     masters = read_lef(arguments.lef)
-    functions = Functions(read_liberty(arguments.liberty), None)
+    functions = Functions(read_liberty(arguments.liberty))
     netlists = {}
     for side in ("old", "new", "database"):
         path = getattr(arguments, side)
@@ -995,7 +989,7 @@ def main():
             fail(f"added register {key} is a {master}, which has no scan twin with the same output")
 
     # Write the edits
-    edits = Edits(old, new, database, arguments.prefix)
+    edits = Edits(new, database, arguments.prefix)
     copies = clock_gate_copies(database, old)
     database_roots = collections.defaultdict(set)
     for name, cell in database.cells.items():

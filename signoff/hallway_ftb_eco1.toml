@@ -1,7 +1,7 @@
 include = ["signoff/hallway_ftb.limits.toml", "signoff/hallway_ftb.power_sources.toml",
            "signoff/hallway_ftb_eco1.frozen.toml"]
 name = "hallway_ftb-eco1"
-design = "design.json"
+design = "eco/design.json"
 patience = 3
 
 [files]

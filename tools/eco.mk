@@ -13,3 +13,13 @@ $(ECO_STAGE_FILES) &: $(call content,flow/eco_function.tcl flow/config.tcl flow/
 	@mkdir -p $(ECO_LAYOUT_DIR)/logs
 	set -o pipefail; $(ECO_LAYOUT_ENV) LAYOUT_STEP=eco_function $(LAYPNR) $(ECO_LAYPNR_FLAGS) flow/eco_function.tcl 2>&1 \
 		| tee $(ECO_LAYOUT_DIR)/logs/$(ECO_STAGE).log
+
+# Gate the ECO's routed database for continuous integration, as the routed stage is gated
+$(ECO_LAYOUT_DIR)/reports/$(ECO_STAGE)_gate.rpt: export LAYOUT_GATE_STAGE = $(ECO_STAGE)
+$(ECO_LAYOUT_DIR)/reports/$(ECO_STAGE)_gate.rpt: $(call content,flow/gate.tcl) $(ECO_LAYOUT_DIR)/$(ECO_STAGE).odb
+	@mkdir -p $(ECO_LAYOUT_DIR)/logs
+	set -o pipefail; $(ECO_LAYOUT_ENV) LAYOUT_STEP=gate $(LAYPNR) $(ECO_LAYPNR_FLAGS) flow/gate.tcl 2>&1 \
+		| tee $(ECO_LAYOUT_DIR)/logs/$(ECO_STAGE)_gate.log
+
+.PHONY: eco-gate
+eco-gate: $(ECO_LAYOUT_DIR)/reports/$(ECO_STAGE)_gate.rpt

@@ -10,7 +10,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?= --record
 CELL_DIR ?= build/synth/cells
 
-.PHONY: all test ci-function ci-flow ci-early ci-equiv ci-checks signoff signoff-only \
+.PHONY: all test ci-function ci-flow ci-early ci-equiv ci-checks ci-eco signoff signoff-only \
 	cells check-cells check-floorplan model handoff handoff-1.0 handoff-stage clean
 
 all: handoff
@@ -60,7 +60,7 @@ check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --layout-dir $(LAYOUT_DIR)
 
 # Continuous integration
-test: ci-function ci-flow ci-early ci-equiv ci-checks
+test: ci-function ci-flow ci-early ci-equiv ci-checks ci-eco
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j $(SIGNOFF_CORES)
@@ -74,6 +74,16 @@ ci-early: $(LAYOUT_DIR)/3_repair.odb
 
 ci-equiv:
 	$(MAKE) equiv EQ_NETLIST=$(LAYOUT_DIR)/5_route.v EQ_NAME=route
+
+# The ECO: sign-off's lock, design and bench on the patched copy, the ECO stage on 1.0's final
+# database through detailed routing with the same gate, and equivalence with the patched RTL
+ci-eco: eco-synth
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/ci/eco_function -j $(SIGNOFF_CORES)
+	$(MAKE) eco-gate
+	$(PYTHON) scripts/check_flow.py --report $(ECO_LAYOUT_DIR)/reports/$(ECO_STAGE)_gate.rpt \
+		--log $(ECO_LAYOUT_DIR)/logs/$(ECO_STAGE)_gate.log
+	$(MAKE) equiv ECO_SUBMAKE=1 SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_RTL)" \
+		EQ_NETLIST=$(ECO_LAYOUT_DIR)/$(ECO_STAGE).v EQ_NAME=eco
 
 ci-checks:
 	$(MAKE) sim-apb

@@ -763,11 +763,15 @@ foreach inst [$block getInsts] {
     }
 }
 set removed {}
+set old_names [lmap record $renamed_registers {lindex $record 0}]
+set new_names [lmap record $renamed_registers {lindex $record 1}]
 dict for {name record} $start_cells {
-    if {[$block findInst $name] eq "NULL" && [[$db findMaster [lindex $record 0]] getType] ne "CORE_SPACER"} {
+    if {[$block findInst $name] eq "NULL" && [[$db findMaster [lindex $record 0]] getType] ne "CORE_SPACER" &&
+        $name ni $old_names} {
         lappend removed $name
     }
 }
+set added [lmap name $added {expr {$name in $new_names ? [continue] : $name}}]
 
 # Count the nets whose pins changed or moved, after every repair
 set rerouted {}
@@ -789,6 +793,7 @@ puts $handle "detailed_route_s $route_seconds"
 puts $handle "cells_added [llength $added]"
 puts $handle "cells_added_by_edits [llength [lsearch -all -glob $added ${eco_prefix}*]]"
 puts $handle "registers_added [llength $added_registers]"
+puts $handle "registers_renamed [llength $renamed_registers]"
 puts $handle "cells_removed [llength $removed]"
 puts $handle "cells_resized [llength $resized]"
 puts $handle "cells_moved [llength $moved]"
@@ -807,14 +812,10 @@ foreach {step figures} [list start $figures_start placed $figures_placed repaire
 close $handle
 set handle [open $report_dir/${eco_stage}_changes.tsv w]
 set new_registers [lmap record $added_registers {lindex $record 0}]
-set old_names [lmap record $renamed_registers {lindex $record 0}]
-set new_names [lmap record $renamed_registers {lindex $record 1}]
 foreach {kind names} [list added $added removed $removed resized $resized moved $moved] {
     foreach name $names {
         set label $kind
-        if {$kind eq "added" && $name in $new_names || $kind eq "removed" && $name in $old_names} {
-            continue
-        } elseif {$kind eq "added" && $name in $new_registers} {
+        if {$kind eq "added" && $name in $new_registers} {
             set label added_register
         } elseif {$kind eq "removed" && [string match SDF* [lindex [dict get $start_cells $name] 0]]} {
             set label removed_register

@@ -85,19 +85,43 @@ scheme = "qualified"
 from = ["u_apb.u_core.response_data_q", "u_apb.u_core.response_error_q"]
 reason = "the response has no reset and changes in clk_core only as the acknowledge rises, so it is stable from the acknowledge until the slave captures it on the synchronized acknowledge and drops the request, also across a core reset"
 
-# hand-off views, rebuilt by make layout-views
+# hand-off views of release 1.1, rebuilt by make eco-views
 [[rebuilt]]
-committed = "views/hallway_ftb.lef"
-built = "build/layout/views/hallway_ftb.lef"
+committed = "views/eco1/hallway_ftb.lef"
+built = "build/eco1/layout/views/hallway_ftb.lef"
 
 [[rebuilt]]
-committed = "views/hallway_ftb_*.lib"
-built = "build/layout/views/hallway_ftb_*.lib"
+committed = "views/eco1/hallway_ftb_*.lib"
+built = "build/eco1/layout/views/hallway_ftb_*.lib"
+
+# the frozen comparison's exceptions, rebuilt by the ECO stage
+[[rebuilt]]
+committed = "signoff/hallway_ftb_eco1.frozen.toml"
+built = "build/eco1/layout/frozen.toml"
 
 # bump feed points of the power grid, rebuilt by make layout-floorplan
 [[rebuilt]]
 committed = "signoff/hallway_ftb.power_sources.toml"
 built = "build/layout/reports/power_sources.toml"
+
+# size of the change, from the patch's synthesized cones: 242 cells (235 gates and 7 registers) whose
+# function changed; the layout may add one repair cell for each, remove and resize no more than the
+# cones it replaces, and reroute about 8 nets for each, its own 3 or 4 and as many neighbours
+[[goal]]
+figure = "cells_added"
+max = 484
+
+[[goal]]
+figure = "cells_removed"
+max = 242
+
+[[goal]]
+figure = "cells_resized"
+max = 242
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1936
 
 # memories, with the project's own simulation models
 [[macro]]

@@ -17,3 +17,21 @@ hallway_ftb,setup_slack_ns,0.023844
 hallway_ftb,synth_cells,48003
 hallway_ftb,timed_endpoints,73408
 hallway_ftb,wire_length_um,568418
+hallway_ftb-eco1,bench_enqueue_per_kcycle,1000
+hallway_ftb-eco1,bench_fetch_per_kcycle,1000
+hallway_ftb-eco1,bench_prefetch_per_kcycle,1000
+hallway_ftb-eco1,bench_workload_end_ns,11833
+hallway_ftb-eco1,bench_workload_start_ns,2743
+hallway_ftb-eco1,cell_area_um2,11124
+hallway_ftb-eco1,core_area_um2,36105.7
+hallway_ftb-eco1,die_area_um2,38251.7
+hallway_ftb-eco1,excepted_endpoints,382
+hallway_ftb-eco1,exceptions,22
+hallway_ftb-eco1,hold_slack_ns,0.009692
+hallway_ftb-eco1,max_delays_ns,10.909
+hallway_ftb-eco1,period_ns,0.909
+hallway_ftb-eco1,power_mw,139.623
+hallway_ftb-eco1,setup_slack_ns,0.019348
+hallway_ftb-eco1,synth_cells,48123
+hallway_ftb-eco1,timed_endpoints,73428
+hallway_ftb-eco1,wire_length_um,575496

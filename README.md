@@ -22,43 +22,63 @@ dark green for the update unit, purple for the override check and blue for the
 APB registers and counters. Synthesis leaves about two thirds of the cells
 without their unit's name, so the picture gives each of those the unit of most
 of its neighbours, and the 1 to 2% that have no named neighbour stay grey.
-`make layout-image` draws it, and `make layout-image-routed` draws the final
-layout (`doc/images/hallway_ftb_routed.png`, stage 7_eco of run 5) with its
+`make layout-image` draws it, and `make layout-image-routed` draws a final
+layout (`doc/images/hallway_ftb_routed.png`, release 1.1's stage 8_eco1 of run
+6, drawn with `LAYOUT_DIR=build/eco1/layout FINAL_STAGE=8_eco1`) with its
 signal wires on M2 to M7.
 
-**Status.** Signed off. `make signoff` on a clean checkout of commit 96e0406
-(run 5) gave SIGNOFF PASS, with every check of the sign-off command passed or
-not applicable, and the project's own checks passed in the same run. Release
-1.0 is cut from that design (see Releases). `signoff/pending` is empty. What
-sign-off and the own checks leave unchecked is listed in the integration
+**Status.** Signed off as release 1.1, the block's first ECO (see Releases).
+`make signoff-eco1` on a clean checkout of commit 1b63cbe (run 6) rebuilt
+release 1.0's routed database, applied the ECO to it and gave SIGNOFF PASS on
+the ECO's configuration, with its frozen comparison passed and the project's
+own checks passed in the same run. Release 1.0 stays as it was signed off (run
+5). Its RTL, bench, layout scripts and sign-off configuration are unchanged,
+`make signoff` is still its target. Run 6 rebuilt its final database byte for
+byte, but its whole sign-off was not run again. `signoff/pending` is empty.
+What sign-off and the own checks leave unchecked is listed in the integration
 notes, under What was not checked. The `signoff` command is a tool that the
 project needs. The other tools are named in `tools/README.rst`.
 
+ECO 1 fixes the return stack after a backend redirect that names the last
+committed FTQ slot, which release 1.0 restored to the stack before that block
+(review finding E1), and raises `be_redirect_ready` and `dp_rsp_ready` with
+the other port gates after reset (E2). The documents now give the cycles that
+the RTL has always had for `be_commit_ready` after reset and for the counters
+(E3, E4), and the plan states a known limit of the return stack (E5). The
+design review lists each finding, and the plan and the interface end with
+what release 1.0 did differently. The RTL, bench and model changes are
+patches in `eco/`, applied to a copy of the tree under `build/eco1/`, so the
+committed sources are still release 1.0's.
+
 ## Targets and results
 
-Every figure is from run 5 (commit 96e0406), whose record in `runs/` gives the reports behind them.
+Every figure is from run 6 (release 1.1, `make signoff-eco1` on commit
+1b63cbe), whose record in `runs/` gives the reports behind them and release
+1.0's figures (run 5) beside them.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| clk_core | 1.1 GHz at SS, 0.63 V, 100 C; 30 ps setup and 10 ps hold uncertainty; 5% OCV | setup +23.8 ps at SS (TNS 0), hold +9.7 ps at FF, in both modes | sign-off `slack` |
+| clk_core | 1.1 GHz at SS, 0.63 V, 100 C; 30 ps setup and 10 ps hold uncertainty; 5% OCV | setup +19.3 ps at SS (TNS 0), hold +9.7 ps at FF, in both modes | sign-off `slack` |
 | pclk | 100 MHz, asynchronous, 300 ps setup uncertainty | met; 82 crossings bounded and listed | sign-off `slack`, `crossings` |
 | Modes | `func` and scan `shift` at 100 MHz, at SS and FF | both timed at SS, TT and FF; shift setup +5.23 ns | sign-off `corners` |
-| Size | about 80,000 cells, corrected to the measured size (the micro-buffer at its planned 96 entries) | 48,003 synthesized, 62,548 placed without fill | sign-off `size`, `placement` |
+| Size | about 80,000 cells, corrected to the measured size (the micro-buffer at its planned 96 entries) | 48,123 synthesized, 62,878 placed without fill | sign-off `size`, `placement` |
 | Memories | 23 SRAMs | 16 `fakeram_256x64` and 7 `fakeregfile_64x64` | sign-off `macros` |
 | Cell list | no instance outside the list | 0 outside, in the final netlist | `make check-cells` |
-| SLVT share | at most 35% of cells | 6.8% | `make check-cells` |
-| Utilization | 62% at RTL freeze | 62% of the scan netlist plus macros fixes the outline; 66.8% placed | floorplan check, sign-off `placement` |
+| SLVT share | at most 35% of cells | 7.07% | `make check-cells` |
+| Utilization | 62% at RTL freeze | 62% of the scan netlist plus macros fixes the outline; 66.9% placed | floorplan check, sign-off `placement` |
 | Outline | 4.5:1 strip, die at most 38,252 um2 | core 402.786 x 89.640 um, die 407.106 x 93.960 um (38,252 um2) | sign-off `goals` |
 | Layers | signals M1 to M7, power on M8 and M9 | routed on M2 to M7, grid on M1, M2 and M5 to M9 | sign-off `routing` |
 | Electrical | Liberty and SDC slew and capacitance, a buffer on every port | no pin over a limit, every port buffered | sign-off `electrical` |
-| Static IR drop | at most 2% on VDD and VSS | 1.25% on VDD, 1.33% on VSS at 139.5 mW (estimate, typical-only macro views) | sign-off `ir` |
-| DRC and LVS | no class of error beyond a stock block's | 0 violations; LVS clean (no opens or shorts in 64,380 nets) | sign-off `drc`, `lvs` |
+| Static IR drop | at most 2% on VDD and VSS | 1.25% on VDD, 1.33% on VSS at 139.6 mW (estimate, typical-only macro views) | sign-off `ir` |
+| DRC and LVS | no class of error beyond a stock block's | 0 violations; LVS clean (no opens or shorts in 64,710 nets) | sign-off `drc`, `lvs` |
 | Throughput | 1,000 per 1,000 cycles on enqueue, fetch and prefetch | 1,000, 1,000 and 1,000 | sign-off `bench`, `goals` |
-| Verification | bench, coverage 90%, mutants 85% and 70% | lines 100%, branches 99.4%; mutants 27 of 30 and 17 of 20 | sign-off `coverage`, `mutants` |
-| Scan | 15 clk_core chains within 5%, one pclk chain | 15 chains of 1,111 to 1,112 flops (0.09%), one of 90; all shift | `make check-scan` |
+| Verification | bench, coverage 90%, mutants 85% and 70% | lines 100%, branches 99.7%; mutants 27 of 30 and 17 of 20 | sign-off `coverage`, `mutants` |
+| Scan | 15 clk_core chains within 5%, one pclk chain | 15 chains of 1,110 to 1,114 flops (0.36%), one of 90; all shift | `make check-scan` |
 | Reset | no control output unknown after reset | 8,092 samples on the RTL and on the final netlist, none unknown | `make check-reset` |
-| Equivalence | final netlist equal to the RTL | proved | sign-off `equiv`, `rtl`; `make equiv` |
+| Equivalence | final netlist equal to the RTL | proved against the patched RTL | sign-off `equiv`, `rtl`; `make equiv` |
 | Abstract | the LEF matches the final layout | pass | `make check-abstract` |
+| ECO size | goals set from the 242 cells of the changed cones | 347 cells added (at most 484), 17 removed (242), 0 resized (242), 1,728 nets rerouted (1,936) | sign-off `frozen`, `goals` |
+| ECO frozen | ports, pins, pin order, outline, placement and clock tree of release 1.0 | unchanged apart from the 7 added and 2 removed flops and 15 swept gates | sign-off `frozen` |
 
 ## Building
 
@@ -69,12 +89,15 @@ the `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration test: sign-off's lock, design and bench checks, the flow at full size through detailed routing, the early constraint check on the placed design, equivalence of the routed netlist with the RTL, the floorplan and scan check and the cell-list check |
+| `make test` | The continuous-integration test: sign-off's lock, design and bench checks, the flow at full size through detailed routing, the early constraint check on the placed design, equivalence of the routed netlist with the RTL, the floorplan and scan check and the cell-list check, and for the ECO the lock, design and bench checks on the patched copy, the ECO stage through detailed routing with its gate and its equivalence with the patched RTL |
 | `make synth` | Synthesis at the slow corner into `build/synth/hallway_ftb.v` |
 | `make layout-place` | Floorplan, power grid, scan and placement, with the layout picture |
 | `make layout-gds layout-views` | Clock tree, routing, fill, GDS and the hand-off views |
-| `make signoff` | Every level from a clean checkout to GDS, ECO included, then the whole sign-off run with `--record` and the own checks |
-| `make handoff` | The hand-off views from the final layout into `build/handoff`, with a manifest |
+| `make signoff` | Release 1.0 from a clean checkout to GDS, then the whole sign-off run with `--record` and the own checks |
+| `make signoff-eco1` | Release 1.1: release 1.0's database, the ECO stage on it, then the ECO's whole sign-off run with `--record` and the own checks on the ECO's database |
+| `make eco-tree`, `make eco-synth`, `make eco-layout` | The patched copy of the tree, its synthesis, and the ECO stage on release 1.0's final database |
+| `make handoff` | The hand-off views of release 1.1 from the ECO's layout into `build/handoff`, with a manifest (`make handoff-1.0` for release 1.0) |
+| `make compare-sdc`, `make interface-slack` | The stand-alone constraints against the project's, group by group, and the worst slack of each interface from a sign-off run |
 | `make sim`, `make sim-verilator` | The testbench runs in four states, or in Verilator |
 | `make check-scan`, `make check-reset` | Scan shift through every chain, and the four-state reset check |
 | `make sim-apb`, `make check-abstract` | The APB slave's unit bench, and the abstract against the final layout |
@@ -93,7 +116,8 @@ the `signoff` command, which is the project's sign-off.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Layout scripts by stage, with their settings in `flow/config.tcl` |
 | `scripts/` | Cell list, checks, GDS merge |
-| `signoff/` | Sign-off configuration, locked limits and open items (`signoff/pending`) |
+| `eco/` | The patches of ECO 1 and the design file that points sign-off at the patched copy |
+| `signoff/` | Sign-off configurations of releases 1.0 and 1.1, locked limits and open items (`signoff/pending`) |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Table of runs and the record of each run that decided something |
 | `tools/` | Bindings of the synthesis, layout, simulation and equivalence tools |

@@ -18,7 +18,7 @@ Run Date and input                  Stage        WNS      TNS      Hold     Over
 4s  sign-off of run 4 (partial)     extracted    pass     0        +9.1     n/a      0         11,052   ``04_power_grid_and_final.rst``
 5   2026-12-20, commit 96e0406      7_eco        +13.0    0        +10.4    0        0         11,092   ``05_electrical_and_signoff.rst``
 5s  sign-off of run 5, PASS         extracted    +23.8    0        +9.7     n/a      0         11,092   ``05_electrical_and_signoff.rst``
-5r  release run on run 5, PASS     extracted    +23.8    0        +9.7     n/a      0         11,092   ``05_electrical_and_signoff.rst``
+5r  release run on run 5, PASS      extracted    +23.8    0        +9.7     n/a      0         11,092   ``05_electrical_and_signoff.rst``
 6   2026-12-20, ECO 1 on run 5      8_eco1       -0.7     -0.7     +10.4    0        0         11,124   ``06_eco1_release_1_1.rst``
 6s  sign-off of run 6, PASS         extracted    +19.3    0        +9.7     n/a      0         11,124   ``06_eco1_release_1_1.rst``
 === =============================== ============ ======== ======== ======== ======== ========= ======== ============================

@@ -10,31 +10,42 @@ instruction cache to the south.
 
 The ports, handshakes and registers are specified in the HALLWAY-FTB interface
 specification, and the function, floorplan and clocking in the HALLWAY-FTB
-block specification. Figures are from run 5, which ran ``make signoff`` on a
-clean checkout of commit 96e0406, the released design, or from the layout that
-it built, unless the text names another source. Any figure without a run is
-the specification's or a setting of the flow.
+block specification. These notes describe release 1.1, the block's first ECO.
+Its layout is release 1.0's final layout with the ECO's changes, and keeps its
+outline, pins, placement, clock tree and power grid. Figures are from run 6,
+which ran ``make signoff-eco1`` on a clean checkout of commit 1b63cbe, or from
+the layout that it built. Figures marked run 5 are release 1.0's, given where
+the ECO kept what they describe. Any figure without a run is the
+specification's or a setting of the flow.
 
-The block is signed off. Run 5 gave SIGNOFF PASS in every check that applies
-to it, and the project's own checks that ``make signoff`` runs after sign-off
-passed as well: the APB unit bench, the scan shift simulation, the four-state
-reset check on the RTL and the final netlist, the cell-list, floorplan and
-abstract checks, and the equivalence of the final netlist with the RTL. What
-sign-off does not cover is listed under What was not checked.
+The block is signed off. Run 6 gave SIGNOFF PASS in every check that applies
+to it, the frozen comparison with release 1.0's layout among them, and the
+project's own checks that ``make signoff-eco1`` runs after sign-off passed as
+well: the APB unit bench, the scan shift simulation, the four-state reset
+check on the RTL and the final netlist, the cell-list, floorplan and abstract
+checks, and the equivalence of the final netlist with the RTL. What sign-off
+does not cover is listed under What was not checked.
+
+Release 1.1 changes two behaviours at the ports. A backend redirect that names
+the last committed FTQ slot leaves the return stack that the committed blocks
+imply, and ``be_redirect_ready`` and ``dp_rsp_ready`` rise with the other
+ready outputs, 2 cycles after ``rst_core_n`` rises. The HALLWAY-FTB interface
+specification, section Changes from release 1.0, lists these with two
+corrected figures.
 
 
 Hand-off views
 ==============
 
-``make handoff`` builds every view from the final database of the layout flow
-and gathers them in ``build/handoff/``. It runs whatever stages are out of
-date first, from synthesis to the GDS. The final database is the last stage
-that make runs, named by the make variable ``FINAL_STAGE``. It is ``7_eco``,
-the ECO stage on the routed and filled layout, which repairs the slew, load and
-timing that routing leaves, puts back any missing port buffer, routes the
-changed nets again and fills the rows. Every view that carries timing is
-written in a session of the layout tool that loads one corner alone, because
-with both corners loaded the fast view would take the slow clock-to-output.
+``make handoff`` builds every view from the final database of release 1.1 and
+gathers them in ``build/handoff/``. It runs whatever stages are out of date
+first, from synthesis to the GDS. That database is ``8_eco1``, the ECO stage
+on release 1.0's final database ``7_eco``, which copies in the logic that the
+ECO changed, routes the changed nets again and fills the rows. ``make
+handoff-1.0`` gathers release 1.0's views from ``7_eco`` instead. Every view
+that carries timing is written in a session of the layout tool that loads one
+corner alone, because with both corners loaded the fast view would take the
+slow clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -401,32 +412,29 @@ through to the routed database, so the pin capacitance and the drive of a port
 do not depend on the logic behind it. Sign-off's electrical check found no
 port that meets logic without a buffer between (run 5).
 
-Run 5 passed sign-off's slack check on every path in both modes at SS, TT and
-FF. Its worst setup slack is +23.8 ps at SS, on a path inside the block. Its
-worst path to an output ends at ``be_commit_ready``, from the core reset
-synchronizer, with +78.9 ps at SS. Run 5 did not record the slack of each
-interface.
+Run 6 passed sign-off's slack check on every path in both modes at SS, TT and
+FF. Its worst setup slack is +19.3 ps at SS, on a path inside the block, and
+its worst hold slack +9.7 ps at FF, on a scan path inside the block.
 
 Slack by interface
 ------------------
 
 The table gives the worst slack at the ports of each interface in both modes,
-setup at SS and hold at FF, with the port where it occurs. The figures are run
-5's and will be replaced by those of the release run that follows.
+setup at SS and hold at FF, with the port where it occurs, from run 6.
 ``make interface-slack`` builds the table in
 ``build/interface_slack/table.rst`` from the folder of a sign-off run, which is
 ``build/signoff/hallway_ftb/`` unless you name another with ``INTERFACE_RUN``.
 It times the database, the SS and FF parasitics and the libraries of that run
 with ``constraints/func.sdc`` and ``constraints/shift.sdc``, one mode and
 corner in each session, so the figures are sign-off's timing and not that of
-the stand-alone constraints. On run 5 each figure equals, within 0.01 ps, the
-slack that sign-off's own timing report gives for the same port path.
+the stand-alone constraints. On run 5 each figure equalled, within 0.01 ps,
+the slack that sign-off's own timing report gives for the same port path.
 
 An input column covers every path from an input of the interface to a register
 or macro, and an output column every path from a register or macro to an
 output. The bounded paths from ``rst_core_n`` and ``presetn`` to the outputs
 that they gate are not in the table. The worst of them ends at
-``be_redirect_ready`` with +81.2 ps at SS in the functional mode (run 5). In the
+``be_commit_ready`` with +74.7 ps at SS in the functional mode (run 6). In the
 shift mode every port has 4,000 ps of the 10 ns cycle, so the setup slack is
 large.
 
@@ -441,52 +449,52 @@ large.
      - Hold at FF, register to output (ps)
    * - ``dp_``
      - func
-     - +98.0 (``dp_rsp_tag[4]``)
-     - +107.5 (``dp_rsp_ready``)
+     - +96.6 (``dp_rsp_tag[4]``)
+     - +135.8 (``dp_req_valid``)
      - +42.9 (``dp_rsp_tag[5]``)
-     - +63.0 (``dp_rsp_ready``)
+     - +66.0 (``dp_flush``)
    * - ``dp_``
      - shift
-     - +5589.0 (``dp_rsp_tag[4]``)
-     - +5598.4 (``dp_rsp_ready``)
+     - +5587.6 (``dp_rsp_tag[4]``)
+     - +5626.8 (``dp_req_valid``)
      - +42.9 (``dp_rsp_tag[5]``)
-     - +63.0 (``dp_rsp_ready``)
+     - +66.0 (``dp_flush``)
    * - ``fetch_``
      - func
-     - +51.0 (``fetch_ready``)
-     - +105.9 (``fetch_valid``)
-     - +22.1 (``fetch_ready``)
-     - +49.8 (``fetch_exit_type[1]``)
+     - +49.3 (``fetch_ready``)
+     - +99.8 (``fetch_valid``)
+     - +22.3 (``fetch_ready``)
+     - +49.4 (``fetch_exit_type[1]``)
    * - ``fetch_``
      - shift
-     - +5502.0 (``fetch_ready``)
-     - +5556.9 (``fetch_valid``)
-     - +22.1 (``fetch_ready``)
-     - +49.8 (``fetch_exit_type[1]``)
+     - +5500.3 (``fetch_ready``)
+     - +5550.8 (``fetch_valid``)
+     - +22.3 (``fetch_ready``)
+     - +49.4 (``fetch_exit_type[1]``)
    * - ``be_``
      - func
-     - +47.5 (``be_redirect_kind[1]``)
-     - +78.9 (``be_commit_ready``)
-     - +18.9 (``be_commit_target[15]``)
-     - +113.0 (``be_redirect_ready``)
+     - +45.9 (``be_redirect_kind[1]``)
+     - +74.8 (``be_commit_ready``)
+     - +19.2 (``be_commit_target[15]``)
+     - +115.6 (``be_commit_ready``)
    * - ``be_``
      - shift
-     - +5638.4 (``be_redirect_kind[1]``)
-     - +5669.9 (``be_commit_ready``)
-     - +18.9 (``be_commit_target[15]``)
-     - +113.0 (``be_redirect_ready``)
+     - +5636.9 (``be_redirect_kind[1]``)
+     - +5665.8 (``be_commit_ready``)
+     - +19.2 (``be_commit_target[15]``)
+     - +115.6 (``be_commit_ready``)
    * - ``l2_``
      - func
-     - +30.0 (``l2_ready``)
-     - +117.3 (``l2_valid``)
-     - +21.2 (``l2_ready``)
-     - +61.4 (``l2_line_addr[3]``)
+     - +28.2 (``l2_ready``)
+     - +112.0 (``l2_valid``)
+     - +21.6 (``l2_ready``)
+     - +60.9 (``l2_line_addr[3]``)
    * - ``l2_``
      - shift
-     - +5571.0 (``l2_ready``)
-     - +5658.3 (``l2_valid``)
-     - +21.2 (``l2_ready``)
-     - +61.4 (``l2_line_addr[3]``)
+     - +5569.2 (``l2_ready``)
+     - +5653.0 (``l2_valid``)
+     - +21.6 (``l2_ready``)
+     - +60.9 (``l2_line_addr[3]``)
    * - ``apb_``
      - func
      - +5231.0 (``apb_penable``)
@@ -501,16 +509,16 @@ large.
      - +53.6 (``apb_prdata[0]``)
    * - ``scan_``
      - func
-     - +158.8 (``scan_in[7]``)
-     - +216.6 (``scan_out[0]``)
+     - +156.8 (``scan_in[7]``)
+     - +218.6 (``scan_out[0]``)
      - +13.6 (``scan_in[15]``)
-     - +57.2 (``scan_out[10]``)
+     - +56.7 (``scan_out[10]``)
    * - ``scan_``
      - shift
      - +5574.7 (``scan_in[15]``)
      - +5518.1 (``scan_out[15]``)
      - +13.6 (``scan_in[15]``)
-     - +57.2 (``scan_out[10]``)
+     - +56.7 (``scan_out[10]``)
 
 Stand-alone constraints
 -----------------------
@@ -523,13 +531,35 @@ mode and corner, which source nothing and name no path. They are written by
 parasitics. It measures the early and late clock arrival at every register of
 the tree (macros and clock gates left out), and writes each port delay as a
 number that holds the mean arrival, as the timer reads a delay against a
-reference register. A ``-max`` input delay adds the mean late arrival to the
-budget and a ``-min`` input delay adds the mean early one. A ``-max`` output
-delay takes the mean early arrival off the budget, and a ``-min`` output delay
-takes the mean late one off 0, so it is negative. The clocks are propagated
-without a condition. No credit is given for the clock path that the
-reference shares with the register at the other end, so the output checks
-against these files are pessimistic by that credit.
+reference register. The timer reads a ``-max`` delay from the late arrival of
+its reference and a ``-min`` delay from the early one, inputs and outputs
+alike. So a ``-max`` input delay adds the mean late arrival to the budget and a
+``-min`` input delay adds the mean early one. A ``-max`` output delay takes the
+mean late arrival off the budget, and a ``-min`` output delay takes the mean
+early one off 0, so it is negative. The bounds from ``rst_core_n`` and
+``presetn`` to the outputs that they gate are shortened by the arrival that
+the output delay already takes off. Each reset pin also gets an input delay of
+0 from its synchronizer's clock, beside its bound and its hold cut, so that a
+plain timer counts the synchronizer's first stage as constrained. The slack of
+that stage does not change. The clocks are propagated without a condition. No
+credit is given for the clock path that the reference shares with the register
+at the other end, so the output checks against these files are pessimistic by
+that credit.
+
+``make compare-sdc`` times the final layout with the parasitics of the views,
+once with ``constraints/func.sdc`` and once with the stand-alone constraints,
+each corner in a session of its own. It compares the two path group by path
+group, setup and hold, and fails on an unconstrained endpoint or on a group
+whose worst slack differs by more than 2 ps. The two constraint sets place
+their reference points up to 1.4 ps apart, while an arrival counted from the
+wrong side moves a group by 7 ps or more. ``make compare-sdc-cases`` shows
+that it fails on two broken copies of the constraints. On release 1.1's
+layout every group agreed within 0.7 ps in both modes at SS and FF, and the
+stand-alone constraints left no endpoint unconstrained, where the project's
+leave the two synchronizer inputs to their bounds alone. Release 1.0's
+stand-alone constraints fail it: their output delays were about 50 ps (SS)
+and 30 ps (FF) too tight, the reset bounds to the gated outputs 271 ps (SS)
+and 169 ps (FF) too loose, and two endpoints were unconstrained.
 
 The numbers hold for the database that they were measured on. Rebuild them
 with ``make handoff`` whenever the layout changes.
@@ -626,7 +656,7 @@ so ``scan_out`` is tied 0 in the RTL and an RTL simulation at your level shows
 100 MHz. In the functional mode you hold ``scan_en`` at 0. It is also the test
 enable of every clock gate, so a 1 opens every gate.
 
-.. list-table:: Scan chains (run 5)
+.. list-table:: Scan chains (run 6)
    :header-rows: 1
    :widths: 18 15 42 25
 
@@ -634,36 +664,43 @@ enable of every clock gate, so a 1 opens every gate.
      - Clock
      - Ports
      - Length (flops)
-   * - 0 to 3
+   * - 0 to 3 and 11
      - ``clk_core``
      - ``scan_in[n]``, ``scan_out[n]``
      - 1,112 each
-   * - 4 to 14
+   * - 4 to 8, 12 and 13
      - ``clk_core``
      - ``scan_in[n]``, ``scan_out[n]``
      - 1,111 each
+   * - 9, 10 and 14
+     - ``clk_core``
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 1,114, 1,113 and 1,110
    * - 15
      - ``pclk``
      - ``scan_in[15]``, ``scan_out[15]``
      - 90
 
-The ``clk_core`` chains differ in length by 0.09% (run 5). A full load of the
-longest chain takes 1,112 shift cycles, 11.12 us at 100 MHz. No chain ends on
-the first stage of a synchronizer. The scan shift simulation of run 5 passed
+The ECO put its 7 new flops into chains 9, 10 and 11 beside their neighbours
+and took its 2 removed flops out of the chains that held them, so the
+``clk_core`` chains
+differ in length by 0.36% (run 6, 0.09% in release 1.0). A full load of the
+longest chain takes 1,114 shift cycles, 11.14 us at 100 MHz. No chain ends on
+the first stage of a synchronizer. The scan shift simulation of run 6 passed
 through every chain of the final netlist.
 
 Every scan cell passes its inverted output to the next cell, so each cell
 inverts the shifted data. A chain of even length returns the bits as shifted
-in, and a chain of odd length returns their complement. In run 5, chains 0 to
-3 and 15 return the bits and chains 4 to 14 their complement.
+in, and a chain of odd length returns their complement. In run 6, chains 0 to
+3, 9, 11, 14 and 15 return the bits and the others their complement.
 
 ``scan_en`` meets one buffer and then a tree that the layout repairs for slew
-and load at every stage. Run 5's electrical check found no pin of the
+and load at every stage. Run 6's electrical check found no pin of the
 block over the slew or capacitance limit in either mode.
 
 ``scan_chains.json`` lists each chain's clock, ports, length and cells from
-``scan_in`` to ``scan_out``. The scan stitch stage writes it again on every
-run, so take it from the same build as the netlist.
+``scan_in`` to ``scan_out``. The scan stitch stage and the ECO stage write it
+again on every run, so take it from the same build as the netlist.
 
 The Liberty views do not model the shift mode. To time it at your level, time
 the block flat from its netlist and SPEF with ``hallway_ftb_shift_SS.sdc`` and
@@ -705,7 +742,7 @@ feed points, so the 2% is this block's share only. The drop in your grid and
 package up to the feed points adds to it, and the chip's budget must cover
 both.
 
-Run 5 read a drop of 1.25% (8.72 mV) on ``VDD`` and 1.33% (9.31 mV) on
+Run 6 read a drop of 1.25% (8.72 mV) on ``VDD`` and 1.33% (9.33 mV) on
 ``VSS`` in sign-off's drop check, with the activity of the workload below and
 the specification's macro power added on top of Liberty's. The worst ``VDD``
 point is at the low half of the update copy's register file
@@ -713,7 +750,7 @@ point is at the low half of the update copy's register file
 point in the channel between the two halves of the redirect copy, near x 160.8,
 y 27.5.
 
-Run 5 puts the block at 139.5 mW at the typical corner on the testbench's
+Run 6 puts the block at 139.6 mW at the typical corner on the testbench's
 sustained workload, about 200 mA on each net at 0.70 V. Of this, 121.5 mW is
 the 23 macros, at their Liberty power plus the specification's 1.5 mW for each
 SRAM and 0.8 mW for each register file. Both figures are estimates, because
@@ -878,8 +915,8 @@ What was not checked
 * ASAP7 has no LVS deck. Sign-off traced the metal and vias of the GDS to the
   pins of the cells and extracted no device, so no transistor-level LVS was run.
 * The DRC deck ran on a sample of 82 of the die's 410 windows. In those windows
-  112,069 markers lie in 18 rules that stock ASAP7 blocks also break, and
-  sign-off does not judge them (run 5).
+  114,189 markers lie in 18 rules that stock ASAP7 blocks also break, and
+  sign-off does not judge them (run 6).
 * The static drop and the power are estimates. The macros draw their Liberty
   power with the specification's figure for each macro added on top, and the
   activity comes from a simulation without cell delays, which leaves out
@@ -891,7 +928,8 @@ What was not checked
 * Equivalence was proved with ``scan_en`` at 0, and the ``scan_out`` ports were
   not compared. The scan path is covered by the scan shift simulation alone.
 * Sign-off's mutant check passed its bars, and six of its mutants were not
-  caught by the testbench (run 5). By reasoning on the RTL, not by a proof, no
+  caught by the testbench (run 6, the same six as in run 5, none in the logic
+  that the ECO changed). By reasoning on the RTL, not by a proof, no
   input sequence that the interface allows reaches any of them.
 * The crossing check covers the structure of each crossing. The stability of
   the crossing data and the pulse widths are left to the testbench.
@@ -901,12 +939,29 @@ What was not checked
   block. A chip timed with them leaves out the internal paths and the shift
   mode. For a flat check, read ``hallway_ftb.v`` and the SPEF of the block at
   its instance with the stand-alone constraints.
-* The stand-alone constraints were compared with ``constraints/func.sdc`` on
-  one earlier routed database only, not on run 5's layout.
+* The stand-alone constraints were compared with the project's on release
+  1.1's layout in both modes, with the kit's Liberty in the functional mode
+  and with sign-off's copies of it in the shift mode. With the kit's own
+  Liberty in the shift mode a plain timer reports 13,156 unconstrained
+  endpoints (the scan inputs and six ``scan_out`` ports) with either set,
+  because the kit's clock-gate view passes no clock while its test enable is
+  1. Sign-off times them with its own copy of that view.
+* With the kit's Liberty and the views' SPEF, a plain timer reads the worst
+  ``clk_core`` setup slack at SS as +0.1 ps on release 1.1's layout, where
+  sign-off reads +19.3 ps (release 1.0: +13.8 ps and +23.8 ps). The two differ
+  in their libraries and derates, and the gap was not analysed further.
 * The views have not been compared against flat timing of a chip that holds
   the block.
-* With the stand-alone constraints, a plain timer reports the D pins of the
-  two reset synchronizers' first stages as unconstrained. Their inputs are the
-  asynchronous reset pins, which sign-off judges as reset crossings.
+* Release 1.0's hand-off carries stand-alone constraints whose output delays
+  are 30 to 50 ps too tight and whose reset bounds to the gated outputs are
+  169 to 271 ps too loose, and in which a plain timer finds the two reset
+  synchronizers' first stages unconstrained. Release 1.1's are corrected.
+* The testbench drives one backend redirect at a time, so a redirect naming
+  the last committed slot one cycle after another redirect was checked only
+  in a directed simulation of the changed RTL, outside the testbench.
+* A block whose micro-buffer and FTB exits differ only in their return stack
+  action, with the same next address and length, is not overridden, so the
+  loop's stack misses that push or pop until the next redirect. This was
+  found by reading the RTL, is the same in both releases, and has no test.
 * Two GDS files streamed from the same layout differ byte for byte, so the
   manifest's checksum of the GDS holds for the build that wrote it.

@@ -170,6 +170,24 @@ RTL (EQUIVALENT in both steps).
 Mutants 20, 25, 28, 91, 100 and 105 survive, the same six as in run 5, for the
 reasons given there. None lies in the changed logic.
 
+Release run
+-----------
+
+``signoff run signoff/hallway_ftb_eco1.toml --release`` then ran on the same
+layout (rebuilt byte for byte in the working checkout) at commit f6db65b,
+which adds only run 6's rows of ``runs/signoff.csv`` to 1b63cbe. It ran every
+check again in 34 minutes, with the lock compared and the record checked::
+
+    PASS  lock         1 of 1 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS hallway_ftb-eco1: 31 passed; not applicable: antenna, levels, faults
+
+Continuous integration (``.ci/run`` on a clean clone of f6db65b with an empty
+home folder) passed in 22 minutes, the ECO's lock, design and bench checks,
+its stage through detailed routing with its gate, and its equivalence with the
+patched RTL among them.
+
 What was not checked
 --------------------
 

@@ -127,6 +127,16 @@ the `signoff` command, which is the project's sign-off.
 | Release | Commit | Verdict |
 |---|---|---|
 | v1.0 | efa503e, the design of 96e0406 with its sign-off record | `make signoff` on a clean checkout of 96e0406: SIGNOFF PASS, own checks passed (run 5); `signoff run --release` on that layout at efa503e: SIGNOFF PASS (run 5r) |
+| v1.1 | ECO 1 on v1.0: the return stack after a redirect naming the last committed slot (E1), the always-ready ports after reset (E2), corrected cycles for `be_commit_ready` and the counters (E3, E4) | `make signoff-eco1` on a clean checkout of 1b63cbe: SIGNOFF PASS with frozen passed, own checks passed (run 6); `signoff run signoff/hallway_ftb_eco1.toml --release` on that layout at f6db65b: SIGNOFF PASS (run 6r); the tag also holds the records of these runs |
+
+Open in release 1.1: six mutants survive, each judged out of reach by
+reasoning on the RTL (run 5's record); a redirect naming the last committed
+slot one cycle after another redirect is covered by a directed simulation and
+not by the testbench; a block whose two exits differ only in their return
+stack action is not overridden (the same in both releases, no test); the
+drop and the timing through the macros are estimates; and the views have not
+been compared with flat timing of a chip that holds the block. The
+integration notes list the rest under What was not checked.
 
 The hand-off (`make handoff`) holds the merged GDS, the final netlist with its
 scan ports, the abstract LEF, Liberty and SPEF at SS and FF, stand-alone SDC

@@ -188,6 +188,33 @@ home folder) passed in 22 minutes, the ECO's lock, design and bench checks,
 its stage through detailed routing with its gate, and its equivalence with the
 patched RTL among them.
 
+Hand-off
+--------
+
+``make handoff`` on run 6's build, in a checkout of the release commit
+552fa87, wrote the 17 files of the hand-off from ``8_eco1`` with a manifest
+that names that commit. Its LEF and Liberty views equal the committed ones in
+``views/eco1/``.
+
+The stand-alone constraints, whose writer this ECO corrects, were compared
+with the project's on the ECO's layout (``make compare-sdc``; worst slack in
+ps and endpoints, the kit's Liberty, at SS)::
+
+    group          check      project    ends  stand-alone    ends difference
+    clk_core       setup         0.09   36178         0.09   36178       0.00
+    input          setup        22.98     578        23.63     578       0.65
+    output         setup        76.64     276        76.64     276       0.00
+    clk_core       hold         37.36   36178        37.36   36178       0.00
+    output         hold        121.92     276       121.23     276      -0.69
+    unconstrained endpoints: project 2 (0 with no bound), stand-alone 0 (0 with no bound)
+    compare_sdc: PASS, every group within 2.0 ps and no unconstrained endpoint
+
+FF and the shift mode (with sign-off's copies of the Liberty) passed as well,
+every group within 0.7 ps. The same comparison fails on release 1.0's
+stand-alone constraints. A plain timer with the kit's Liberty reads the worst
+``clk_core`` setup at +0.09 ps where sign-off reads +19.3 ps, a gap that was
+not analysed.
+
 What was not checked
 --------------------
 

@@ -22,4 +22,5 @@ Run Date and input                  Stage        WNS      TNS      Hold     Over
 6   2026-12-20, ECO 1 on run 5      8_eco1       -0.7     -0.7     +10.4    0        0         11,124   ``06_eco1_release_1_1.rst``
 6s  sign-off of run 6, PASS         extracted    +19.3    0        +9.7     n/a      0         11,124   ``06_eco1_release_1_1.rst``
 6r  release run on run 6, PASS      extracted    +19.3    0        +9.7     n/a      0         11,124   ``06_eco1_release_1_1.rst``
+5a  1.0 again at commit 7e94f27     extracted    +23.8    0        +9.7     n/a      0         11,092   ``06_eco1_release_1_1.rst``
 === =============================== ============ ======== ======== ======== ======== ========= ======== ============================

@@ -33,8 +33,8 @@ release 1.0's routed database, applied the ECO to it and gave SIGNOFF PASS on
 the ECO's configuration, with its frozen comparison passed and the project's
 own checks passed in the same run. Release 1.0 stays as it was signed off (run
 5). Its RTL, bench, layout scripts and sign-off configuration are unchanged,
-`make signoff` is still its target. Run 6 rebuilt its final database byte for
-byte, but its whole sign-off was not run again. `signoff/pending` is empty.
+and `make signoff` on a clean checkout of commit 7e94f27, which holds the ECO,
+signed it off again with run 5's figures (run 5a). `signoff/pending` is empty.
 What sign-off and the own checks leave unchecked is listed in the integration
 notes, under What was not checked. The `signoff` command is a tool that the
 project needs. The other tools are named in `tools/README.rst`.

@@ -4,14 +4,18 @@ SHELL := /bin/bash
 PYTHON ?= python3
 TOP := hallway_ftb
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+# The sign-off level of the main line: the 1.2 GHz speed grade, release 2.0
+LEVEL := $(TOP)_1200
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+# Functional ECO patches on the frozen design, none on the main line now
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 SIGNOFF_CORES ?= 8
 # The full run renews runs/signoff.csv, which is then committed
 SIGNOFF_FLAGS ?= --record
 CELL_DIR ?= build/synth/cells
 
 .PHONY: all test ci-function ci-flow ci-early ci-equiv ci-checks ci-eco signoff signoff-only \
-	cells check-cells check-floorplan model handoff handoff-1.0 handoff-stage clean
+	cells check-cells check-floorplan model handoff handoff-stage clean
 
 all: handoff
 
@@ -60,7 +64,7 @@ check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --layout-dir $(LAYOUT_DIR)
 
 # Continuous integration
-test: ci-function ci-flow ci-early ci-equiv ci-checks ci-eco
+test: ci-function ci-flow ci-early ci-equiv ci-checks $(if $(ECO_PATCHES),ci-eco)
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j $(SIGNOFF_CORES)
@@ -75,7 +79,7 @@ ci-early: $(LAYOUT_DIR)/3_repair.odb
 ci-equiv:
 	$(MAKE) equiv EQ_NETLIST=$(LAYOUT_DIR)/5_route.v EQ_NAME=route
 
-# The ECO: sign-off's lock, design and bench on the patched copy, the ECO stage on 1.0's final
+# An ECO: sign-off's lock, design and bench on the patched copy, the ECO stage on the frozen final
 # database through detailed routing with the same gate, and equivalence with the patched RTL
 ci-eco: eco-synth
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/ci/eco_function -j $(SIGNOFF_CORES)
@@ -102,6 +106,7 @@ signoff: $(LAYOUT_DIR)/$(FINAL_STAGE).gds layout-views
 	$(MAKE) check-floorplan CHECK_DEF=$(LAYOUT_DIR)/$(FINAL_STAGE).def || status=1; \
 	$(MAKE) check-abstract || status=1; \
 	$(MAKE) equiv EQ_NETLIST=$(LAYOUT_DIR)/$(FINAL_STAGE).v EQ_NAME=final || status=1; \
+	$(if $(ECO_PATCHES),$(MAKE) signoff-eco || status=1;) \
 	echo "signoff: own checks and sign-off ended with status $$status"; exit $$status
 
 # Hand-off views from the final stage
@@ -146,11 +151,13 @@ HANDOFF_FILES = $(LAYOUT_DIR)/$(FINAL_STAGE).gds $(LAYOUT_DIR)/$(FINAL_STAGE).v 
 	$(foreach process,$(PROCESSES),$(LAYOUT_VIEWS)/$(TOP)_$(process).lib $(LAYOUT_VIEWS)/$(TOP)_$(process).spef \
 		$(foreach mode,$(MODES),$(LAYOUT_VIEWS)/$(TOP)_$(mode)_$(process).sdc)) \
 	$(LAYOUT_DIR)/scan_chains.json scripts/cell_list.py $(CELL_DIR)/allowed_cells.txt
-# Hand off release 1.1 from the ECO's layout; handoff-1.0 gathers release 1.0's from its own
+# Hand off the final stage, or the ECO's layout while the main line carries ECO patches
+ifeq ($(ECO_PATCHES),)
+handoff: handoff-stage
+else
 handoff:
 	$(MAKE) --no-print-directory handoff-stage ECO_SUBMAKE=1 LAYOUT_DIR=$(ECO_LAYOUT_DIR) FINAL_STAGE=$(ECO_STAGE)
-
-handoff-1.0: handoff-stage
+endif
 
 handoff-stage: $(HANDOFF_FILES) FORCE
 	rm -rf $(HANDOFF_DIR)
@@ -268,16 +275,16 @@ $(INTERFACE_DIR)/%.tsv: FORCE
 interface-slack: $(INTERFACE_FIGURES)
 	INTERFACE_STEP=table INTERFACE_DIR=$(abspath $(INTERFACE_DIR)) tclsh flow/interface_slack.tcl
 
-# ECO 1, release 1.1: the 1.0 tree with the patches in eco/ applied to a copy under build/, synthesized
-# and sign-off checked on its own, and built as an ECO stage on 1.0's final routed database
-ECO_NAME := eco1
+# Functional ECO: the frozen tree with the patches in eco/ applied to a copy under build/, synthesized
+# and sign-off checked on its own, and built as an ECO stage on the frozen final routed database. The
+# main line holds no patches now; release 1.1 (ECO 1 on release 1.0) keeps its own at its commit.
+ECO_NAME ?= eco1
 ECO_DIR := build/$(ECO_NAME)
 ECO_TREE := $(ECO_DIR)/tree
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py tests/*.sv tests/cases/*))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout
-ECO_CONFIG := signoff/$(TOP)_$(ECO_NAME).toml
+ECO_CONFIG := signoff/$(LEVEL)_$(ECO_NAME).toml
 
 .PHONY: eco-tree eco-synth
 
@@ -327,7 +334,7 @@ ECO_LEFS = $(foreach flavour,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_
 ECO_LIBERTY = $(foreach flavour,RVT LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
 	$(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(flavour)_SS_nldm_*.lib*)))
 
-.PHONY: eco-edits eco-layout eco-views signoff-eco1
+.PHONY: eco-edits eco-layout eco-views signoff-eco
 
 # The sub-makes that take the ECO's layout folder as the final one leave out the rules that build it
 ifeq ($(ECO_SUBMAKE),)
@@ -363,9 +370,9 @@ endif
 eco-views: $(ECO_DB)
 	$(MAKE) --no-print-directory layout-views ECO_SUBMAKE=1 LAYOUT_DIR=$(ECO_LAYOUT_DIR) FINAL_STAGE=$(ECO_STAGE)
 
-# Sign off the ECO from a clean checkout: 1.0's database, the ECO stage, the ECO's sign-off run
+# Sign off the ECO from a clean checkout: the frozen database, the ECO stage, the ECO's sign-off run
 # and the own checks on the ECO's database; every step runs, and the target fails if any failed
-signoff-eco1: $(ECO_LAYOUT_DIR)/$(ECO_STAGE).gds $(ECO_FROZEN) eco-views
+signoff-eco: $(ECO_LAYOUT_DIR)/$(ECO_STAGE).gds $(ECO_FROZEN) eco-views
 	status=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) sim-apb SIM_APB_ROOT=$(ECO_TREE) SIM_APB_DIR=$(ECO_DIR)/tb_apb || status=1; \
@@ -380,7 +387,39 @@ signoff-eco1: $(ECO_LAYOUT_DIR)/$(ECO_STAGE).gds $(ECO_FROZEN) eco-views
 		CHECK_ABSTRACT_DEF=$(ECO_LAYOUT_DIR)/$(ECO_STAGE).def || status=1; \
 	$(MAKE) equiv ECO_SUBMAKE=1 SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_RTL)" \
 		EQ_NETLIST=$(ECO_LAYOUT_DIR)/$(ECO_STAGE).v EQ_NAME=final || status=1; \
-	echo "signoff-eco1: own checks and sign-off ended with status $$status"; exit $$status
+	echo "signoff-eco: own checks and sign-off ended with status $$status"; exit $$status
+
+# Releases, each rebuilt from its own commit in a work tree under build/releases with that commit's
+# own sign-off target; sign-off's record check there holds the run to the release's recorded figures
+RELEASE_DIR := build/releases
+RELEASE_COMMIT_1.0 := efa503e46f8d768143887c7c4072af4f49f23e3e
+RELEASE_TARGET_1.0 := signoff
+RELEASE_COMMIT_1.1 := 552fa8759c9bdc62642b37aa163e44e84c9b63e7
+RELEASE_TARGET_1.1 := signoff-eco1
+RELEASE_CORES ?= $(SIGNOFF_CORES)
+
+
+# Check out a release's commit afresh, with an empty build folder of its own
+release-tree-%:
+	@test -n "$(RELEASE_COMMIT_$*)" || { echo "release: no release $*"; exit 1; }
+	@git cat-file -e $(RELEASE_COMMIT_$*)^{commit} 2>/dev/null \
+		|| { echo "release: commit $(RELEASE_COMMIT_$*) of release $* is not in this clone (fetch its history)"; exit 1; }
+	@if [ -e $(RELEASE_DIR)/$* ]; then git worktree remove --force $(RELEASE_DIR)/$* 2>/dev/null || rm -rf $(RELEASE_DIR)/$*; fi
+	@git worktree prune
+	@mkdir -p $(RELEASE_DIR)
+	git worktree add --detach $(RELEASE_DIR)/$* $(RELEASE_COMMIT_$*)
+
+# Rebuild a release to GDS and sign it off with its own commit's target, then print the main figures
+.NOTINTERMEDIATE: release-tree-%
+release-%: release-tree-%
+	status=0; \
+	$(MAKE) -C $(RELEASE_DIR)/$* $(RELEASE_TARGET_$*) SIGNOFF_CORES=$(RELEASE_CORES) || status=1; \
+	for report in $(RELEASE_DIR)/$*/build/signoff/*/report.json; do \
+		$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); figures = report.get("figures", {}); \
+			print("release $*:", report.get("name"), report.get("verdict")); \
+			[print("  %s = %s" % (key, figures[key])) for key in sorted(figures)]' $$report || status=1; \
+	done; \
+	echo "release $*: rebuild from $(RELEASE_COMMIT_$*) ended with status $$status"; exit $$status
 
 clean:
 	rm -rf build/*

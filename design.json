@@ -24,7 +24,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "clk_core", "period_ns": 0.833, "target_ns": 0.833},
     {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": true},

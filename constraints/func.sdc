@@ -1,7 +1,7 @@
 # Functional mode constraints
 
 # Times in ps, capacitance in fF
-set core_period 909
+set core_period 833
 set apb_period 10000
 
 # Clocks

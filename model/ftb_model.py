@@ -233,10 +233,17 @@ class Branch:
 
 
 class Program:
+    """Branches of a program, and the interrupts that the backend sends after some blocks of its path.
+
+    An interrupt after the block at a position is a redirect that names that block's slot once it is the
+    last committed slot. The path then continues at the handler's address.
+    """
+
     def __init__(self, entry, underflow=None):
         self.entry = entry
         self.underflow = underflow
         self.branches = {}
+        self.interrupts = {}
 
     def add(self, branch):
         if branch.address in self.branches:
@@ -301,6 +308,8 @@ class TruthWalker:
             block = Block(start, length, branch.exit_type, taken, target)
             step = TrueStep(self.position, block, target, way_of(target))
         self.address = block.next
+        if self.position in self.program.interrupts:
+            self.address = self.program.interrupts[self.position]
         self.position += 1
         return step
 
@@ -551,6 +560,7 @@ class Outcome:
         self.request_cycle = None
         self.checkpoint = None
         self.unknown = False
+        self.interrupt = False
 
 
 class FrontEndModel:
@@ -749,8 +759,16 @@ class FrontEndModel:
             else:
                 self.stack.act(fetched.exit_type, fall_through(start, fetched.length))
 
+            # Leave the stack as the committed blocks imply after a redirect naming the last committed slot
+            # That is the checkpoint of the named block with its own call pushed or return popped, whatever
+            # the redirect's kind.
+            outcome.interrupt = position in self.program.interrupts
+            if outcome.interrupt:
+                self.stack.restore(outcome.checkpoint)
+                self.stack.act(truth.exit_type, fall_through(start, truth.length))
+
             # Count the cycles to the next lookup
-            if outcome.redirect:
+            if outcome.redirect or outcome.interrupt:
                 outcome.gap = None
                 cycle += self.REDIRECT_CYCLES
                 self.pending_commits.append((position, outcome))
@@ -775,7 +793,7 @@ def window_summary(outcomes, first, last):
     """Overrides, redirects and cycles from the lookup of first to that of last."""
     overrides = sum(1 for o in outcomes[first:last] if o.override)
     redirects = sum(1 for o in outcomes[first:last] if o.redirect)
-    if redirects:
+    if redirects or any(o.interrupt for o in outcomes[first:last]):
         return overrides, redirects, None
     cycles = sum(o.gap for o in outcomes[first:last])
     return overrides, redirects, cycles

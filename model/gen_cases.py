@@ -24,6 +24,11 @@ Word 0 of every record is {kind[63:60], spare[59:56], check[55:48], address[46:0
                         2 commit and redirect naming the committed slot, in one cycle
                         3 commit with a wrong index, to be ignored
                         4 commit and redirect naming the last committed slot, in one cycle
+                        5 interrupt: after the commit, and at least w2[23:16] cycles after it,
+                          a redirect names the committed slot as the last committed slot
+                        6 interrupt in the cycle of the commit, naming the slot committed before
+                        For 5 and 6, w2[7:4] is the redirect's kind, w2[11:8] its length and
+                        w3[46:0] the handler address, where the true path continues
   kind 7  counts        w1 {micro-buffer writes[63:32], FTB writes[31:0]},
                         w2 {micro-buffer writes fixed[32], forced writes[31:0]}, at the end
                         of the case
@@ -76,6 +81,8 @@ ACTION_LAST_COMMITTED = 1
 ACTION_SAME_CYCLE = 2
 ACTION_BAD_INDEX = 3
 ACTION_LAST_SAME_CYCLE = 4
+ACTION_INTERRUPT = 5
+ACTION_INTERRUPT_SAME_CYCLE = 6
 
 NO_CYCLES = 0xFFFFFFFF
 
@@ -94,7 +101,7 @@ CHECK = {
     "R1": 1, "R2": 2, "R3": 3, "R4": 4, "R6": 6, "R14": 14, "R16": 16, "R17": 17,
     "C1": 21, "C2": 22, "C3": 23, "C4": 24, "C5": 25, "C6": 26, "C7": 27, "C8": 28, "C9": 29, "C10": 20, "SWEEP": 36, "C11": 19,
     "WORKLOAD": 30, "RANDOM": 31, "R18": 18, "COUNTS": 32, "PREFETCH": 33, "WB": 34, "CAPACITY": 35,
-    "D2_STACK": 37, "D2_RECENT": 38, "D2_MICRO": 39,
+    "D2_STACK": 37, "D2_RECENT": 38, "D2_MICRO": 39, "E1": 40,
 }
 
 REGION_BASE = {0x15: 0x15 << 41, 0x1F: 0x1F << 41, 0x2A: 0x2A << 41}
@@ -187,6 +194,22 @@ class Case:
 
     def action(self, position, code):
         self.records.append((KIND_ACTION, 0, 0, position, code, 0))
+
+    def interrupt(self, position, handler, kind=0, length=0, delay=0, same_cycle=False):
+        """Send an interrupt after the block at position; the path goes on at handler."""
+        code = ACTION_INTERRUPT_SAME_CYCLE if same_cycle else ACTION_INTERRUPT
+        self.program.interrupts[position] = handler
+        self.records.append((KIND_ACTION, 0, 0, position, code | kind << 4 | length << 8 | delay << 16, handler))
+
+    def path_occurrence(self, start, index, count=4000):
+        """Position of the index-th occurrence of start on the true path with the interrupts so far."""
+        seen = 0
+        for step in TruthWalker(self.program).walk(count):
+            if step.block.start == start:
+                if seen == index:
+                    return step.position
+                seen += 1
+        raise ValueError("%s: block %x has no occurrence %d" % (self.name, start, index))
 
     def expect_counts(self, check):
         """Expect the update counters after exactly the case's commits, where every commit delay agrees.
@@ -741,6 +764,146 @@ def c7_case(kind):
     first = case.occurrence(e, 4)
     last = case.occurrence(e, 8)
     case.check_window("C7", first, last)
+    return case
+
+
+def e1_first_case(name, delay):
+    """E1: the loop's first block calls F and is committed, then an interrupt names its slot with kind 0.
+    The handler calls F until its return is learned, then resumes at F, whose return must go back to the
+    first block's fall-through."""
+    a = place(0x15, 600, 4, 2)
+    f = place(0x15, 601, 9, 6)
+    h = place(0x15, 602, 3, 0)
+    case = Case(name, a, commits=400)
+    case.block(a, 3, EXIT_CALL, f)
+    case.block(a + 4, 2, EXIT_JUMP, a)
+    case.block(f, 4, EXIT_RETURN)
+    case.block(h, 2, EXIT_CALL, f)
+    case.block(h + 3, 1, EXIT_COND, h, direction=DIR_TAKEN_FIRST, count=40)
+    case.block(h + 5, 3, EXIT_JUMP, f)
+    require_alias_free(case, [a, a + 4, f, h, h + 3, h + 5])
+    case.interrupt(0, h, delay=delay)
+    case.run_model(400)
+    resume = case.path_occurrence(h + 5, 0) + 1
+    mask = MASK_BLOCK | MASK_OVERRIDE | MASK_REDIRECT
+    outcome = case.outcomes[resume]
+    require(outcome.step.block.start == f and outcome.fetched.next == fall_through(a, 3) and not outcome.redirect,
+            "%s: the model does not predict the return after the handler to the first block's fall-through" % name)
+    for position in (resume, resume + 1, resume + 2, resume + 3):
+        case.check_block("E1", position, mask)
+    first = case.occurrence(a, 5)
+    last = case.occurrence(a, 40)
+    overrides, redirects, cycles = case.check_window("E1", first, last)
+    require(redirects == 0, "%s: the loop after the handler is not clean in the model" % name)
+    case.expect_counts("E1")
+    return case
+
+
+def e1_return_case(name, same_cycle):
+    """E1: the loop's third block is a return that the backend resolves, commits and names at once, with no
+    block after it in the queue, alone or in the cycle of its commit. The stack must be the one after the pop,
+    so the caller's own return goes back to the first block's fall-through."""
+    e = place(0x15, 630, 2, 4)
+    x = place(0x15, 631, 8, 0)
+    f = place(0x15, 632, 13, 6)
+    h = place(0x15, 633, 4, 2)
+    case = Case(name, e, commits=400)
+    case.block(e, 3, EXIT_CALL, x)
+    case.block(e + 4, 2, EXIT_JUMP, e)
+    case.block(x, 2, EXIT_CALL, f)
+    case.block(x + 3, 3, EXIT_RETURN)
+    case.block(f, 4, EXIT_RETURN)
+    case.block(h, 2, EXIT_CALL, x + 3)
+    case.block(h + 3, 1, EXIT_COND, h, direction=DIR_TAKEN_FIRST, count=40)
+    case.block(h + 5, 3, EXIT_JUMP, x + 3)
+    require_alias_free(case, [e, e + 4, x, x + 3, f, h, h + 3, h + 5])
+    case.interrupt(2, h, same_cycle=same_cycle)
+    case.run_model(400)
+    resume = case.path_occurrence(h + 5, 0) + 1
+    outcome = case.outcomes[resume]
+    require(outcome.step.block.start == x + 3 and outcome.fetched.next == fall_through(e, 3) and not outcome.redirect,
+            "%s: the model does not predict the caller's return after the handler to the first block's fall-through"
+            % name)
+    for position in (resume, resume + 1, resume + 2, resume + 3, resume + 4):
+        case.check_block("E1", position, MASK_BLOCK | MASK_OVERRIDE | MASK_REDIRECT)
+    case.expect_counts("E1")
+    return case
+
+
+def e1_loop_case():
+    """E1: interrupts and redirects of every kind name the last committed slot in a loop of calls and
+    returns, after a call, a return and a plain exit, some in the cycle of the commit and some before the
+    next block is enqueued. The returns after each handler must follow the committed blocks."""
+    t = place(0x15, 610, 2, 0)
+    m = place(0x15, 611, 7, 4)
+    f = place(0x15, 612, 12, 2)
+    g = place(0x15, 613, 5, 8)
+    case = Case("e1_last_committed", t, commits=1400)
+    case.block(t, 2, EXIT_CALL, m)
+    case.block(t + 3, 1, EXIT_JUMP, t)
+    case.block(m, 3, EXIT_CALL, f)
+    case.block(m + 4, 2, EXIT_RETURN)
+    case.block(f, 2, EXIT_COND, g, direction=DIR_TAKEN)
+    case.block(g, 4, EXIT_RETURN)
+    starts = [t, t + 3, m, m + 4, f, g]
+
+    # Interrupts: the block, its occurrence, the redirect's kind, length and delay, in one cycle with the commit,
+    # and whether the predictor turns the block into a redirect of its own first
+    plan = [
+        (m, 8, 0, 0, 0, False, False),
+        (g, 12, 0, 0, 0, False, False),
+        (f, 16, 3, 5, 0, False, False),
+        (f, 20, 4, 0, 0, False, False),
+        (f, 24, 1, 2, 0, False, False),
+        (f, 28, 2, 2, 0, False, False),
+        (f, 32, 5, 2, 0, False, False),
+        (f, 36, 6, 2, 0, False, False),
+        (f, 40, 7, 2, 0, False, False),
+        (m, 44, 3, 7, 0, False, False),
+        (m, 48, 4, 3, 0, False, False),
+        (t, 52, 0, 0, 0, False, False),
+        (g, 56, 3, 1, 0, False, False),
+        (m + 4, 60, 0, 0, 0, False, False),
+        (m, 64, 0, 0, 0, True, False),
+        (g, 68, 0, 0, 0, True, False),
+        (f, 72, 4, 0, 0, True, False),
+        (f, 76, 3, 9, 0, False, True),
+        (f, 80, 4, 0, 0, False, True),
+        (f, 84, 0, 0, 0, False, True),
+        (m, 88, 0, 0, 12, False, False),
+        (f, 92, 3, 6, 0, False, False),
+        (m + 4, 96, 4, 0, 0, False, False),
+    ]
+    handlers = [place(0x15, 620 + k // 8, 4 * (k % 8) + 1, k % 5) for k in range(len(plan))]
+    require_alias_free(case, starts + handlers)
+    mask = MASK_BLOCK | MASK_OVERRIDE | MASK_REDIRECT
+    checks = []
+    for (start, index, kind, length, delay, same_cycle, wrong), handler in zip(plan, handlers):
+        position = case.path_occurrence(start, index)
+        walker = TruthWalker(case.program)
+        steps = walker.walk(position + 1)
+        resume = steps[position].block.next
+        case.block(handler, 3, EXIT_JUMP, resume)
+
+        # Send a first interrupt of another kind to a place with no branch, just before the last two
+        if index >= 92:
+            case.interrupt(position, place(0x15, 640, index % 32, 0), kind=4 if kind == 3 else 3, length=5)
+        case.interrupt(position, handler, kind=kind, length=length, delay=delay, same_cycle=same_cycle)
+        if wrong:
+            case.predictor(position, position + 1, DP_ON_TIME_WRONG)
+
+        # Check the next two returns after the handler
+        after = TruthWalker(case.program).walk(position + 12)
+        returns = [st.position for st in after[position + 2:] if st.block.exit_type == EXIT_RETURN][:2]
+        checks.append((position, returns))
+    case.run_model(1400)
+    for position, returns in checks:
+        for checked in returns:
+            outcome = case.outcomes[checked]
+            require(not outcome.redirect, "E1 model mispredicts the return at position %d after the interrupt at %d"
+                    % (checked, position))
+            case.check_block("E1", checked, mask)
+    case.expect_counts("E1")
     return case
 
 
@@ -1579,6 +1742,8 @@ def main():
         workload_case(), c5_case(), r3_case(), r4_case(), r6_case(), c1_case(), c3_case(),
         c4_case(), r14_case(), r16_case(), r17_case(), r2_case(), c2_case(), reset_traffic_case(),
         c6_case(), c7_case(EXIT_CALL), c7_case(EXIT_RETURN), ras_overflow_case(), ras_underflow_case(),
+        e1_first_case("e1_first_call", 10), e1_first_case("e1_first_early", 0), e1_return_case("e1_return_early", False),
+        e1_return_case("e1_return_same_cycle", True), e1_loop_case(),
         c8_case(), counts_case(), prefetch_case(8), prefetch_case(9), wb_case(), four_way_case(),
         micro_capacity_case(), c9_case(), c10_case(), ras_drift_case(), micro_fill_case(0), micro_fill_case(1),
         sweep_case(), dup_case(), c11_case(), four_cold_case(), d2_restore_case(),

@@ -31,7 +31,8 @@ module ftb_target
   output logic        restore_push,
   output logic        stall,
 
-  // Backend redirect from the east register, and its FTQ checkpoint a cycle later
+  // Backend redirect from the east register, with the kind and length that the FTQ picks for the restore,
+  // and its FTQ checkpoint a cycle later
   input  logic        redirect_valid,
   input  address_t    redirect_addr,
   input  logic [2:0]  redirect_kind,

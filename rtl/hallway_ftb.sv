@@ -81,8 +81,6 @@ module hallway_ftb
   logic         apb_reset;
   logic         port_enable;
 
-  logic         rsp_ready_q;
-  logic         redirect_ready_q;
   logic         redirect_valid_q;
   logic [5:0]   redirect_index_q;
   address_t     redirect_addr_q;
@@ -168,6 +166,8 @@ module hallway_ftb
   logic [5:0]   enqueue_tag;
 
   logic [5:0]   redirect_flush_tag;
+  logic [2:0]   restore_kind;
+  logic [3:0]   restore_length;
   address_t     checkpoint_start;
   logic [4:0]   checkpoint_ptr;
   address_t     checkpoint_top;
@@ -238,28 +238,19 @@ module hallway_ftb
   // Scan chains are stitched in layout
   assign scan_out = 16'd0;
 
-  // Raise the always-ready ports after reset
-  always_ff @(posedge clk_core) begin
-    if (core_reset) begin
-      rsp_ready_q <= 1'b0;
-      redirect_ready_q <= 1'b0;
-    end else begin
-      rsp_ready_q <= 1'b1;
-      redirect_ready_q <= 1'b1;
-    end
-  end
-
-  assign dp_rsp_ready = rsp_ready_q & port_enable;
-  assign be_redirect_ready = redirect_ready_q & port_enable;
+  // Raise the always-ready ports with the other port gates
+  // These readies come from the reset gate alone, so a redirect and a response are taken from the first cycle out of reset.
+  assign dp_rsp_ready = port_enable;
+  assign be_redirect_ready = port_enable;
 
   // Register the backend redirect at the east edge
-  // The registered ready leaves out the raw reset pin, which gates only the port. A redirect taken as the pin
-  // falls is cleared by the synchronized reset two cycles later.
+  // The register leaves out the raw reset pin, which gates only the port. A redirect taken as the pin falls
+  // is cleared by the synchronized reset two cycles later.
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       redirect_valid_q <= 1'b0;
     end else begin
-      redirect_valid_q <= be_redirect_valid & redirect_ready_q;
+      redirect_valid_q <= be_redirect_valid;
     end
   end
 
@@ -337,8 +328,8 @@ module hallway_ftb
     .stall               (stall),
     .redirect_valid      (redirect_valid_q),
     .redirect_addr       (redirect_addr_q),
-    .redirect_kind       (redirect_kind_q),
-    .redirect_length     (redirect_length_q),
+    .redirect_kind       (restore_kind),
+    .redirect_length     (restore_length),
     .redirect_flush_tag  (redirect_flush_tag),
     .checkpoint_start    (checkpoint_start),
     .checkpoint_ptr      (checkpoint_ptr),
@@ -474,7 +465,11 @@ module hallway_ftb
     .enqueue_tag          (enqueue_tag),
     .redirect_valid       (redirect_valid_q),
     .redirect_index       (redirect_index_q),
+    .redirect_kind        (redirect_kind_q),
+    .redirect_length      (redirect_length_q),
     .redirect_flush_tag   (redirect_flush_tag),
+    .restore_kind         (restore_kind),
+    .restore_length       (restore_length),
     .checkpoint_start     (checkpoint_start),
     .checkpoint_ptr       (checkpoint_ptr),
     .checkpoint_top       (checkpoint_top),

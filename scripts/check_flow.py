@@ -2,6 +2,7 @@
 """Routed-database gate"""
 
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -47,7 +48,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True, type=Path)
     parser.add_argument("--log", required=True, type=Path)
-    parser.add_argument("--pending", default=Path("signoff/pending"), type=Path)
+    parser.add_argument("--pending", default=Path("tb/pending"), type=Path)
     arguments = parser.parse_args()
 
     # Read the figures and count constraints that matched nothing
@@ -71,8 +72,9 @@ def main():
         value = figures[name]
         if passes(value):
             print(f"check_flow: pass {name} {value:g}")
-        elif key in pending:
-            print(f"check_flow: open {name} {value:g}, listed as {key} in {arguments.pending}")
+        elif any(fnmatch.fnmatchcase(key, row) for row in pending):
+            row = next(row for row in sorted(pending) if fnmatch.fnmatchcase(key, row))
+            print(f"check_flow: open {name} {value:g}, listed as {row} in {arguments.pending}")
         else:
             print(f"check_flow: FAIL {name} {value:g}")
             failures += 1

@@ -55,6 +55,8 @@ module hallway_ftb_tb;
   localparam int ACTION_SAME_CYCLE = 2;
   localparam int ACTION_BAD_INDEX = 3;
   localparam int ACTION_LAST_SAME_CYCLE = 4;
+  localparam int ACTION_INTERRUPT = 5;
+  localparam int ACTION_INTERRUPT_SAME_CYCLE = 6;
 
   // Table sizes
   localparam int MAX_WORDS = 8192;
@@ -271,6 +273,7 @@ module hallway_ftb_tb;
       37: return "D2 restore of every return stack slot";
       38: return "D2 recent FTB write at every position";
       39: return "D2 micro-buffer rewrite in every entry";
+      40: return "E1 return stack after a redirect naming the last committed slot";
       default: return "check";
     endcase
   endfunction
@@ -319,6 +322,16 @@ module hallway_ftb_tb;
 
   // ------------------------------------------------------------------ program and true path
 
+  // Read the cases from the folder that CASE_DIR or +case_dir names
+`ifndef CASE_DIR
+`define CASE_DIR "tests/cases/"
+`endif
+  string case_dir = `CASE_DIR;
+
+  initial begin
+    void'($value$plusargs("case_dir=%s", case_dir));
+  end
+
   logic [63:0] case_words [0:MAX_WORDS-1];
   string case_name = "";
   longint case_entry = 0;
@@ -364,6 +377,10 @@ module hallway_ftb_tb;
   int action_count = 0;
   int ac_position [MAX_ACTIONS];
   int ac_code [MAX_ACTIONS];
+  int ac_kind [MAX_ACTIONS];
+  int ac_length [MAX_ACTIONS];
+  int ac_delay [MAX_ACTIONS];
+  longint ac_address [MAX_ACTIONS];
   bit ac_done [MAX_ACTIONS];
   bit counts_expected = 1'b0;
   int counts_id = 0;
@@ -396,7 +413,7 @@ module hallway_ftb_tb;
     for (int i = 0; i < MAX_WORDS; i++) begin
       case_words[i] = 64'h0;
     end
-    path = {"tests/cases/", name, ".hex"};
+    path = {case_dir, name, ".hex"};
     $readmemh(path, case_words);
     case_name = name;
     branch_count = 0;
@@ -467,6 +484,10 @@ module hallway_ftb_tb;
         KIND_ACTION: begin
           ac_position[action_count] = int'(w1[31:0]);
           ac_code[action_count] = int'(w2[3:0]);
+          ac_kind[action_count] = int'(w2[7:4]);
+          ac_length[action_count] = int'(w2[11:8]);
+          ac_delay[action_count] = int'(w2[23:16]);
+          ac_address[action_count] = longint'(w3[46:0]);
           action_count++;
         end
         KIND_COUNTS: begin
@@ -483,8 +504,8 @@ module hallway_ftb_tb;
     if (case_entry < 0) begin
       fail($sformatf("case file %s is missing or has no header", path));
     end
-    $display("case %s: %0d branches, %0d block checks, %0d windows, entry %h",
-             name, branch_count, check_count, window_count, case_entry << 1);
+    $display("case %s: %0d branches, %0d block checks, %0d windows, entry %h, from %s",
+             name, branch_count, check_count, window_count, case_entry << 1, path);
   endtask
 
   // Clear the per-run state of the case's expectations
@@ -537,6 +558,28 @@ module hallway_ftb_tb;
     endcase
   endfunction
 
+  // Find the interrupt that follows the block at a position; of two in a row, the second one's handler runs
+  function automatic int interrupt_action(input int position);
+    int found;
+    found = -1;
+    for (int i = 0; i < action_count; i++) begin
+      if (ac_position[i] == position && (ac_code[i] == ACTION_INTERRUPT || ac_code[i] == ACTION_INTERRUPT_SAME_CYCLE)) begin
+        found = i;
+      end
+    end
+    return found;
+  endfunction
+
+  // Find the next interrupt after the block at a position that is still to be sent
+  function automatic int next_interrupt(input int position, input int code);
+    for (int i = 0; i < action_count; i++) begin
+      if (!ac_done[i] && ac_position[i] == position && ac_code[i] == code) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
   // Walk the true path up to a position
   function automatic void truth_extend(input int position);
     int length;
@@ -587,6 +630,12 @@ module hallway_ftb_tb;
       end
       tr_next[slot] = tr_taken[slot] ? tr_target[slot] : ((start + length + 1) & MASK47);
       walk_address = tr_next[slot];
+
+      // Continue at the handler after a block that an interrupt follows
+      index = interrupt_action(truth_count);
+      if (index >= 0) begin
+        walk_address = ac_address[index];
+      end
       truth_count++;
     end
   endfunction
@@ -667,6 +716,14 @@ module hallway_ftb_tb;
   longint rd_release = 0;
   longint rd_accept_cycle = -10;
   int rd_base_position = -1;
+  bit rd_interrupt = 1'b0;
+
+  // Interrupt waiting for its commit: the redirect names the committed slot once it is the last committed one
+  bit irq_pending = 1'b0;
+  int irq_action = 0;
+  int irq_slot = 0;
+  int irq_position = 0;
+  longint irq_ready = 0;
   bit entry_needed = 1'b0;
 
   // Commit driver
@@ -748,6 +805,12 @@ module hallway_ftb_tb;
   bit core_pin_previous = 1'b0;
   longint first_ready_cycle = -1;
   int reset_ready_delay = -1;
+  longint pin_rise_cycle = -1;
+
+  // Cycles from the core reset pin's rise to the readies and to be_commit_ready
+  // be_commit_ready waits for the 2 synchronizer cycles, the 256 sweep rows and the registered end of the sweep.
+  localparam int READY_DELAY = 2;
+  localparam int COMMIT_READY_DELAY = 259;
 
   // ------------------------------------------------------------------ backend helpers
 
@@ -831,6 +894,8 @@ module hallway_ftb_tb;
     last_fetched_slot = -1;
     rd_state = 0;
     rd_accept_cycle = -10;
+    rd_interrupt = 1'b0;
+    irq_pending = 1'b0;
     cm_driving = 1'b0;
     cm_bogus = 1'b0;
     pending_bogus = -1;
@@ -878,7 +943,8 @@ module hallway_ftb_tb;
 
   // Name the check that a commit meeting a redirect belongs to
   function automatic string pair_label();
-    return case_name == "c2_last_committed" ? "C2 redirect to the last committed slot"
+    return case_name.substr(0, 2) == "e1" ? "E1 redirect naming the last committed slot"
+         : case_name == "c2_last_committed" ? "C2 redirect to the last committed slot"
          : case_name == "ras_drift" ? "R18 return stack overflow and underflow" : "C6 commit meets a redirect";
   endfunction
 
@@ -894,6 +960,22 @@ module hallway_ftb_tb;
     rd_length = tr_length[t];
     rd_release = release_cycle;
     rd_base_position = position;
+    rd_interrupt = 1'b0;
+    flush_wait = 1'b1;
+  endfunction
+
+  // Decide an interrupt after the block at position: kind, length and handler address come from the case
+  function automatic void decide_interrupt(input int i, input int slot, input int named, input int position,
+                                           input longint release_cycle);
+    rd_state = 1;
+    rd_slot = slot;
+    rd_named = named;
+    rd_address = ac_address[i];
+    rd_kind = ac_kind[i];
+    rd_length = ac_length[i];
+    rd_release = release_cycle;
+    rd_base_position = position;
+    rd_interrupt = 1'b1;
     flush_wait = 1'b1;
   endfunction
 
@@ -1011,6 +1093,11 @@ module hallway_ftb_tb;
     end else if (!core_pin_previous || core_edges_since_rise < 100) begin
       core_edges_since_rise++;
     end
+
+    // Count the cycles after the rise from the first edge that sees the pin high
+    if (pin && !core_pin_previous) begin
+      pin_rise_cycle = now;
+    end
     core_pin_previous = pin;
     in_reset_window = !pin || core_edges_since_rise <= 2;
 
@@ -1049,10 +1136,10 @@ module hallway_ftb_tb;
       end
       cyc <= cyc + 1;
     end else begin
-      // Check the ready outputs once the synchronizer and the ready flops have released
-      if ((dp_rsp_ready !== 1'b1 || be_redirect_ready !== 1'b1) && core_edges_since_rise > 3) begin
-        fail($sformatf("dp_rsp_ready %b and be_redirect_ready %b must be 1 out of reset (%0d cycles after the pin rose)",
-                       dp_rsp_ready, be_redirect_ready, core_edges_since_rise - 1));
+      // Check that the ready outputs are 1 from the first cycle out of the reset window on
+      if (dp_rsp_ready !== 1'b1 || be_redirect_ready !== 1'b1) begin
+        fail($sformatf("E2 ready after reset: dp_rsp_ready %b and be_redirect_ready %b must be 1 from %0d cycles after the core reset pin rose, they are low %0d cycles after it",
+                       dp_rsp_ready, be_redirect_ready, READY_DELAY, now - pin_rise_cycle));
       end
       if (dp_rsp_ready !== be_redirect_ready) begin
         fail("dp_rsp_ready and be_redirect_ready leave reset in different cycles");
@@ -1060,8 +1147,8 @@ module hallway_ftb_tb;
       if (first_ready_cycle < 0 && be_redirect_ready === 1'b1) begin
         first_ready_cycle = now;
         if (reset_ready_delay < 0) begin
-          reset_ready_delay = core_edges_since_rise - 1;
-          $display("  R9 no handshake in reset: the ready outputs rise %0d cycles after the core reset pin", reset_ready_delay);
+          reset_ready_delay = int'(now - pin_rise_cycle);
+          $display("  E2 ready after reset: the ready outputs rise %0d cycles after the core reset pin", reset_ready_delay);
         end
       end
 
@@ -1084,11 +1171,11 @@ module hallway_ftb_tb;
       // Watch the initialization sweep (R15)
       if (be_commit_ready && sweep_ready_cycle < 0) begin
         sweep_ready_cycle = now;
-        $display("  R15 commit during the sweep: be_commit_ready rose %0d cycles after the core reset released",
-                 now - core_release_cycle);
-        if (now - core_release_cycle < 256 || now - core_release_cycle > 264) begin
-          fail($sformatf("R15 commit during the sweep: be_commit_ready rose %0d cycles after reset, expected after the 256-cycle sweep",
-                         now - core_release_cycle));
+        $display("  E3 commit ready after reset: be_commit_ready rose %0d cycles after the core reset pin rose",
+                 now - pin_rise_cycle);
+        if (now - pin_rise_cycle != COMMIT_READY_DELAY) begin
+          fail($sformatf("E3 commit ready after reset: be_commit_ready rose %0d cycles after the core reset pin rose, expected exactly %0d",
+                         now - pin_rise_cycle, COMMIT_READY_DELAY));
         end
       end
 
@@ -1137,6 +1224,17 @@ module hallway_ftb_tb;
                        commit_head);
               decide_redirect(commit_head, position, now + 1);
             end
+          end
+
+          // Arm the interrupt that follows the committed block
+          k = next_interrupt(position, ACTION_INTERRUPT);
+          if (position >= 0 && k >= 0) begin
+            ac_done[k] = 1'b1;
+            irq_pending = 1'b1;
+            irq_action = k;
+            irq_slot = commit_head;
+            irq_position = position;
+            irq_ready = now + ac_delay[k];
           end
           commit_head = (commit_head + 1) % 64;
         end
@@ -1288,6 +1386,16 @@ module hallway_ftb_tb;
 
         // Drop what is younger than the named slot
         e = entry_of_slot(rd_slot);
+        if (rd_interrupt) begin
+          run = 0;
+          for (int j = e + 1; j < req_count; j++) begin
+            if (rq_cycle[ring(j)] <= now - 4) begin
+              run++;
+            end
+          end
+          $display("  E1 redirect naming the last committed slot: acts on slot %0d with %0d younger blocks in the queue",
+                   rd_slot, run);
+        end
         squash_after(e + 1, now, 1'b1);
         tail_position = rd_base_position;
         next_slot = (rd_slot + 1) % 64;
@@ -1305,7 +1413,19 @@ module hallway_ftb_tb;
         true_position = rd_base_position + 1;
         fetch_expect_index = (rd_slot + 1) % 64;
         fetch_expect_start = rd_address;
-        flush_wait = 1'b0;
+        flush_wait = !rd_interrupt && interrupt_action(rd_base_position) >= 0;
+
+        // Send a second interrupt naming the same slot right after the first one acts
+        k = rd_interrupt ? next_interrupt(rd_base_position, ACTION_INTERRUPT) : -1;
+        if (k >= 0) begin
+          ac_done[k] = 1'b1;
+          irq_pending = 1'b1;
+          irq_action = k;
+          irq_slot = rd_slot;
+          irq_position = rd_base_position;
+          irq_ready = now + ac_delay[k];
+          flush_wait = 1'b1;
+        end
         expect_request_cycle = now + 1;
         expect_request_address = rd_address;
         last_flush_cycle = now;
@@ -1456,6 +1576,11 @@ module hallway_ftb_tb;
             delay = random_traffic ? rng_below(knob_redirect_delay + 1) : knob_redirect_delay;
             decide_redirect(slot, position, now + 1 + delay);
           end
+
+          // Leave the blocks after an interrupted one unresolved: the interrupt discards them
+          if (interrupt_action(position) >= 0) begin
+            flush_wait = 1'b1;
+          end
         end
       end
 
@@ -1559,6 +1684,17 @@ module hallway_ftb_tb;
         decide_redirect(last_fetched_slot, slot_position[last_fetched_slot], now + 1);
       end
 
+      // Send an interrupt once its block is the last committed one and no redirect is outstanding
+      if (irq_pending && rd_state == 0 && now >= irq_ready) begin
+        irq_pending = 1'b0;
+        if ((commit_head + 63) % 64 != irq_slot) begin
+          fail($sformatf("E1: slot %0d is no longer the last committed slot when its interrupt is due", irq_slot));
+        end
+        decide_interrupt(irq_action, irq_slot, irq_slot, irq_position, now + 1);
+        $display("  E1 redirect naming the last committed slot: slot %0d (position %0d), kind %0d, to %h, %0d cycles after its commit",
+                 irq_slot, irq_position, rd_kind, rd_address << 1, now + 1 - (irq_ready - ac_delay[irq_action]));
+      end
+
       // Drive a redirect that is due
       if (rd_state == 1 && now + 1 >= rd_release) begin
         rd_state = 2;
@@ -1572,7 +1708,9 @@ module hallway_ftb_tb;
       // Choose the next commit
       drive_commit = 1'b0;
       // Commit nothing younger than a redirect's slot, nor that slot before its redirect is taken
-      if (!cm_driving && case_active && !hold_traffic && slot_resolved[commit_head]
+      // A commit that an interrupt joins in its own cycle also waits until no redirect is outstanding.
+      if (!cm_driving && case_active && !hold_traffic && !irq_pending && slot_resolved[commit_head]
+          && !(rd_state != 0 && next_interrupt(slot_position[commit_head], ACTION_INTERRUPT_SAME_CYCLE) >= 0)
           && !(stop_at_commits && n_case_commits >= case_commits)
           && !(rd_state != 0 && slot_distance(commit_head, rd_slot) == 63)
           && !((rd_state == 1 || rd_state == 2) && rd_slot == commit_head)) begin
@@ -1610,6 +1748,21 @@ module hallway_ftb_tb;
             end
             $display("  %s: commit of slot %0d and a redirect naming slot %0d offered in one cycle (kind %0d), to act on slot %0d",
                      pair_label(), commit_head, rd_named, rd_kind, rd_slot);
+            rd_state = 2;
+            pair_check = 1'b1;
+            be_redirect_valid <= 1'b1;
+            be_redirect_ftq_index <= rd_named[5:0];
+            be_redirect_addr <= rd_address[46:0];
+            be_redirect_kind <= rd_kind[2:0];
+            be_redirect_length <= rd_length[3:0];
+          end
+          if (!ac_done[i] && ac_position[i] == position && rd_state == 0 && ac_code[i] == ACTION_INTERRUPT_SAME_CYCLE) begin
+            ac_done[i] = 1'b1;
+
+            // Name the last committed slot in the cycle of the commit, so that it acts on the committed slot
+            decide_interrupt(i, commit_head, (commit_head + 63) % 64, position, now + 1);
+            $display("  E1 redirect naming the last committed slot: commit of slot %0d and a redirect naming slot %0d offered in one cycle (kind %0d, to %h), to act on slot %0d",
+                     commit_head, rd_named, rd_kind, rd_address << 1, rd_slot);
             rd_state = 2;
             pair_check = 1'b1;
             be_redirect_valid <= 1'b1;
@@ -1899,6 +2052,9 @@ module hallway_ftb_tb;
         fail($sformatf("case %s: action at position %0d never taken", case_name, ac_position[i]));
       end
     end
+    if (irq_pending) begin
+      fail($sformatf("case %s: the interrupt after position %0d was never sent", case_name, irq_position));
+    end
   endtask
 
   // Stop the traffic so that every counter holds still
@@ -2180,7 +2336,8 @@ module hallway_ftb_tb;
     string names[] = '{"r16_alias_pair", "r17_miss_costs", "r2_predictor_timing", "c2_last_committed",
                        "c6_commit_redirect", "counts_cold", "sweep_rows", "sweep_rows", "micro_capacity",
                        "micro_fill_a", "micro_fill_b", "dup_self_loop", "r14_four_cold", "r14_four_ways",
-                       "r14_same_set", "d2_recent_writes", "d2_micro_rewrites"};
+                       "r14_same_set", "d2_recent_writes", "d2_micro_rewrites", "e1_first_call", "e1_first_early",
+                       "e1_return_early", "e1_return_same_cycle", "e1_last_committed"};
     run_directed(names);
     quiesce();
     check_counters("directed");
@@ -2288,7 +2445,6 @@ module hallway_ftb_tb;
     bit completed;
     longint commits_before;
     longint commits_after;
-    longint reset_cycle;
 
     // Start idle and check every register's reset value (R7)
     hold_entry = 1'b1;
@@ -2339,17 +2495,16 @@ module hallway_ftb_tb;
     rst_core_n = 1'b0;
     core_cycles(8);
     rst_core_n = 1'b1;
-    reset_cycle = cyc;
     while (n_redirect == 0) begin
       core_cycles(1);
     end
     entry_in_reset = 1'b0;
-    if (first_ready_cycle != rd_accept_cycle) begin
-      fail($sformatf("the redirect offered through the reset was taken in cycle %0d, not in the first cycle out of reset (%0d)",
-                     rd_accept_cycle, first_ready_cycle));
+    if (first_ready_cycle != rd_accept_cycle || rd_accept_cycle != pin_rise_cycle + READY_DELAY) begin
+      fail($sformatf("E2 ready after reset: the redirect offered through the reset was taken %0d cycles after the core reset pin rose, expected %0d (first ready %0d cycles after)",
+                     rd_accept_cycle - pin_rise_cycle, READY_DELAY, first_ready_cycle - pin_rise_cycle));
     end
-    $display("  the redirect offered through the reset was taken in the first cycle out of reset (%0d cycles after the pin rose)",
-             first_ready_cycle - reset_cycle);
+    $display("  E2 ready after reset: the redirect offered through the reset was taken in the first cycle out of reset (%0d cycles after the pin rose)",
+             rd_accept_cycle - pin_rise_cycle);
 
     // An APB access in the first pclk cycle after a core reset ends
     core_cycles(400);

@@ -186,6 +186,37 @@ module ftb_apb_tb;
     end
   end
 
+  // Place one event relative to the cycle in which the core half performs an access (E4)
+  // The request is seen in the synchronizer's first stage two cycles before the capture's successor, which
+  // is the cycle that performs the access, so the bench can drive an event up to two cycles before it.
+  localparam int REDIRECT_INDEX = 4;
+
+  // Cycles from an event to the first read that returns it counted, as the interface gives them
+  localparam int COUNT_LATENCY = 2;
+
+  int  event_offset = -100;
+  int  event_index = REDIRECT_INDEX;
+  bit  event_armed = 1'b0;
+  int  event_placed = 0;
+
+  always @(negedge clk_core) begin
+    int cycles_to_perform;
+    if (event_armed && dut.u_core.u_request_sync.stage1_q === 1'b1 && dut.u_core.request_sync === 1'b0) begin
+      event_armed = 1'b0;
+
+      // Wait from the cycle two before the perform cycle to the event's cycle
+      cycles_to_perform = 2;
+      while (cycles_to_perform + event_offset > 0) begin
+        @(negedge clk_core);
+        cycles_to_perform--;
+      end
+      events[event_index] = 1'b1;
+      event_placed++;
+      @(negedge clk_core);
+      events[event_index] = 1'b0;
+    end
+  end
+
   // Stop a hung run
   initial begin
     #400000;
@@ -631,6 +662,79 @@ module ftb_apb_tb;
              value - 32'h7000_0000, events_after_ready, events_after_access);
     count_model[5] = value;
     read_all("after the write under events");
+
+    // E4: the cycle in which a counter counts, seen by a read, and a write meeting an event
+    // The read returns the value of the cycle that performs it, so an event COUNT_LATENCY cycles before
+    // that cycle is the latest one that it returns.
+    $display("bench: E4 counter cycle against a read and a write in the cycle that performs them");
+    for (int offset = -3; offset <= 0; offset++) begin
+      logic [31:0] base;
+      logic [31:0] expected;
+      settle();
+      write_check(ADDR_COUNT + 12'(4 * REDIRECT_INDEX), 32'h0000_1000, 1'b0);
+      base = 32'h0000_1000;
+      if (offset < -2) begin
+        // Count an event well before the read
+        @(negedge clk_core);
+        events[REDIRECT_INDEX] = 1'b1;
+        @(negedge clk_core);
+        events[REDIRECT_INDEX] = 1'b0;
+        expected = base + 32'd1;
+      end else begin
+        event_offset = offset;
+        event_armed = 1'b1;
+        expected = (-offset >= COUNT_LATENCY) ? base + 32'd1 : base;
+      end
+      @(posedge pclk);
+      apb_transfer(1'b0, ADDR_COUNT + 12'(4 * REDIRECT_INDEX), 32'h0, value, error);
+      if (offset >= -2 && event_armed) begin
+        miss("E4: the read was performed before its event could be placed");
+        event_armed = 1'b0;
+      end
+      if (error || value !== expected) begin
+        miss($sformatf("E4 counter cycle: a read of CNT_REDIRECT performed %0d cycles after its event returns %h, expected %h (a read returns an event from %0d cycles after it)",
+                       -offset, value, expected, COUNT_LATENCY));
+      end else begin
+        $display("bench: E4 counter cycle: a read performed %0d cycles after the event returns %h, as expected", -offset, value);
+      end
+      settle();
+      read_check(ADDR_COUNT + 12'(4 * REDIRECT_INDEX), base + 32'd1, 1'b0);
+    end
+    for (int offset = -2; offset <= 1; offset++) begin
+      logic [31:0] expected;
+      string when;
+      settle();
+      write_check(ADDR_COUNT + 12'(4 * REDIRECT_INDEX), 32'h0000_2000, 1'b0);
+      event_offset = offset;
+      event_armed = 1'b1;
+      @(posedge pclk);
+      apb_transfer(1'b1, ADDR_COUNT + 12'(4 * REDIRECT_INDEX), 32'h0000_3000, value, error);
+      settle();
+
+      // An event of the write's cycle or later counts on top of the written value when the counter counts it
+      // after the write, an earlier one is overwritten
+      expected = (offset + COUNT_LATENCY >= 2) ? 32'h0000_3001 : 32'h0000_3000;
+      apb_transfer(1'b0, ADDR_COUNT + 12'(4 * REDIRECT_INDEX), 32'h0, value, error);
+      if (offset == 0) begin
+        when = "cycle w";
+      end else if (offset < 0) begin
+        when = $sformatf("cycle w-%0d", -offset);
+      end else begin
+        when = $sformatf("cycle w+%0d", offset);
+      end
+      if (error || value !== expected) begin
+        miss($sformatf("E4 write meets an event: a write of 3000 to CNT_REDIRECT performed in cycle w, with an event in %s, leaves %h, expected %h",
+                       when, value, expected));
+      end else begin
+        $display("bench: E4 write meets an event: a write of 3000 performed in cycle w, with an event in %s, leaves %h, as expected",
+                 when, value);
+      end
+    end
+    if (event_placed != 7) begin
+      miss($sformatf("E4: %0d events placed, expected 7", event_placed));
+    end
+    count_model[REDIRECT_INDEX] = value;
+    read_all("after the counter cycle checks");
 
     // Long core reset with traffic: refused at once, everything returns to reset values
     $display("bench: core reset alone, with accesses during it");

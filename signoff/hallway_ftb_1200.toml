@@ -1,4 +1,4 @@
-include = ["signoff/hallway_ftb.limits.toml", "signoff/hallway_ftb.power_sources.toml"]
+include = ["signoff/hallway_ftb_1200.limits.toml", "signoff/hallway_ftb.power_sources.toml"]
 design = "design.json"
 patience = 3
 

@@ -27,28 +27,22 @@ layout (`doc/images/hallway_ftb_routed.png`, release 1.1's stage 8_eco1 of run
 6, drawn with `LAYOUT_DIR=build/eco1/layout FINAL_STAGE=8_eco1`) with its
 signal wires on M2 to M7.
 
-**Status.** Signed off as release 1.1, the block's first ECO (see Releases).
-`make signoff-eco1` on a clean checkout of commit 1b63cbe (run 6) rebuilt
-release 1.0's routed database, applied the ECO to it and gave SIGNOFF PASS on
-the ECO's configuration, with its frozen comparison passed and the project's
-own checks passed in the same run. Release 1.0 stays as it was signed off (run
-5). Its RTL, bench, layout scripts and sign-off configuration are unchanged,
-and `make signoff` on a clean checkout of commit 7e94f27, which holds the ECO,
-signed it off again with run 5's figures (run 5a). `signoff/pending` is empty.
-What sign-off and the own checks leave unchecked is listed in the integration
-notes, under What was not checked. The `signoff` command is a tool that the
-project needs. The other tools are named in `tools/README.rst`.
+**Status.** The main line is release 2.0, the 1.2 GHz speed grade of release
+1.1, in progress: its sign-off level is `hallway_ftb_1200`, which `make
+signoff` rebuilds and runs. It is not signed off yet. Releases 1.0 and 1.1 are
+signed off at 1.1 GHz and are rebuilt from their own commits (see Releases).
+The table below gives release 1.1's figures until 2.0 has its own. Open items
+stand in `tb/pending`. What sign-off and the own checks leave unchecked is
+listed in the integration notes, under What was not checked. The `signoff`
+command is a tool that the project needs. The other tools are named in
+`tools/README.rst`.
 
-ECO 1 fixes the return stack after a backend redirect that names the last
-committed FTQ slot, which release 1.0 restored to the stack before that block
-(review finding E1), and raises `be_redirect_ready` and `dp_rsp_ready` with
-the other port gates after reset (E2). The documents now give the cycles that
-the RTL has always had for `be_commit_ready` after reset and for the counters
-(E3, E4), and the plan states a known limit of the return stack (E5). The
-design review lists each finding, and the plan and the interface end with
-what release 1.0 did differently. The RTL, bench and model changes are
-patches in `eco/`, applied to a copy of the tree under `build/eco1/`, so the
-committed sources are still release 1.0's.
+The main line holds release 1.1's function. ECO 1's patches (the return stack
+after a backend redirect that names the last committed FTQ slot, and the
+always-ready ports after reset) are folded into the RTL, the model and the
+testbench, and its patches and sign-off configuration stay at release 1.1's
+commit. The ECO stage and its cone comparison stay in the flow for the next
+functional ECO, which will again be a set of patches in `eco/`.
 
 ## Targets and results
 
@@ -93,10 +87,10 @@ the `signoff` command, which is the project's sign-off.
 | `make synth` | Synthesis at the slow corner into `build/synth/hallway_ftb.v` |
 | `make layout-place` | Floorplan, power grid, scan and placement, with the layout picture |
 | `make layout-gds layout-views` | Clock tree, routing, fill, GDS and the hand-off views |
-| `make signoff` | Release 1.0 from a clean checkout to GDS, then the whole sign-off run with `--record` and the own checks |
-| `make signoff-eco1` | Release 1.1: release 1.0's database, the ECO stage on it, then the ECO's whole sign-off run with `--record` and the own checks on the ECO's database |
-| `make eco-tree`, `make eco-synth`, `make eco-layout` | The patched copy of the tree, its synthesis, and the ECO stage on release 1.0's final database |
-| `make handoff` | The hand-off views of release 1.1 from the ECO's layout into `build/handoff`, with a manifest (`make handoff-1.0` for release 1.0) |
+| `make signoff` | The main line from a clean checkout to GDS, with its ECOs when `eco/` holds patches, then the whole sign-off run with `--record` and the own checks |
+| `make release-1.0`, `make release-1.1` | A release rebuilt and signed off from its own commit, in a work tree under `build/releases/` |
+| `make eco-tree`, `make eco-synth`, `make eco-layout`, `make signoff-eco` | For a functional ECO in `eco/`: the patched copy of the tree, its synthesis, the ECO stage on the final database and its sign-off |
+| `make handoff` | The hand-off views from the final layout into `build/handoff`, with a manifest |
 | `make compare-sdc`, `make interface-slack` | The stand-alone constraints against the project's, group by group, and the worst slack of each interface from a sign-off run |
 | `make sim`, `make sim-verilator` | The testbench runs in four states, or in Verilator |
 | `make check-scan`, `make check-reset` | Scan shift through every chain, and the four-state reset check |
@@ -116,18 +110,17 @@ the `signoff` command, which is the project's sign-off.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Layout scripts by stage, with their settings in `flow/config.tcl` |
 | `scripts/` | Cell list, checks, GDS merge |
-| `eco/` | The patches of ECO 1 and the design file that points sign-off at the patched copy |
-| `signoff/` | Sign-off configurations of releases 1.0 and 1.1, locked limits and open items (`signoff/pending`) |
+| `signoff/` | Sign-off configuration of the main line and the locked limits of both speed grades |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Table of runs and the record of each run that decided something |
 | `tools/` | Bindings of the synthesis, layout, simulation and equivalence tools |
 
 ## Releases
 
-| Release | Commit | Verdict |
-|---|---|---|
-| v1.0 | efa503e, the design of 96e0406 with its sign-off record | `make signoff` on a clean checkout of 96e0406: SIGNOFF PASS, own checks passed (run 5); `signoff run --release` on that layout at efa503e: SIGNOFF PASS (run 5r) |
-| v1.1 | ECO 1 on v1.0: the return stack after a redirect naming the last committed slot (E1), the always-ready ports after reset (E2), corrected cycles for `be_commit_ready` and the counters (E3, E4) | `make signoff-eco1` on a clean checkout of 1b63cbe: SIGNOFF PASS with frozen passed, own checks passed (run 6); `signoff run signoff/hallway_ftb_eco1.toml --release` on that layout at f6db65b: SIGNOFF PASS (run 6r); the tag also holds the records of these runs |
+| Release | Commit | What it is | Rebuild and verdict |
+|---|---|---|---|
+| v1.0 | efa503e, the design of 96e0406 with its sign-off record | The block at 1.1 GHz | `make release-1.0` runs `make signoff` in a work tree of efa503e. `make signoff` on a clean checkout of 96e0406: SIGNOFF PASS, own checks passed (run 5); `signoff run --release` on that layout at efa503e: SIGNOFF PASS (run 5r) |
+| v1.1 | 552fa87 | ECO 1 on v1.0: the return stack after a redirect naming the last committed slot (E1), the always-ready ports after reset (E2), corrected cycles for `be_commit_ready` and the counters (E3, E4) | `make release-1.1` runs `make signoff-eco1` in a work tree of 552fa87. `make signoff-eco1` on a clean checkout of 1b63cbe: SIGNOFF PASS with frozen passed, own checks passed (run 6); `signoff run signoff/hallway_ftb_eco1.toml --release` on that layout at f6db65b: SIGNOFF PASS (run 6r) |
 
 Open in release 1.1: six mutants survive, each judged out of reach by
 reasoning on the RTL (run 5's record); a redirect naming the last committed

@@ -109,6 +109,22 @@ signoff: $(LAYOUT_DIR)/$(FINAL_STAGE).gds layout-views
 	$(if $(ECO_PATCHES),$(MAKE) signoff-eco || status=1;) \
 	echo "signoff: own checks and sign-off ended with status $$status"; exit $$status
 
+# Parasitics of a routed stage as sign-off extracts them, for the stages after routing and the views
+$(LAYOUT_DIR)/extract/%/SS.spef $(LAYOUT_DIR)/extract/%/FF.spef &: $(call content,flow/extract.tcl flow/config.tcl) $(LAYOUT_DIR)/%.odb
+	@mkdir -p $(LAYOUT_DIR)/logs
+	set -o pipefail; LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) EXTRACT_STAGE=$* EXTRACT_DIR=$(abspath $(LAYOUT_DIR)/extract/$*) \
+		$(OPENROAD) -no_splash -no_init -threads 8 -exit flow/extract.tcl 2>&1 | tee $(LAYOUT_DIR)/logs/$*_extract.log
+
+# Failing setup endpoints by class (start and end unit, ports by interface) and the next-block loop's
+# slack, timed on the database, parasitics and libraries of a sign-off run
+CLASS_RUN ?= build/signoff/$(LEVEL)
+CLASS_OUT ?= build/timing_classes/classes.tsv
+.PHONY: timing-classes
+timing-classes:
+	@mkdir -p $(dir $(CLASS_OUT))
+	set -o pipefail; CLASS_RUN=$(abspath $(CLASS_RUN)) CLASS_OUT=$(abspath $(CLASS_OUT)) \
+		$(OPENROAD) -no_splash -no_init -threads 1 -exit flow/endpoint_classes.tcl 2>&1 | tee $(basename $(CLASS_OUT)).log
+
 # Hand-off views from the final stage
 FINAL_DB = $(LAYOUT_DIR)/$(FINAL_STAGE).odb
 LAYOUT_VIEWS = $(LAYOUT_DIR)/views

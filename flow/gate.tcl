@@ -54,8 +54,14 @@ lappend results unrouted_nets $unrouted
 detailed_route -check_only -output_drc $report_dir/${stage}_gate_drc.rpt
 lappend results router_violations [detailed_route_num_drvs]
 
-# Time on extracted wires at both corners
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
+# Time at both corners on the parasitics extracted as sign-off extracts them, or else on a fresh extraction
+if {[info exists ::env(LAYOUT_GATE_SPEF)] && $::env(LAYOUT_GATE_SPEF) ne ""} {
+    foreach corner [dict keys $corners] {
+        read_spef -corner $corner $::env(LAYOUT_GATE_SPEF)
+    }
+} else {
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
+}
 lappend results setup_slack_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 lappend results hold_slack_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 

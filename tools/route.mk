@@ -34,10 +34,13 @@ $(LAYOUT_DIR)/6_final.gds: $(call content,scripts/merge_gds.py) $(LAYOUT_DIR)/6_
 	$(call layout_gds,$(LAYOUT_DIR)/6_final.def,$@,6_final_gds)
 
 # ECO on the routed layout, the last stage: it repairs what routing left, or makes the edits in
-# ECO_EDITS; ECO_SPEF_DIR names sign-off's parasitics (SS.spef, FF.spef) to time it on
-$(LAYOUT_DIR)/7_eco.odb: export LAYOUT_ECO_SPEF_DIR = $(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR)))
+# ECO_EDITS, timed on the parasitics (SS.spef, FF.spef) in ECO_SPEF_DIR, by default those that
+# extract.tcl takes from the routed stage as sign-off would
+ECO_SPEF_DIR ?= $(LAYOUT_DIR)/extract/6_final
+$(LAYOUT_DIR)/7_eco.odb: export LAYOUT_ECO_SPEF_DIR = $(abspath $(ECO_SPEF_DIR))
 $(LAYOUT_DIR)/7_eco.odb: export LAYOUT_ECO_EDITS = $(if $(ECO_EDITS),$(abspath $(ECO_EDITS)))
-$(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/7_eco.v &: $(call content,flow/eco.tcl) $(LAYOUT_DIR)/6_final.odb $(ECO_EDITS)
+$(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/7_eco.v &: $(call content,flow/eco.tcl) $(LAYOUT_DIR)/6_final.odb $(ECO_EDITS) \
+		$(ECO_SPEF_DIR)/SS.spef
 	$(call layout_stage,flow/eco.tcl,eco,7_eco)
 
 $(LAYOUT_DIR)/7_eco.gds: SHELL := /bin/bash
@@ -55,7 +58,8 @@ layout-eco-gds: $(LAYOUT_DIR)/7_eco.gds
 # Gate the routed database for continuous integration
 $(LAYOUT_DIR)/reports/5_route_gate.rpt: SHELL := /bin/bash
 $(LAYOUT_DIR)/reports/5_route_gate.rpt: export LAYOUT_GATE_STAGE = 5_route
-$(LAYOUT_DIR)/reports/5_route_gate.rpt: $(call content,flow/gate.tcl) $(LAYOUT_DIR)/5_route.odb
+$(LAYOUT_DIR)/reports/5_route_gate.rpt: export LAYOUT_GATE_SPEF = $(abspath $(LAYOUT_DIR))/extract/5_route/SS.spef
+$(LAYOUT_DIR)/reports/5_route_gate.rpt: $(call content,flow/gate.tcl) $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/extract/5_route/SS.spef
 	$(call layout_stage,flow/gate.tcl,gate,5_route_gate)
 
 # Draw the routed layout from its DEF

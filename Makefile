@@ -139,7 +139,8 @@ $(LAYOUT_VIEWS)/%: export LAYOUT_FINAL_STAGE = $(FINAL_STAGE)
 $(LAYOUT_VIEWS)/$(TOP).lef: $(call content,flow/views.tcl) $(FINAL_DB)
 	$(call layout_stage,flow/views.tcl,abstract,views_abstract)
 
-$(LAYOUT_VIEWS)/$(TOP)_%.spef: $(call content,flow/views.tcl) $(FINAL_DB)
+$(LAYOUT_VIEWS)/$(TOP)_%.spef: export LAYOUT_VIEWS_SPEF = $(abspath $(LAYOUT_DIR))/extract/$(FINAL_STAGE)/$*.spef
+$(LAYOUT_VIEWS)/$(TOP)_%.spef: $(call content,flow/views.tcl) $(FINAL_DB) $(LAYOUT_DIR)/extract/$(FINAL_STAGE)/%.spef
 	$(call layout_stage,flow/views.tcl,spef_$*,views_spef_$*)
 
 $(LAYOUT_VIEWS)/$(TOP)_%.lib: $(call content,flow/views.tcl $(LAYOUT_SDC)) $(LAYOUT_VIEWS)/$(TOP)_%.spef

@@ -61,7 +61,7 @@ puts "endpoint_classes: setup in $mode at $process, endpoints under $slack_limit
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 set ends [sta::find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-    -slack_max [expr {$slack_limit * 1e-12}]]
+    -slack_max $slack_limit]
 set classes {}
 set rows {}
 foreach end $ends {

@@ -103,12 +103,11 @@ foreach {layer resistance} $power_layer_rc {
 }
 set spef $views_dir/${design}_$process.spef
 
-# Extract the final layout with the kit's rules
+# Take the final layout's parasitics as sign-off extracts them
 # The kit has one set of rules, so both corners get the same wires and differ in the cells only.
 if {$view eq "spef"} {
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-    write_spef $spef
-    puts "views: wrote $spef"
+    file copy -force $::env(LAYOUT_VIEWS_SPEF) $spef
+    puts "views: wrote $spef from $::env(LAYOUT_VIEWS_SPEF)"
     exit
 }
 read_spef -corner $corner $spef

@@ -3,7 +3,7 @@
 # Files and runs come from design.json when it exists, macro models from tb/models
 SIM_DIR ?= build/tb
 SIM_TOP ?= hallway_ftb_tb
-SIM_PERIOD ?= +period_ns=0.909
+SIM_PERIOD ?= +period_ns=0.833
 SIM_SEED ?= 1
 SIM_THREADS ?= 4
 SIM_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

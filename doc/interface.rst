@@ -41,7 +41,8 @@ West edge. No budget.
      - in
      - 1
      -
-     - Core clock, 0.909 ns.
+     - Core clock, 0.833 ns (1.2 GHz) in release 2.0, 0.909 ns in releases
+       1.0 and 1.1.
    * - ``rst_core_n``
      - in
      - 1
@@ -673,7 +674,8 @@ Wait states
 -----------
 
 The figures in this section hold at the specification's clocks (``pclk`` at
-10 ns, ``clk_core`` at 0.909 ns) and for any phase between them. A wait state
+10 ns, ``clk_core`` at 0.833 ns in release 2.0 and 0.909 ns in 1.0 and 1.1)
+and for any phase between them. A wait state
 is a cycle of the access phase (``apb_psel`` and ``apb_penable`` high) in which
 ``apb_pready`` is low. An access phase begins at the rising ``pclk`` edge that
 starts its first cycle. Fk is the k-th rising ``pclk`` edge after
@@ -888,6 +890,17 @@ Requests that meet
      - The head keeps its waited cycles and they are compared with the new
        value.
 
+
+Release 2.0
+===========
+
+Release 2.0 is the 1.2 GHz speed grade of release 1.1. Only the clock changes
+for you: ``clk_core`` runs at 0.833 ns, locked 1:1 to a DDR5-4800 controller
+clock. Every port keeps its name, width, edge, layer and position on the
+abstract, and every output equals release 1.1's in every cycle for every
+input sequence, APB read data included. The external delays of every
+interface stay in ps as they were, so every table of this document holds as
+written, with cycles of 0.833 ns.
 
 Changes from release 1.0
 ========================

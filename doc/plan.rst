@@ -8,8 +8,10 @@ larger table and against the direction predictor, and writes the confirmed
 block into a 64-entry fetch target queue (FTQ). Fetch, the L2 prefetcher, the
 FTB update logic and the redirect logic then read the queue, each at its own
 pointer. You instantiate one ``hallway_ftb`` per core. It is one flat level on
-ASAP7 at 1.1 GHz (0.909 ns), with about 46,000 cells at 96 micro-buffer entries
-and 23 SRAM macros (see Outline and size).
+ASAP7 at 1.2 GHz (0.833 ns) in release 2.0, with about 50,000 cells at 96
+micro-buffer entries and 23 SRAM macros (see Outline and size). Releases 1.0
+and 1.1 are the same function at 1.1 GHz (0.909 ns), and release 2.0 drops
+into their slot (see Speed grade 1200).
 
 The ports, handshakes, registers and the outcome of every collision at the
 ports are given in the HALLWAY-FTB interface specification. This document
@@ -943,10 +945,11 @@ Clocks, modes, scan and clock gating
      - Uncertainty
      - Notes
    * - ``clk_core``
-     - 0.909 ns
+     - 0.833 ns
      - 30 ps setup, 10 ps hold
-     - Locked 1:1 to the DDR5-4400 controller clock, so the uncore
-       crossings are synchronous.
+     - Locked 1:1 to the DDR5-4800 controller clock, so the uncore
+       crossings are synchronous. Releases 1.0 and 1.1 ran at 0.909 ns
+       beside DDR5-4400.
    * - ``pclk``
      - 10 ns
      - 300 ps setup, 10 ps hold
@@ -1183,17 +1186,17 @@ Timing budget per cycle
 
    * - Item
      - ps
-   * - Period
-     - 909
+   * - Period (release 2.0; 909 in releases 1.0 and 1.1)
+     - 833
    * - Setup uncertainty
      - -30
-   * - 5% OCV on an 800 ps data path
-     - about -40
+   * - 5% OCV on a 730 ps data path
+     - about -37
    * - 5% OCV on the clock branches that launch and capture do not share
        (about 200 ps of them)
      - about -20
    * - Left for a flop-to-flop path, clock-to-output and setup included
-     - about 800
+     - about 745
 
 .. list-table:: Stage estimates at SS
    :header-rows: 1
@@ -1222,7 +1225,9 @@ Port budgets
 
 Each budget counts from the mean clock arrival at the port registers. The time
 left inside the block is the period less the external delay, the 30 ps
-uncertainty, the 5% OCV and about 25 ps of flop setup or clock-to-output.
+uncertainty, the 5% OCV and about 25 ps of flop setup or clock-to-output. The
+external delays stay in ps at 1.2 GHz, because the neighbours and the wires to
+them do not change, so every interface loses the whole 76 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1233,22 +1238,22 @@ uncertainty, the 5% OCV and about 25 ps of flop setup or clock-to-output.
      - Inside the block
    * - ``dp_``
      - 400 ps
-     - 909 - 400 - 30 - 24 - 25, about 430 ps
+     - 833 - 400 - 30 - 20 - 25, about 360 ps
    * - ``fetch_`` outputs
      - 360 ps
-     - 909 - 360 - 30 - 26 - 25, about 470 ps
+     - 833 - 360 - 30 - 22 - 25, about 395 ps
    * - ``be_`` inputs
      - 500 ps
-     - 909 - 500 - 30 - 18 - 25, about 330 ps
+     - 833 - 500 - 30 - 15 - 25, about 265 ps
    * - ``l2_``
      - 450 ps
-     - 909 - 450 - 30 - 21 - 25, about 380 ps
+     - 833 - 450 - 30 - 17 - 25, about 310 ps
    * - ``apb_``
      - 4 ns
      - 10,000 - 4,000 - 300, about 5.7 ns
 
 A port register may see its clock up to 30 ps from the mean, which the
-numbers above must absorb. The ``be_`` inputs then leave about 330 ps for the
+numbers above must absorb. The ``be_`` inputs then leave about 265 ps for the
 wire and logic to their registers, which is why those registers need no region
 (see Floorplan).
 

@@ -36,7 +36,7 @@ $(LAYOUT_DIR)/3_global_place.odb: $(call content,flow/place.tcl) $(LAYOUT_DIR)/3
 $(LAYOUT_DIR)/3_scan_stitch.odb: $(call content,flow/scan.tcl) $(LAYOUT_DIR)/3_global_place.odb
 	$(call layout_stage,flow/scan.tcl,stitch,3_scan_stitch)
 
-$(LAYOUT_DIR)/3_place.odb: $(call content,flow/place.tcl) $(LAYOUT_DIR)/3_scan_stitch.odb
+$(LAYOUT_DIR)/3_place.odb: $(call content,flow/place.tcl flow/spares.tcl) $(LAYOUT_DIR)/3_scan_stitch.odb
 	$(call layout_stage,flow/place.tcl,detail,3_place)
 
 $(LAYOUT_DIR)/3_repair.odb: $(call content,flow/place.tcl) $(LAYOUT_DIR)/3_place.odb

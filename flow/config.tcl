@@ -8,7 +8,7 @@ set netlist_file [expr {[info exists ::env(LAYOUT_NETLIST)] ? $::env(LAYOUT_NETL
 set sdc_file [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "$project_dir/constraints/func.sdc"}]
 set report_dir $layout_dir/reports
 set scan_chain_file $layout_dir/scan_chains.json
-set threads 8
+set threads [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 8}]
 
 # Kit
 set kit_dir $::env(FLOW_HOME)/platforms/asap7

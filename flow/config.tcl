@@ -164,3 +164,31 @@ set setup_margin 0
 # Checks of the placed design against these settings
 set utilization_tolerance 0.01
 set aspect_tolerance 0.02
+
+# Spare cells
+# Groups of spare gates for metal-only changes, one near each point of a grid of columns and rows over
+# the core, at the nearest place that is clear of macros, keep-outs and taps. The stage fails if a point
+# of the core lies farther than the reach from every group's center.
+set spare_prefix spare_
+set spare_columns 10
+set spare_rows 2
+set spare_reach 40.0
+set spare_grid_step 0.5
+set spare_group_rows 3
+set spare_cells {
+    inverter INVx2_ASAP7_75t_R 2
+    strong_inverter INVx4_ASAP7_75t_R 1
+    buffer BUFx2_ASAP7_75t_R 2
+    strong_buffer BUFx4_ASAP7_75t_R 1
+    nand NAND2x1_ASAP7_75t_R 2
+    nor NOR2x1_ASAP7_75t_R 2
+    aoi21 AOI21x1_ASAP7_75t_R 1
+    aoi22 AOI22x1_ASAP7_75t_R 1
+    oai21 OAI21x1_ASAP7_75t_R 1
+    oai22 OAI22x1_ASAP7_75t_R 1
+    flop SDFHx1_ASAP7_75t_R 1
+}
+# The kit has no 2-to-1 mux, so an AO22 takes the data and an inverter the select, wired as one
+set spare_mux {AO22x1_ASAP7_75t_R INVx1_ASAP7_75t_R}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 12

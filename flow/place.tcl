@@ -75,6 +75,7 @@ switch $::env(LAYOUT_STEP) {
     detail {
         # Buffer the ports, repair slew and load, then legalize
         load_stage 3_scan_stitch
+        source [file join [file dirname [info script]] spares.tcl]
         estimate_parasitics -placement
         buffer_ports -inputs -outputs
         buffer_every_port $port_buffer_cell

@@ -431,3 +431,25 @@ check-cells-cases: $(CELL_DIR)/allowed_cells.txt
 		$(PYTHON) scripts/check_cells.py --allowed $(CELL_DIR)/allowed_cells.txt tests/cases/bad_cells_$$case.v; \
 		test $$? -eq 1 || exit 1; \
 	done
+
+# Spare cells and the pin comparison with release 1.1
+
+.PHONY: check-floorplan-cases
+
+# Show that the floorplan and scan check passes on the placed design and fails on each edit of it
+FLOORPLAN_CASES_DIR = $(CHECKS_DIR)/floorplan_cases
+check-floorplan-cases: $(LAYOUT_DIR)/3_repair.odb
+	@mkdir -p $(FLOORPLAN_CASES_DIR)
+	@echo "check-floorplan-cases: $(CHECK_DEF) must pass"
+	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --layout-dir $(LAYOUT_DIR)
+	for edit in tests/cases/bad_floorplan_*.awk; do \
+		case=$$(basename $$edit .awk); \
+		echo "check-floorplan-cases: $$case must fail"; \
+		awk -f $$edit $(CHECK_DEF) > $(FLOORPLAN_CASES_DIR)/$$case.def || exit 2; \
+		if cmp -s $(CHECK_DEF) $(FLOORPLAN_CASES_DIR)/$$case.def; then \
+			echo "check-floorplan-cases: $$edit changed nothing"; exit 1; \
+		fi; \
+		$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CASES_DIR)/$$case.def --layout-dir $(LAYOUT_DIR); \
+		test $$? -eq 1 || exit 1; \
+	done
+

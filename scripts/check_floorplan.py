@@ -36,7 +36,7 @@ proc emit {name value} { puts "$name\t$value" }
 foreach name {target_utilization aspect_ratio macro_halo sram_master regfile_master sram_channel
               regfile_channel macro_grid pin_layer_vertical pin_layer_horizontal scan_in_port
               scan_out_port scan_balance routing_layers_signal routing_layers_clock grid_pin_layer
-              utilization_tolerance aspect_tolerance row_height kit_dir tech_lef} {
+              utilization_tolerance aspect_tolerance row_height kit_dir tech_lef spare_prefix} {
     if {[info exists $name]} { emit $name [set $name] }
 }
 emit regfile_order [join $regfile_order " "]
@@ -424,7 +424,19 @@ def check_chains(check, config, placed, masters, chain_file):
         source, pin, inversions = scan_driver(placed, masters, drivers, out_net)
         check.expect((source, pin) == (cells[-1], "QN") and inversions % 2 == 0,
                      f"{label}: {chain['scan_out']} comes from {source}/{pin}, not {cells[-1]}/QN")
-    missing = scan_cells - seen
+    # Leave the spare flops out of the chain rule, by their prefix
+    # A spare flop waits for a metal-only change with every input tied, its clock too. It holds no state
+    # that a test could load or read, and a chain through it would break once a change takes it into use.
+    # A flop with the prefix whose clock pin no tie cell drives still fails.
+    prefix = config.get("spare_prefix", "")
+    spares = {name for name in scan_cells - seen if prefix and name.startswith(prefix)}
+    for name in sorted(spares):
+        source, pin, _ = scan_driver(placed, masters, drivers, pin_net.get((name, "CLK")))
+        master = placed["components"].get(source, {}).get("master", "")
+        check.expect(master.startswith("TIE"), f"spare flop {name} has its clock from {source}/{pin}, not from a tie cell")
+    if spares:
+        print(f"  {len(spares)} spare flops with the prefix {prefix} left out of the chains")
+    missing = scan_cells - seen - spares
     check.expect(not missing, f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[:3]}")
     plain = [name for name, component in placed["components"].items()
              if re.match(r"^(DFF|DHL|DLL)", component["master"])]

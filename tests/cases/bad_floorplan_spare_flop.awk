@@ -1,0 +1,4 @@
+# Placed design with the first spare flop renamed without the spare prefix
+$1 == "-" && $2 ~ /^spare_/ && $3 ~ /^SDF/ && flop == "" { flop = $2; renamed = flop; sub(/^spare_/, "extra_", renamed) }
+flop != "" { gsub(flop, renamed) }
+{ print }

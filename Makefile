@@ -434,7 +434,7 @@ check-cells-cases: $(CELL_DIR)/allowed_cells.txt
 
 # Spare cells and the pin comparison with release 1.1
 
-.PHONY: check-floorplan-cases
+.PHONY: check-floorplan-cases check-pins check-pins-cases
 
 # Show that the floorplan and scan check passes on the placed design and fails on each edit of it
 FLOORPLAN_CASES_DIR = $(CHECKS_DIR)/floorplan_cases
@@ -453,3 +453,24 @@ check-floorplan-cases: $(LAYOUT_DIR)/3_repair.odb
 		test $$? -eq 1 || exit 1; \
 	done
 
+# Hold the abstract's pins to release 1.1's: the same edge, layer, place, size and order for every pin
+RELEASED_LEF := views/release_1.1/$(TOP).lef
+check-pins: $(CHECK_LEF)
+	$(PYTHON) scripts/compare_pins.py --lef $(CHECK_LEF) --released $(RELEASED_LEF)
+
+# Show that the pin comparison passes on the built abstract and fails on each edit of it
+PINS_CASES_DIR = $(CHECKS_DIR)/pins_cases
+check-pins-cases: $(LAYOUT_VIEWS)/$(TOP).lef
+	@mkdir -p $(PINS_CASES_DIR)
+	@echo "check-pins-cases: the built abstract must pass"
+	$(PYTHON) scripts/compare_pins.py --lef $(LAYOUT_VIEWS)/$(TOP).lef --released $(RELEASED_LEF)
+	for edit in tests/cases/bad_pins_*.awk; do \
+		case=$$(basename $$edit .awk); \
+		echo "check-pins-cases: $$case must fail"; \
+		awk -f $$edit $(LAYOUT_VIEWS)/$(TOP).lef > $(PINS_CASES_DIR)/$$case.lef || exit 2; \
+		if cmp -s $(LAYOUT_VIEWS)/$(TOP).lef $(PINS_CASES_DIR)/$$case.lef; then \
+			echo "check-pins-cases: $$edit changed nothing"; exit 1; \
+		fi; \
+		$(PYTHON) scripts/compare_pins.py --lef $(PINS_CASES_DIR)/$$case.lef --released $(RELEASED_LEF); \
+		test $$? -eq 1 || exit 1; \
+	done

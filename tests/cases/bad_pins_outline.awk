@@ -1,0 +1,3 @@
+# Abstract with the outline 0.27 um taller
+$1 == "SIZE" && $3 == "BY" { $4 = sprintf("%.3f", $4 + 0.27) " ;"; NF = 4 }
+{ print }

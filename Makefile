@@ -105,6 +105,7 @@ signoff: $(LAYOUT_DIR)/$(FINAL_STAGE).gds layout-views
 	$(MAKE) check-cells CHECK_NETLIST=$(LAYOUT_DIR)/$(FINAL_STAGE).v || status=1; \
 	$(MAKE) check-floorplan CHECK_DEF=$(LAYOUT_DIR)/$(FINAL_STAGE).def || status=1; \
 	$(MAKE) check-abstract || status=1; \
+	$(MAKE) check-pins || status=1; \
 	$(MAKE) equiv EQ_NETLIST=$(LAYOUT_DIR)/$(FINAL_STAGE).v EQ_NAME=final || status=1; \
 	$(if $(ECO_PATCHES),$(MAKE) signoff-eco || status=1;) \
 	echo "signoff: own checks and sign-off ended with status $$status"; exit $$status
@@ -163,11 +164,15 @@ ifeq ($(ECO_SUBMAKE),)
 $(LAYOUT_DIR)/scan_chains.json: $(LAYOUT_DIR)/3_scan_stitch.odb ;
 endif
 
+# List the spare cells of the final layout with their places
+$(LAYOUT_DIR)/spare_cells.tsv: $(call content,scripts/spare_list.py) $(FINAL_DB)
+	$(PYTHON) scripts/spare_list.py --def $(LAYOUT_DIR)/$(FINAL_STAGE).def --out $@
+
 # Gather the views into one folder with a manifest of sizes, checksums and the commit
 HANDOFF_FILES = $(LAYOUT_DIR)/$(FINAL_STAGE).gds $(LAYOUT_DIR)/$(FINAL_STAGE).v $(LAYOUT_VIEWS)/$(TOP).lef \
 	$(foreach process,$(PROCESSES),$(LAYOUT_VIEWS)/$(TOP)_$(process).lib $(LAYOUT_VIEWS)/$(TOP)_$(process).spef \
 		$(foreach mode,$(MODES),$(LAYOUT_VIEWS)/$(TOP)_$(mode)_$(process).sdc)) \
-	$(LAYOUT_DIR)/scan_chains.json scripts/cell_list.py $(CELL_DIR)/allowed_cells.txt
+	$(LAYOUT_DIR)/scan_chains.json scripts/cell_list.py $(CELL_DIR)/allowed_cells.txt $(LAYOUT_DIR)/spare_cells.tsv
 # Hand off the final stage, or the ECO's layout while the main line carries ECO patches
 ifeq ($(ECO_PATCHES),)
 handoff: handoff-stage
@@ -181,7 +186,8 @@ handoff-stage: $(HANDOFF_FILES) FORCE
 	mkdir -p $(HANDOFF_DIR)/cells
 	cp $(LAYOUT_DIR)/$(FINAL_STAGE).gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(LAYOUT_DIR)/$(FINAL_STAGE).v $(HANDOFF_DIR)/$(TOP).v
-	cp $(filter $(LAYOUT_VIEWS)/%,$(HANDOFF_FILES)) $(LAYOUT_DIR)/scan_chains.json scripts/cell_list.py $(HANDOFF_DIR)/
+	cp $(filter $(LAYOUT_VIEWS)/%,$(HANDOFF_FILES)) $(LAYOUT_DIR)/scan_chains.json $(LAYOUT_DIR)/spare_cells.tsv \
+		scripts/cell_list.py $(HANDOFF_DIR)/
 	cp $(CELL_DIR)/*.txt $(CELL_DIR)/*.tsv $(HANDOFF_DIR)/cells/
 	@commit=$$(git rev-parse HEAD); \
 	if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit="$$commit with uncommitted changes"; fi; \

@@ -453,7 +453,8 @@ include tools/cycles.mk
 cycles-reference:
 	$(MAKE) --no-print-directory release-tree-$(CYCLES_RELEASE)
 	$(MAKE) --no-print-directory -C $(RELEASE_DIR)/$(CYCLES_RELEASE) eco-tree
-	@test -n "$(CYCLES_REFERENCE_RTL)" || { echo "cycles: FAIL no sources of release $(CYCLES_RELEASE) in $(CYCLES_REFERENCE_TREE)"; exit 1; }
+	@test -s $(CYCLES_REFERENCE_TREE)/design.json -a -d $(CYCLES_REFERENCE_TREE)/rtl \
+		|| { echo "cycles: FAIL no sources of release $(CYCLES_RELEASE) in $(CYCLES_REFERENCE_TREE)"; exit 1; }
 	@changed=$$(diff -rq rtl $(CYCLES_REFERENCE_TREE)/rtl | wc -l); \
 	if [ $$changed -eq 0 ]; then \
 		echo "cycles: rtl/ equals release $(CYCLES_RELEASE)'s rtl/ byte for byte ($$(ls rtl | wc -l) files)"; \

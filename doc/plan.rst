@@ -1355,6 +1355,106 @@ At 4.5:1 on the row and site grid that gives a core of 402.786 x 89.640 um
      - 66.3% after routing (run 4), from repair and clock buffers
 
 
+Speed grade 1200 (release 2.0)
+==============================
+
+Release 2.0 is release 1.1 at a faster speed grade. ``clk_core`` runs at
+0.833 ns (1.2 GHz) at SS, 0.63 V and 100 C, locked 1:1 to the DDR5-4800
+controller clock, with the same 30 ps setup and 10 ps hold uncertainty and
+5% OCV. ``pclk``, the scan shift mode and the hold corners do not change.
+The part drops into release 1.1's slot. It keeps the outline (407.106 x
+93.960 um), every pin on its edge, layer and position, the function, and the
+cycle behaviour of every port, so the interface changes in its clock only.
+The port budgets stay in ps as they are (see Port budgets). The drop limit
+stays at 2%, with the macros' assumed power scaled with the frequency to
+1.64 mW for each active 256x64 and 0.88 mW for each 64x64. The cell list, the
+35% SLVT limit, the 96 micro-buffer entries and the throughput figures stay.
+The sign-off level of the grade is ``hallway_ftb_1200``.
+
+Same cycle behaviour
+--------------------
+
+Every output of 2.0 must equal release 1.1's in every cycle for every input
+sequence, APB read data included. The locked testbench checks some outputs
+only as ranges (``CNT_PREFETCH``, the L2 lines), so it cannot show this alone.
+``make check-cycles`` does. It takes release 1.1's sources from its own commit
+with its ECO patches applied and proves the synthesized netlist of 2.0 equal
+to them, as it is proved equal to 2.0's own RTL. It also runs both RTLs side
+by side and compares all 25 outputs at every ``clk_core`` and ``pclk`` edge,
+under the locked testbench and under a random bench of long runs with resets
+in traffic. A ready input keeps its effect in the cycle in which it arrives.
+Where a later change must shorten a ready's path, it computes both outcomes
+ahead and lets the ready select one near its pin, and never defers the ready
+by a cycle.
+
+Closing the period
+------------------
+
+The period is 76 ps shorter, so every path of release 1.1 with less than
+76 ps of setup slack fails. Release 1.1's routed database timed at 0.833 ns
+(run 7) missed at 1,134 endpoints in 28 classes, the worst by 56.7 ps (the FTB
+hit through the bank mux to the override check). The classes that the plan
+expected were all there: the ``l2_ready`` input (-47.8 ps), ``be_redirect_kind``
+(-30.1 ps), ``fetch_ready`` (-26.7 ps), the ``be_commit_ready`` output and its
+reset bound (-1.3 ps), ``redirect_valid_q`` (-36.2 ps), the queue counters'
+carry (-52.2 ps), and the next-block loop (-23.3 ps). The largest by count were
+the FTQ redirect copy into the return stack (491 endpoints) and the update
+unit's write buffer (213).
+
+The levers are taken in order of cost, and the first closed every class.
+Synthesis at 0.833 ns of release 1.1's unchanged RTL maps the critical cones
+to faster cells and structures. The SLVT share rises from 7% to about 17% of
+the cells, inside the 35% limit. The first
+layout of the grade (run 8) then met setup at every endpoint in sign-off,
+with the next-block loop at +32.6 ps. The loop closes without useful skew,
+since skew sums to zero around a loop, and no RTL restructure, port-side
+select, useful skew or macro move is needed. The RTL of 2.0 is release 1.1's
+RTL, register for register.
+
+The layout tool read release 1.1 about 20 ps worse than sign-off. The cause is
+its own parasitic extraction, which gives 11% more capacitance than sign-off's
+from the same rules (run 7). The stages after routing, the routed gate of
+continuous integration and the hand-off parasitics therefore use an OpenROAD
+extraction made as sign-off makes it (``flow/extract.tcl``), and the flow
+closes to sign-off's figure. The repair rounds inside routing still see the
+heavier extraction, which keeps about 20 ps in hand on the longest paths.
+
+Utilization
+-----------
+
+The outline is the fixed quantity of a drop-in part, so 2.0's utilization is
+reported and may exceed the 62% at which the outline was frozen. The scan
+netlist and the macros of 2.0 fill 62.04% of the core (9,527 um2 of cells
+and 12,874 um2 of macros), within the point that the floorplan check allows. Synthesis for
+the shorter period, timing repair, SLVT cells and the spare cells bring the
+placed design to about 67% (66.9% in release 1.1). Routability is judged at
+global routing, which ends with no overflow, as in release 1.1.
+
+Spare cells
+-----------
+
+The layout carries spare cells for metal-only changes, in 20 groups on a grid
+of 10 columns by 2 rows over the core. Each group stands at the free place
+nearest its grid point, in the channels between macros where the rows allow
+it. No point of the core is more than 32.7 um from a group's centre, against
+the 40 um that a metal-only change can reach. Each group holds 20 cells from
+the cell list: two INVx2, an INVx4, two BUFx2, a BUFx4, two NAND2x1, two
+NOR2x1, an AOI21x1, an AOI22x1, an OAI21x1, an OAI22x1, a 2-to-1 mux, an
+SDFHx1 scan flop and three TIELOx1 that tie the inputs. The kit has no 2-to-1
+mux cell, so each group's mux is an AO22x1 with an INVx1 on its select, wired
+as one. Every input is tied low, the flop's clock too, every output is open,
+and the cells are fixed and ``dont_touch``, outside the scan chains and the
+clock tree. ``flow/spares.tcl`` places them after global placement and scan
+stitching.
+
+Their names begin with ``spare_``. The floorplan and scan check exempts a
+flop with that prefix from the chain rule, because a spare flop holds no
+state that a test could load or read, and a chain through it would break
+once a change takes it into use. A flop with the prefix whose clock pin no
+tie cell drives still fails the check. The spare cells count in the
+utilization, and the hand-off lists them with their places.
+
+
 Changes from release 1.0
 ========================
 

@@ -10,7 +10,9 @@ R1 to R17 are those faults. Rows C1 to C5 are five further cases. Rows D1
 to D6 were found later, in a review of the landed design: its reset
 handling, its tests, its floorplan and its files. Rows E1 to E5 came from a
 reading of release 1.0's RTL against the plan and the interface, and are
-handled in release 1.1, the block's first ECO. Every fix below is
+handled in release 1.1, the block's first ECO. Rows S1 to S6 came from a
+review of the plan of the 1.2 GHz speed grade (release 2.0) against its
+budgets and limits, each figure being release 1.1's recorded slack less 76 ps. Every fix below is
 part of the HALLWAY-FTB block specification or the HALLWAY-FTB interface
 specification.
 
@@ -368,3 +370,69 @@ inside that run. The other entries name a run record or a check.
      - None. It is inherent to the scheme and corrects itself after one
        redirect. The plan's Return stack section states it with the case.
      - none
+   * - S1
+     - Taking ``l2_ready`` off the walker's read decision needs a third
+       buffer entry to keep 1,000 per 1,000 cycles, and with ``l2_ready`` low
+       and then a redirect that version drops slot s+2's line, which 1.1
+       sends. The locked bench checks ``CNT_PREFETCH`` only as a range and
+       the L2 lines only for plausibility, so it passes.
+     - serious
+     - A ready input keeps its effect in its own cycle. Same cycle behaviour
+       is judged by proof against release 1.1's RTL where the registers are
+       kept, and by lockstep simulation where they are not. Release 2.0
+       keeps 1.1's RTL unchanged, so no ready path was touched.
+     - ``make check-cycles`` in run 10 (proof of 2.0's netlist against 1.1's
+       RTL, lockstep under the locked bench and 1.2 million random cycles);
+       ``make check-cycles-cases``, in which ``CNT_PREFETCH`` a cycle late
+       passes the locked bench and fails the lockstep and the proof
+   * - S2
+     - The next-block loop's +67 ps was a placement estimate of 1.0. Its
+       routed slack lies between +19 and +67 ps, so at 0.833 ns it may be
+       short by up to 57 ps, and useful skew cannot help a loop.
+     - serious
+     - Measured first on 1.1's routed database at 0.833 ns: -23.3 ps.
+       Closed by synthesis at the new period, with SLVT on its cone and no
+       skew; the 96 entries stay.
+     - run 7 (-23.3 ps); runs 8 to 10 record the loop's slack (+32.6 ps in
+       run 8)
+   * - S3
+     - The layout tool read 1.1 at -0.7 ps and a plain timer at +0.1 ps where
+       sign-off read +19.3 ps, so repair at 0.833 ns would chase about
+       -77 ps instead of -57 ps.
+     - serious
+     - Cause found: the layout tool's own extraction gives 11% more
+       capacitance than sign-off's from the same rules, and the plain timer
+       read the hand-off SPEF that it wrote. The stages after routing, the
+       routed gate and the hand-off SPEF use an extraction made as sign-off
+       makes it, and the flow closes to sign-off's figure.
+     - run 7 (both timers on 1.1's database, one input changed at a time)
+   * - S4
+     - Three endpoints under 76 ps in 1.1 were missing from the plan: the
+       ``be_commit_ready`` output (-1.2 ps at 0.833 ns), its bound from
+       ``rst_core_n`` (-1.3 ps, pins on opposite edges) and
+       ``redirect_valid_q`` (-17.0 ps).
+     - minor
+     - The classes come from the timing run of S2 and S3, not from the plan.
+       It measured -1.2, -1.3 and -36.2 ps for the three.
+     - run 7's list of 1,134 endpoints in 28 classes (``make timing-classes``)
+   * - S5
+     - The plan called 66.9% a share of the free core. It is cells and macros
+       over the core. The floorplan check holds the scan netlist to 62% within
+       a point, which leaves about 4% of cell area for 2.0.
+     - minor
+     - The outline is the fixed quantity of a drop-in part. 2.0's
+       utilization is reported and may exceed 62%, and the die area goal
+       stays.
+     - floorplan and scan check and sign-off ``goals`` and ``placement`` in
+       run 10
+   * - S6
+     - The floorplan and scan check fails on any scan flop in no chain, so
+       spare scan flops would fail it, and 40 um coverage of the core needs
+       at least 12 groups.
+     - minor
+     - 20 spare groups whose names begin with ``spare_``. The check exempts
+       that prefix from the chain rule, with the reason written, and still
+       fails a prefixed flop whose clock is not tied.
+     - floorplan and scan check on 2.0 in run 10; ``make
+       check-floorplan-cases`` fails on a spare flop without the prefix and
+       on a clocked one

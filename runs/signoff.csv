@@ -35,3 +35,21 @@ hallway_ftb-eco1,setup_slack_ns,0.019348
 hallway_ftb-eco1,synth_cells,48123
 hallway_ftb-eco1,timed_endpoints,73428
 hallway_ftb-eco1,wire_length_um,575496
+hallway_ftb_1200,bench_enqueue_per_kcycle,1000
+hallway_ftb_1200,bench_fetch_per_kcycle,1000
+hallway_ftb_1200,bench_prefetch_per_kcycle,1000
+hallway_ftb_1200,bench_workload_end_ns,11603
+hallway_ftb_1200,bench_workload_start_ns,2513
+hallway_ftb_1200,cell_area_um2,11229
+hallway_ftb_1200,core_area_um2,36105.7
+hallway_ftb_1200,die_area_um2,38251.7
+hallway_ftb_1200,excepted_endpoints,382
+hallway_ftb_1200,exceptions,22
+hallway_ftb_1200,hold_slack_ns,0.011409
+hallway_ftb_1200,max_delays_ns,10.833
+hallway_ftb_1200,period_ns,0.833
+hallway_ftb_1200,power_mw,152.538
+hallway_ftb_1200,setup_slack_ns,0.008152
+hallway_ftb_1200,synth_cells,49837
+hallway_ftb_1200,timed_endpoints,73486
+hallway_ftb_1200,wire_length_um,564036

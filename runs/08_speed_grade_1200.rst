@@ -5,6 +5,23 @@ Run 7 left 1,134 endpoints of release 1.1's routed database failing at 833 ps,
 in 28 classes. These runs build release 2.0 from release 1.1's RTL, unchanged,
 with the constraints at 833 ps, and close every class at its cause.
 
+Run 6b: release 1.1 rebuilt from its own commit
+-----------------------------------------------
+
+With the ECO folded into the main line, releases 1.0 and 1.1 are rebuilt from
+their own commits. ``make release-1.1`` on a clean checkout of commit 4fb7659
+checked out release 1.1's commit 552fa87 under ``build/releases/1.1`` and ran
+its ``make signoff-eco1`` there, in 39 minutes::
+
+    SIGNOFF PASS hallway_ftb-eco1: 29 passed; not applicable: lock, antenna, levels, faults, record
+    signoff-eco1: own checks and sign-off ended with status 0
+    release 1.1: rebuild from 552fa8759c9bdc62642b37aa163e44e84c9b63e7 ended with status 0
+
+Its ``8_eco1.def`` is byte for byte run 6's, and its figures are run 6's:
+setup +19.3 ps at SS, hold +9.7 ps at FF, drop 1.33% at 139.6 mW, 48,123
+synthesized and 62,878 placed cells, 347 cells added and 1,728 nets rerouted
+by the ECO. ``make release-1.0`` was not run in this series.
+
 Run 8: synthesis at the new period
 ----------------------------------
 

@@ -284,7 +284,7 @@ compare-sdc-cases: compare-sdc
 
 # Worst setup slack at SS and hold slack at FF of each interface in both modes, timed on the database,
 # parasitics and libraries of a sign-off run with the project's constraints, each mode and corner apart
-INTERFACE_RUN ?= build/signoff/$(TOP)
+INTERFACE_RUN ?= build/signoff/$(LEVEL)
 INTERFACE_DIR ?= build/interface_slack
 INTERFACE_FIGURES = $(foreach mode,$(MODES),$(foreach process,$(PROCESSES),$(INTERFACE_DIR)/$(mode)_$(process).tsv))
 

@@ -648,10 +648,14 @@ stand-alone constraints fail it: their output delays were about 50 ps (SS)
 and 30 ps (FF) too tight, the reset bounds to the gated outputs 271 ps (SS)
 and 169 ps (FF) too loose, and two endpoints were unconstrained.
 
-Release 2.0's stand-alone constraints are written by the same script, but
-run 10 did not build them, and ``make compare-sdc`` has not been run on
-release 2.0's layout. Run ``make handoff`` and then ``make compare-sdc`` in
-both modes before you rely on them (see What was not checked).
+Release 2.0's stand-alone constraints are written by the same script. ``make
+handoff`` built them from run 10's layout, and ``make compare-sdc`` passed on
+it in both modes at SS and FF. In the functional mode every group agreed
+within 0.5 ps, and the plain timer read ``clk_core`` setup at +8.20 ps at SS,
+as sign-off does. In the shift mode every group agreed within 0.3 ps with
+sign-off's copy of the clock-gate Liberty (``COMPARE_LIBERTY_RUN``). Neither
+set leaves an endpoint unconstrained (runs 10 and 10r in
+``runs/08_speed_grade_1200.rst``).
 
 The numbers hold for the database that they were measured on. Rebuild them
 with ``make handoff`` whenever the layout changes.
@@ -1299,21 +1303,11 @@ What was not checked
   block. A chip timed with them leaves out the internal paths and the shift
   mode. For a flat check, read ``hallway_ftb.v`` and the SPEF of the block at
   its instance with the stand-alone constraints.
-* Release 2.0's stand-alone constraints were not compared with the project's.
-  Run 10 ran no hand-off, so they were not built from its layout, and ``make
-  compare-sdc`` has not been run on release 2.0. The comparison passed on
-  release 1.1's layout in both modes (run 6), with the kit's Liberty in the
-  functional mode and with sign-off's copies of it in the shift mode. With the
-  kit's own Liberty in the shift mode a plain timer reported 13,156
+* In the shift mode with the kit's own Liberty, a plain timer reports 13,156
   unconstrained endpoints (the scan inputs and six ``scan_out`` ports) with
-  either set, because the kit's clock-gate view passes no clock while its test
-  enable is 1. Sign-off times them with its own copy of that view.
-* With the kit's Liberty and the views' SPEF, a plain timer read the worst
-  ``clk_core`` setup slack at SS as +0.1 ps on release 1.1's layout, where
-  sign-off read +19.3 ps. Run 7 traced the gap to the layout tool's own
-  extraction, from which release 1.1's SPEF came. Release 2.0's SPEF is
-  extracted as sign-off extracts it, but a plain timer has not been run on
-  release 2.0's views.
+  either constraint set, on release 2.0 as on release 1.1, because the kit's
+  clock-gate view passes no clock while its test enable is 1. Sign-off times
+  them with its own copy of that view, and with that copy the two sets agree.
 * The views have not been compared against flat timing of a chip that holds
   the block.
 * Release 1.0's hand-off carries stand-alone constraints whose output delays
@@ -1331,8 +1325,5 @@ What was not checked
 * The spare cells are in no scan chain and drive nothing, so a manufacturing
   test reaches neither them nor a spare flop that a metal-only change later
   takes into use.
-* Run 10 ran sign-off with ``--record`` and not as a release run, so sign-off's
-  lock and record checks did not apply, and no release run of sign-off on
-  release 2.0 is reported here.
 * Two GDS files streamed from the same layout differ byte for byte, so the
   manifest's checksum of the GDS holds for the build that wrote it.

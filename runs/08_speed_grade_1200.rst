@@ -136,10 +136,40 @@ Five mutants survive, the same as in release 1.1 but for one (20, 25, 91, 100
 and 105, with the reasons in run 5's record). The bench is locked for this
 release, so no test was added for them.
 
+Run 10r: the release run
+------------------------
+
+``signoff run signoff/hallway_ftb_1200.toml --release`` ran in the project's
+own checkout at commit 1d04244, which holds run 10's rows of
+``runs/signoff.csv``, on run 9's database (byte for byte run 10's), in 27
+minutes. It compared the locked files and the record too::
+
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS hallway_ftb_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Hand-off and stand-alone constraints
+------------------------------------
+
+``make handoff`` at commit 23f5f13 wrote 18 files from the final layout, the
+spare cell list among them, with that commit in the manifest. ``make
+compare-sdc`` then timed the layout with the project's and the stand-alone
+constraints, each corner in its own session, on the hand-off parasitics,
+which now come from the sign-off-like extraction:
+
+* In the functional mode every group agreed within 0.5 ps at SS and FF, and
+  the stand-alone constraints left no endpoint unconstrained. The plain timer
+  read ``clk_core`` setup at +8.20 ps at SS, as sign-off does, where it read
+  +0.1 ps against sign-off's +19.3 ps on release 1.1.
+* In the shift mode with the kit's Liberty, both sets left 13,156 endpoints
+  unconstrained, as on release 1.1, because the kit's clock-gate view passes
+  no clock while its test enable is 1. With sign-off's copy of that view
+  (``COMPARE_LIBERTY_RUN``) every group agreed within 0.3 ps and no endpoint
+  was unconstrained.
+
 What was not run
 ----------------
 
-The stand-alone constraints were not compared with the project's on 2.0
-(``make compare-sdc``). The ECO stage on the routed database repaired hold
-ends only, and no useful skew, RTL change or macro move was tried, because
-none was needed.
+The ECO stage on the routed database repaired hold ends only, and no useful
+skew, RTL change or macro move was tried, because none was needed. ``make
+release-1.0`` was not run after the fold.

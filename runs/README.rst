@@ -28,4 +28,5 @@ Run Date and input                  Stage        WNS      TNS      Hold     Over
 8   2.0 at 833 ps, commit 27e980d   extracted    +3.2     0        n/a      0        0         11,300   ``08_speed_grade_1200.rst``
 9   2.0 with spare cells           extracted    +8.2     0        +11.4    0        0         11,229   ``08_speed_grade_1200.rst``
 10  make signoff, clean 1ebb21b     extracted    +8.2     0        +11.4    0        0         11,229   ``08_speed_grade_1200.rst``
+10r release run on run 10, PASS     extracted    +8.2     0        +11.4    n/a      0         11,229   ``08_speed_grade_1200.rst``
 === =============================== ============ ======== ======== ======== ======== ========= ======== ============================

@@ -12,7 +12,8 @@ on ASAP7 with 23 memory macros. The main line is release 2.0, which runs at
 
 ![Placed layout](doc/images/hallway_ftb_layout.png)
 
-The placed layout of release 2.0 (stage 3_repair of run 10, commit 1ebb21b),
+The placed layout of release 2.0 (stage 3_repair of run 9, which run 10
+rebuilt byte for byte from commit 1ebb21b),
 north up, with the power grid hidden. The 16 FTB SRAMs stand along the north
 edge, labelled by bank and way (B0 W0 to B3 W3). The seven FTQ regfiles stand
 on the south edge, labelled by the copy that reads them (P prefetch, R
@@ -25,7 +26,7 @@ about two thirds of the cells without their unit's name, so the picture gives
 each of those the unit of most of its neighbours, and the 1 to 2% that have no
 named neighbour stay grey. `make layout-image` draws it, and `make
 layout-image-routed` draws the final layout (`doc/images/hallway_ftb_routed.png`,
-stage 7_eco of run 10) with its signal wires on M2 to M7.
+stage 7_eco of the same run) with its signal wires on M2 to M7.
 
 **Status.** Release 2.0, the 1.2 GHz speed grade, is signed off. `make
 signoff` on a clean checkout of commit 1ebb21b rebuilt it from synthesis to GDS

@@ -5,8 +5,8 @@ Run 7 left 1,134 endpoints of release 1.1's routed database failing at 833 ps,
 in 28 classes. These runs build release 2.0 from release 1.1's RTL, unchanged,
 with the constraints at 833 ps, and close every class at its cause.
 
-Run 6b: release 1.1 rebuilt from its own commit
------------------------------------------------
+Runs 6b and 5b: releases 1.1 and 1.0 rebuilt from their own commits
+--------------------------------------------------------------------
 
 With the ECO folded into the main line, releases 1.0 and 1.1 are rebuilt from
 their own commits. ``make release-1.1`` on a clean checkout of commit 4fb7659
@@ -20,7 +20,14 @@ its ``make signoff-eco1`` there, in 39 minutes::
 Its ``8_eco1.def`` is byte for byte run 6's, and its figures are run 6's:
 setup +19.3 ps at SS, hold +9.7 ps at FF, drop 1.33% at 139.6 mW, 48,123
 synthesized and 62,878 placed cells, 347 cells added and 1,728 nets rerouted
-by the ECO. ``make release-1.0`` was not run in this series.
+by the ECO.
+
+``make release-1.0`` on a clean checkout of commit 28f4800 (run 5b, 30
+minutes) ran release 1.0's ``make signoff`` in a work tree of efa503e:
+SIGNOFF PASS on ``hallway_ftb`` (28 passed), own checks status 0, with run 5's
+figures (setup +23.8 ps, hold +9.7 ps, drop 1.33% at 139.5 mW, 48,003
+synthesized and 62,548 placed cells). Its ``7_eco.def`` is byte for byte the
+database that run 6b started its ECO from.
 
 Run 8: synthesis at the new period
 ----------------------------------
@@ -171,5 +178,4 @@ What was not run
 ----------------
 
 The ECO stage on the routed database repaired hold ends only, and no useful
-skew, RTL change or macro move was tried, because none was needed. ``make
-release-1.0`` was not run after the fold.
+skew, RTL change or macro move was tried, because none was needed.

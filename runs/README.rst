@@ -24,6 +24,7 @@ Run Date and input                  Stage        WNS      TNS      Hold     Over
 6r  release run on run 6, PASS      extracted    +19.3    0        +9.7     n/a      0         11,124   ``06_eco1_release_1_1.rst``
 5a  1.0 again at commit 7e94f27     extracted    +23.8    0        +9.7     n/a      0         11,092   ``06_eco1_release_1_1.rst``
 6b  1.1 rebuilt by make release-1.1 extracted    +19.3    0        +9.7     n/a      0         11,124   ``08_speed_grade_1200.rst``
+5b  1.0 rebuilt by make release-1.0 extracted    +23.8    0        +9.7     n/a      0         11,092   ``08_speed_grade_1200.rst``
 7   1.1's database at 833 ps        extracted    -56.7    -16,300  +9.7     n/a      n/a       11,124   ``07_trial_1200.rst``
 8   2.0 at 833 ps, commit 27e980d   extracted    +3.2     0        n/a      0        0         11,300   ``08_speed_grade_1200.rst``
 9   2.0 with spare cells           extracted    +8.2     0        +11.4    0        0         11,229   ``08_speed_grade_1200.rst``

@@ -34,8 +34,8 @@ and gave SIGNOFF PASS on its sign-off level `hallway_ftb_1200`, with every own
 check passed in the same run (run 10). The release run on that layout,
 `signoff run signoff/hallway_ftb_1200.toml --release`, is run 10r (see
 Releases). Releases 1.0 and 1.1 stay signed off at 1.1 GHz and are rebuilt
-from their own commits; `make release-1.1` gave run 6's figures again (run
-6b). The open items are listed below the Releases table, and what sign-off and
+from their own commits; `make release-1.1` and `make release-1.0` gave runs
+6 and 5's figures again (runs 6b and 5b). The open items are listed below the Releases table, and what sign-off and
 the own checks leave unchecked is listed in the integration notes, under What
 was not checked. The `signoff` command is a tool that the project needs. The
 other tools are named in `tools/README.rst`.
@@ -129,7 +129,7 @@ the `signoff` command, which is the project's sign-off.
 
 | Release | Commit | What it is | Rebuild and verdict |
 |---|---|---|---|
-| v1.0 | efa503e, the design of 96e0406 with its sign-off record | The block at 1.1 GHz | `make release-1.0` runs `make signoff` in a work tree of efa503e. `make signoff` on a clean checkout of 96e0406: SIGNOFF PASS, own checks passed (run 5); `signoff run --release` on that layout at efa503e: SIGNOFF PASS (run 5r) |
+| v1.0 | efa503e, the design of 96e0406 with its sign-off record | The block at 1.1 GHz | `make release-1.0` runs `make signoff` in a work tree of efa503e. `make signoff` on a clean checkout of 96e0406: SIGNOFF PASS, own checks passed (run 5); `signoff run --release` on that layout at efa503e: SIGNOFF PASS (run 5r); `make release-1.0` on a clean checkout of 28f4800: SIGNOFF PASS with run 5's figures (run 5b) |
 | v1.1 | 552fa87 | ECO 1 on v1.0: the return stack after a redirect naming the last committed slot (E1), the always-ready ports after reset (E2), corrected cycles for `be_commit_ready` and the counters (E3, E4) | `make release-1.1` runs `make signoff-eco1` in a work tree of 552fa87. `make signoff-eco1` on a clean checkout of 1b63cbe: SIGNOFF PASS with frozen passed, own checks passed (run 6); `signoff run signoff/hallway_ftb_eco1.toml --release` on that layout at f6db65b: SIGNOFF PASS (run 6r); `make release-1.1` on a clean checkout of 4fb7659: SIGNOFF PASS with run 6's figures (run 6b) |
 | v2.0 | 90adf6d, the design of 1ebb21b with its sign-off records | The 1.2 GHz speed grade of v1.1 in its slot: the same RTL, pins and cycle behaviour, the clock at 0.833 ns, 20 spare cell groups | `make signoff` at 90adf6d. `make signoff` on a clean checkout of 1ebb21b: SIGNOFF PASS on `hallway_ftb_1200`, own checks passed (run 10); `signoff run signoff/hallway_ftb_1200.toml --release` on that layout at 1d04244: SIGNOFF PASS with the lock and the record (run 10r) |
 
@@ -143,8 +143,8 @@ every release, no test); the drop and the timing through the macros are
 estimates; the stand-alone constraints of the shift mode agree with the
 project's only with sign-off's copy of the clock-gate Liberty (with the kit's
 own, a plain timer leaves 13,156 endpoints unconstrained under either set);
-`make release-1.0` was not run after the fold; and the views have not been
-compared with flat timing of a chip that holds the block. The
+and the views have not been compared with flat timing of a chip that holds
+the block. The
 integration notes list the rest under What was not checked.
 
 The hand-off (`make handoff`) holds the merged GDS, the final netlist with its

@@ -873,7 +873,24 @@ Requests that meet
    * - A micro-buffer entry rewritten between a block's L0 and its L1
      - L1 uses the new contents for the block's length, exit type and next
        address. The return stack follows the call and return flags that L0
-       saw.
+       saw. The override compares the confirmed exit with the exit that L1
+       read, so when only the flags that L0 saw differ from the confirmed
+       exit the block is not overridden, and the stack can miss one push or
+       pop. This is a known limit of release 2.1.
+   * - A block whose micro-buffer exit and confirmed exit differ only in
+       their return-stack action (a call, a return, or neither), with the
+       same next address and length
+     - From release 2.1 the block overrides as any other override does.
+       ``dp_flush`` pulses with its tag, ``CNT_OVERRIDE`` counts one, both
+       return stacks are restored from its checkpoint with the confirmed push
+       or pop, and its micro-buffer entry is rewritten with the confirmed
+       exit. A block that missed the micro-buffer has no action, so a
+       confirmed call or return on a miss overrides too. Release 2.0 does
+       not override such a block.
+   * - Such an override decided in L4 in cycle r+1, after a redirect
+       accepted in cycle r
+     - As for every override, the redirect wins and the override is dropped
+       and not counted.
    * - A direction predictor response after a flush
      - A response for a request that the flush removed is dropped, also in
        the flush cycle itself. So is a response in any cycle other than t+2
@@ -890,6 +907,18 @@ Requests that meet
      - The head keeps its waited cycles and they are compared with the new
        value.
 
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with one change of function, made in metal only
+on release 2.0's layout. A block whose micro-buffer exit and confirmed exit
+differ only in their return-stack action now overrides, as the rows on
+overrides in `Requests that meet`_ state. You see more ``dp_flush`` pulses
+and ``CNT_OVERRIDE`` counts for such blocks, and fewer backend redirects
+for the returns that follow them. Nothing else changes at the ports. Every
+port keeps its name, width, edge, layer and position, and the clock stays at
+0.833 ns.
 
 Release 2.0
 ===========

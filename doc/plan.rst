@@ -240,6 +240,28 @@ L1 to L4 are squashed and ``dp_flush`` pulses with the tag of block n. Block n
 itself stays in the FTQ in its confirmed form. The corrected successor's
 request leaves at t+5.
 
+From release 2.1 a block also overrides when its two exits differ only in
+their return-stack action. The action of an exit is a push for a call, a pop
+for a return, and none for any other exit. The micro-buffer's action is that
+of the exit that the block read in L1, and none on a micro-buffer miss. The
+confirmed action is that of the exit written into the FTQ. When the two
+differ, the block overrides even though its next address and length agree
+with the chain's, so the return stacks are restored from its checkpoint with
+the confirmed push or pop, and its entry is rewritten with the confirmed exit
+so that the next pass chains correctly. For example, a committed block that
+the update unit corrects from a jump to a call with the same target keeps
+its jump in the micro-buffer, because an entry is rewritten only on an
+override. Release 2.0 never overrides it, so each pass misses the push and
+the callee's return costs a backend redirect.
+
+The chain's stacks act on the call and return flags that L0 saw, and the
+check reads the exit that L1 read. The two differ only for an entry that is
+rewritten between a block's L0 and its L1, and such a block is not
+overridden for the flags that L0 saw. In a two-block loop whose first block
+was just overridden, the next pass of that block can still miss one push.
+Carrying the L0 flags to L4 would need new registers, which a metal-only
+change cannot add, so this stays a known limit of release 2.1.
+
 An FTB miss is no opinion. It never overrides a micro-buffer hit. A block that
 misses both the micro-buffer and the FTB is enqueued as the default block.
 
@@ -527,7 +549,9 @@ The following rules then apply to every block.
   page-crossing bit when the next address is the descriptor's target. The
   stored bit can only add a crossing, never remove one.
 * The block overrides when its next address or its length differs from what
-  the micro-buffer chain used.
+  the micro-buffer chain used. From release 2.1 it also overrides when the
+  return-stack action of its confirmed exit differs from that of the
+  micro-buffer exit that it read in L1 (see Override).
 
 
 Return stack

@@ -413,6 +413,34 @@ signoff-eco: $(ECO_LAYOUT_DIR)/$(ECO_STAGE).gds $(ECO_FROZEN) eco-views
 		EQ_NETLIST=$(ECO_LAYOUT_DIR)/$(ECO_STAGE).v EQ_NAME=final || status=1; \
 	echo "signoff-eco: own checks and sign-off ended with status $$status"; exit $$status
 
+# Scope of the functional ECO. A copy of the patched tree with the change's parameter turned off must be
+# proved equal to the frozen RTL, which shows that the patches change nothing else. With the change on,
+# the proof must fail at exactly the registers that the override reaches in one cycle.
+ECO_SCOPE_DIR := $(ECO_DIR)/scope
+ECO_SCOPE_FILE := rtl/ftb_check.sv
+ECO_SCOPE_PARAMETER := OVERRIDE_ON_STACK_ACTION
+ECO_SCOPE_RTL = $(addprefix $(ECO_SCOPE_DIR)/tree/,$(SYNTH_RTL))
+ECO_SCOPE_POINTS := u_check.l2_valid_q u_check.l3_valid_q u_check.l4_valid_q u_check.micro_write_valid \
+	u_check.micro_write_data[103:0] u_target.l1_valid u_target.restart_valid u_target.restore_valid \
+	u_target.restart_addr_q[46:0] u_target.restart_ptag[15:0] u_target.dp_flush u_target.dp_flush_tag[5:0] \
+	u_apb.u_core.u_lookup_counters.event_q[3]
+
+.PHONY: eco-scope-tree
+
+# Copy the patched sources and turn the change off in the copy
+eco-scope-tree: $(ECO_TREE)/.patched
+	@echo "eco-scope: files of rtl/ that the patches change: $$(diff -rq rtl $(ECO_TREE)/rtl | wc -l)"
+	rm -rf $(ECO_SCOPE_DIR)/tree
+	mkdir -p $(ECO_SCOPE_DIR)/tree
+	cd $(ECO_TREE) && cp --parents $(SYNTH_RTL) $(abspath $(ECO_SCOPE_DIR))/tree/
+	sed -i "s/parameter bit $(ECO_SCOPE_PARAMETER) = 1'b1/parameter bit $(ECO_SCOPE_PARAMETER) = 1'b0/" \
+		$(ECO_SCOPE_DIR)/tree/$(ECO_SCOPE_FILE)
+	@changed=$$(diff $(ECO_TREE)/$(ECO_SCOPE_FILE) $(ECO_SCOPE_DIR)/tree/$(ECO_SCOPE_FILE) | grep -c '^>'); \
+	if [ $$changed -ne 1 ]; then echo "eco-scope: FAIL $(ECO_SCOPE_PARAMETER) was not turned off in one line of $(ECO_SCOPE_FILE)"; exit 1; fi; \
+	echo "eco-scope: $(ECO_SCOPE_PARAMETER) turned off in the copy"
+
+include tools/eco_scope.mk
+
 # Releases, each rebuilt from its own commit in a work tree under build/releases with that commit's
 # own sign-off target; sign-off's record check there holds the run to the release's recorded figures
 RELEASE_DIR := build/releases

@@ -413,6 +413,42 @@ signoff-eco: $(ECO_LAYOUT_DIR)/$(ECO_STAGE).gds $(ECO_FROZEN) eco-views
 		EQ_NETLIST=$(ECO_LAYOUT_DIR)/$(ECO_STAGE).v EQ_NAME=final || status=1; \
 	echo "signoff-eco: own checks and sign-off ended with status $$status"; exit $$status
 
+# Metal-only ECO: a list of edits rewires spare cells on the final routed database, and only the nets
+# whose pins change are routed again, on the fewest layers that route clean. Cells, fill and every other
+# wire stay as they are. ECO_METAL_EDITS names the list.
+ECO_METAL_NAME ?= eco2
+ECO_METAL_DIR ?= build/$(ECO_METAL_NAME)/layout
+ECO_METAL_STAGE := 8_$(ECO_METAL_NAME)
+ECO_METAL_PREFIX ?= $(ECO_METAL_NAME)_
+ECO_METAL_EDITS ?= eco/$(ECO_METAL_NAME)_edits.tsv
+ECO_METAL_START := $(LAYOUT_DIR)/$(FINAL_STAGE)
+ECO_METAL_LAYERS ?=
+ECO_METAL_FILES := $(addprefix $(ECO_METAL_DIR)/$(ECO_METAL_STAGE).,odb def v sdc) \
+	$(ECO_METAL_DIR)/reports/$(ECO_METAL_STAGE)_summary.rpt
+ECO_METAL_MASKS := $(ECO_METAL_DIR)/reports/$(ECO_METAL_STAGE)_masks.rpt
+
+.PHONY: eco-metal eco-metal-timing eco-metal-masks
+
+ifeq ($(ECO_SUBMAKE),)
+include tools/eco_metal.mk
+
+# Stream the stage's layout as the final stage is streamed
+$(ECO_METAL_DIR)/$(ECO_METAL_STAGE).gds: $(call content,scripts/merge_gds.py) $(ECO_METAL_DIR)/$(ECO_METAL_STAGE).def
+	@mkdir -p $(ECO_METAL_DIR)/logs
+	set -o pipefail; $(PYTHON) scripts/merge_gds.py $(ECO_METAL_DIR)/$(ECO_METAL_STAGE).def $@ --top $(TOP) \
+		--tech $(KIT_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
+		--black-boxes '$(GDS_BLACK_BOXES)' 2>&1 | tee $(ECO_METAL_DIR)/logs/$(ECO_METAL_STAGE)_gds.log
+
+# List the mask layers that differ from the start's, by a geometric comparison layer by layer
+$(ECO_METAL_MASKS): $(call content,scripts/mask_changes.py) $(ECO_METAL_START).gds $(ECO_METAL_DIR)/$(ECO_METAL_STAGE).gds
+	$(PYTHON) scripts/mask_changes.py $(ECO_METAL_START).gds $(ECO_METAL_DIR)/$(ECO_METAL_STAGE).gds \
+		--layer-names $(KIT_DIR)/KLayout/asap7.lyp $(KIT_DIR)/KLayout/asap7.lyt --out $@
+
+eco-metal: $(ECO_METAL_DIR)/$(ECO_METAL_STAGE).gds $(ECO_METAL_FILES) eco-metal-timing eco-metal-masks
+eco-metal-timing: $(ECO_METAL_TIMING_REPORT)
+eco-metal-masks: $(ECO_METAL_MASKS)
+endif
+
 # Releases, each rebuilt from its own commit in a work tree under build/releases with that commit's
 # own sign-off target; sign-off's record check there holds the run to the release's recorded figures
 RELEASE_DIR := build/releases

@@ -81,11 +81,16 @@ ci-equiv:
 
 # An ECO: sign-off's lock, design and bench on the patched copy, the ECO stage on the frozen final
 # database through detailed routing with the same gate, and equivalence with the patched RTL
+# A metal-only ECO runs its stage, whose timing fails on a changed net with negative slack, and its mask list
 ci-eco: eco-synth
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/ci/eco_function -j $(SIGNOFF_CORES)
+ifeq ($(ECO_KIND),metal)
+	$(MAKE) eco-metal
+else
 	$(MAKE) eco-gate
 	$(PYTHON) scripts/check_flow.py --report $(ECO_LAYOUT_DIR)/reports/$(ECO_STAGE)_gate.rpt \
 		--log $(ECO_LAYOUT_DIR)/logs/$(ECO_STAGE)_gate.log
+endif
 	$(MAKE) equiv ECO_SUBMAKE=1 SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_RTL)" \
 		EQ_NETLIST=$(ECO_LAYOUT_DIR)/$(ECO_STAGE).v EQ_NAME=eco
 
@@ -95,8 +100,16 @@ ci-checks:
 	$(MAKE) check-cells CHECK_NETLIST=$(LAYOUT_DIR)/5_route.v
 
 # Full sign-off from a clean checkout, then the project's own checks; every step runs,
-# and the target fails if any of them failed
-signoff: $(LAYOUT_DIR)/$(FINAL_STAGE).gds layout-views
+# and the target fails if any of them failed. While the main line carries ECO patches, make signoff
+# builds the frozen release to GDS, applies the ECO and signs off the ECO's release.
+ifeq ($(ECO_PATCHES),)
+signoff: signoff-base
+else
+signoff: signoff-eco
+endif
+
+.PHONY: signoff-base
+signoff-base: $(LAYOUT_DIR)/$(FINAL_STAGE).gds layout-views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) sim-apb || status=1; \
@@ -108,7 +121,6 @@ signoff: $(LAYOUT_DIR)/$(FINAL_STAGE).gds layout-views
 	$(MAKE) check-pins || status=1; \
 	$(MAKE) check-cycles || status=1; \
 	$(MAKE) equiv EQ_NETLIST=$(LAYOUT_DIR)/$(FINAL_STAGE).v EQ_NAME=final || status=1; \
-	$(if $(ECO_PATCHES),$(MAKE) signoff-eco || status=1;) \
 	echo "signoff: own checks and sign-off ended with status $$status"; exit $$status
 
 # Parasitics of a routed stage as sign-off extracts them, for the stages after routing and the views
@@ -165,9 +177,10 @@ ifeq ($(ECO_SUBMAKE),)
 $(LAYOUT_DIR)/scan_chains.json: $(LAYOUT_DIR)/3_scan_stitch.odb ;
 endif
 
-# List the spare cells of the final layout with their places
+# List the spare cells of the final layout with their places, and after a metal-only ECO those it used
+SPARE_START ?=
 $(LAYOUT_DIR)/spare_cells.tsv: $(call content,scripts/spare_list.py) $(FINAL_DB)
-	$(PYTHON) scripts/spare_list.py --def $(LAYOUT_DIR)/$(FINAL_STAGE).def --out $@
+	$(PYTHON) scripts/spare_list.py --def $(LAYOUT_DIR)/$(FINAL_STAGE).def $(if $(SPARE_START),--start $(SPARE_START)) --out $@
 
 # Gather the views into one folder with a manifest of sizes, checksums and the commit
 HANDOFF_FILES = $(LAYOUT_DIR)/$(FINAL_STAGE).gds $(LAYOUT_DIR)/$(FINAL_STAGE).v $(LAYOUT_VIEWS)/$(TOP).lef \
@@ -179,7 +192,8 @@ ifeq ($(ECO_PATCHES),)
 handoff: handoff-stage
 else
 handoff:
-	$(MAKE) --no-print-directory handoff-stage ECO_SUBMAKE=1 LAYOUT_DIR=$(ECO_LAYOUT_DIR) FINAL_STAGE=$(ECO_STAGE)
+	$(MAKE) --no-print-directory handoff-stage ECO_SUBMAKE=1 LAYOUT_DIR=$(ECO_LAYOUT_DIR) FINAL_STAGE=$(ECO_STAGE) \
+		$(if $(filter metal,$(ECO_KIND)),SPARE_START=$(LAYOUT_DIR)/$(FINAL_STAGE).def)
 endif
 
 handoff-stage: $(HANDOFF_FILES) FORCE
@@ -300,9 +314,12 @@ interface-slack: $(INTERFACE_FIGURES)
 	INTERFACE_STEP=table INTERFACE_DIR=$(abspath $(INTERFACE_DIR)) tclsh flow/interface_slack.tcl
 
 # Functional ECO: the frozen tree with the patches in eco/ applied to a copy under build/, synthesized
-# and sign-off checked on its own, and built as an ECO stage on the frozen final routed database. The
-# main line holds no patches now; release 1.1 (ECO 1 on release 1.0) keeps its own at its commit.
-ECO_NAME ?= eco1
+# and sign-off checked on its own, and built as an ECO stage on the frozen final routed database. ECO 2
+# (release 2.1) is a metal-only change on release 2.0's spare cells, made from a list of edits
+# (ECO_KIND metal). Release 1.1 (ECO 1 on release 1.0) copied new cones into the layout (ECO_KIND
+# function) and keeps its own patches at its commit.
+ECO_NAME := eco2
+ECO_KIND := metal
 ECO_DIR := build/$(ECO_NAME)
 ECO_TREE := $(ECO_DIR)/tree
 ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py tests/*.sv tests/cases/*))
@@ -361,7 +378,7 @@ ECO_LIBERTY = $(foreach flavour,RVT LVT SLVT,$(foreach family,AO INVBUF OA SEQ S
 .PHONY: eco-edits eco-layout eco-views signoff-eco
 
 # The sub-makes that take the ECO's layout folder as the final one leave out the rules that build it
-ifeq ($(ECO_SUBMAKE),)
+ifeq ($(ECO_SUBMAKE)$(ECO_KIND),function)
 # Compare every endpoint's cone between the two synthesized netlists and write the edits
 $(ECO_CONES_TCL) $(ECO_CONES_REPORT) &: $(call content,scripts/eco_cones.py $(SYNTH_NETLIST) $(ECO_SYNTH_DIR)/$(TOP).v \
 		$(LAYOUT_DIR)/$(FINAL_STAGE).v)
@@ -396,7 +413,8 @@ eco-views: $(ECO_DB)
 
 # Sign off the ECO from a clean checkout: the frozen database, the ECO stage, the ECO's sign-off run
 # and the own checks on the ECO's database; every step runs, and the target fails if any failed
-signoff-eco: $(ECO_LAYOUT_DIR)/$(ECO_STAGE).gds $(ECO_FROZEN) eco-views
+ECO_STAGE_DONE = $(if $(filter metal,$(ECO_KIND)),eco-metal,$(ECO_LAYOUT_DIR)/$(ECO_STAGE).gds $(ECO_FROZEN))
+signoff-eco: $(ECO_STAGE_DONE) eco-views
 	status=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) sim-apb SIM_APB_ROOT=$(ECO_TREE) SIM_APB_DIR=$(ECO_DIR)/tb_apb || status=1; \
@@ -407,10 +425,15 @@ signoff-eco: $(ECO_LAYOUT_DIR)/$(ECO_STAGE).gds $(ECO_FROZEN) eco-views
 	$(MAKE) check-cells CHECK_NETLIST=$(ECO_LAYOUT_DIR)/$(ECO_STAGE).v || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO_LAYOUT_DIR)/$(ECO_STAGE).def --layout-dir $(LAYOUT_DIR) \
 		--chains $(ECO_LAYOUT_DIR)/scan_chains.json || status=1; \
+	$(if $(filter metal,$(ECO_KIND)),$(PYTHON) scripts/spare_list.py --def $(ECO_LAYOUT_DIR)/$(ECO_STAGE).def \
+		--start $(LAYOUT_DIR)/$(FINAL_STAGE).def --out $(ECO_LAYOUT_DIR)/spare_cells.tsv || status=1;) \
 	$(MAKE) check-abstract CHECK_LEF=$(ECO_LAYOUT_DIR)/views/$(TOP).lef \
 		CHECK_ABSTRACT_DEF=$(ECO_LAYOUT_DIR)/$(ECO_STAGE).def || status=1; \
+	$(if $(filter metal,$(ECO_KIND)),$(MAKE) check-pins CHECK_LEF=$(ECO_LAYOUT_DIR)/views/$(TOP).lef || status=1;) \
+	$(if $(filter metal,$(ECO_KIND)),$(MAKE) eco-scope || status=1;) \
 	$(MAKE) equiv ECO_SUBMAKE=1 SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_RTL)" \
 		EQ_NETLIST=$(ECO_LAYOUT_DIR)/$(ECO_STAGE).v EQ_NAME=final || status=1; \
+	$(if $(filter metal,$(ECO_KIND)),$(MAKE) eco-metal-masks || status=1;) \
 	echo "signoff-eco: own checks and sign-off ended with status $$status"; exit $$status
 
 # Scope of the functional ECO. A copy of the patched tree with the change's parameter turned off must be
@@ -444,7 +467,7 @@ include tools/eco_scope.mk
 # Metal-only ECO: a list of edits rewires spare cells on the final routed database, and only the nets
 # whose pins change are routed again, on the fewest layers that route clean. Cells, fill and every other
 # wire stay as they are. ECO_METAL_EDITS names the list.
-ECO_METAL_NAME ?= eco2
+ECO_METAL_NAME ?= $(ECO_NAME)
 ECO_METAL_DIR ?= build/$(ECO_METAL_NAME)/layout
 ECO_METAL_STAGE := 8_$(ECO_METAL_NAME)
 ECO_METAL_PREFIX ?= $(ECO_METAL_NAME)_
@@ -460,6 +483,11 @@ ECO_METAL_MASKS := $(ECO_METAL_DIR)/reports/$(ECO_METAL_STAGE)_masks.rpt
 ifeq ($(ECO_SUBMAKE),)
 include tools/eco_metal.mk
 
+# The metal-only change leaves the scan chains as they are
+$(ECO_METAL_DIR)/scan_chains.json: $(LAYOUT_DIR)/scan_chains.json
+	@mkdir -p $(@D)
+	cp $< $@
+
 # Stream the stage's layout as the final stage is streamed
 $(ECO_METAL_DIR)/$(ECO_METAL_STAGE).gds: $(call content,scripts/merge_gds.py) $(ECO_METAL_DIR)/$(ECO_METAL_STAGE).def
 	@mkdir -p $(ECO_METAL_DIR)/logs
@@ -472,7 +500,8 @@ $(ECO_METAL_MASKS): $(call content,scripts/mask_changes.py) $(ECO_METAL_START).g
 	$(PYTHON) scripts/mask_changes.py $(ECO_METAL_START).gds $(ECO_METAL_DIR)/$(ECO_METAL_STAGE).gds \
 		--layer-names $(KIT_DIR)/KLayout/asap7.lyp $(KIT_DIR)/KLayout/asap7.lyt --out $@
 
-eco-metal: $(ECO_METAL_DIR)/$(ECO_METAL_STAGE).gds $(ECO_METAL_FILES) eco-metal-timing eco-metal-masks
+eco-metal: $(ECO_METAL_DIR)/$(ECO_METAL_STAGE).gds $(ECO_METAL_FILES) $(ECO_METAL_DIR)/scan_chains.json \
+	eco-metal-timing eco-metal-masks
 eco-metal-timing: $(ECO_METAL_TIMING_REPORT)
 eco-metal-masks: $(ECO_METAL_MASKS)
 endif
@@ -540,6 +569,23 @@ check-floorplan-cases: $(LAYOUT_DIR)/3_repair.odb
 			echo "check-floorplan-cases: $$edit changed nothing"; exit 1; \
 		fi; \
 		$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CASES_DIR)/$$case.def --layout-dir $(LAYOUT_DIR); \
+		test $$? -eq 1 || exit 1; \
+	done
+
+# Show that the spare list fails on a spare flop taken into use
+SPARES_CASES_DIR = $(CHECKS_DIR)/spares_cases
+.PHONY: check-spares-cases
+check-spares-cases: $(FINAL_DB)
+	@mkdir -p $(SPARES_CASES_DIR)
+	for edit in tests/cases/bad_spares_*.awk; do \
+		case=$$(basename $$edit .awk); \
+		echo "check-spares-cases: $$case must fail"; \
+		awk -f $$edit $(LAYOUT_DIR)/$(FINAL_STAGE).def > $(SPARES_CASES_DIR)/$$case.def || exit 2; \
+		if cmp -s $(LAYOUT_DIR)/$(FINAL_STAGE).def $(SPARES_CASES_DIR)/$$case.def; then \
+			echo "check-spares-cases: $$edit changed nothing"; exit 1; \
+		fi; \
+		$(PYTHON) scripts/spare_list.py --def $(SPARES_CASES_DIR)/$$case.def --start $(LAYOUT_DIR)/$(FINAL_STAGE).def \
+			--out $(SPARES_CASES_DIR)/$$case.tsv; \
 		test $$? -eq 1 || exit 1; \
 	done
 

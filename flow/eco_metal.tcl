@@ -45,6 +45,33 @@ proc tie_low_net {net} {
     return 0
 }
 
+# Tell whether a spare input is free: on a tie net, or on the output of an unused spare such as the
+# mux's select inverter, whose every input is tied
+proc free_spare_net {net} {
+    if {[tie_low_net $net]} {
+        return 1
+    }
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        if {![string match ${::spare_prefix}* [$driver getName]]} {
+            return 0
+        }
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && ![tie_low_net [$input getNet]]} {
+                return 0
+            }
+        }
+        return 1
+    }
+    return 0
+}
+
 # List a net's pins as sorted instance/pin and port names
 proc net_pins {net} {
     if {$net eq "NULL"} {
@@ -316,7 +343,7 @@ switch $::env(LAYOUT_STEP) {
                     lappend faults "$where: $pin_name is no input"
                     continue
                 }
-                if {$kind ne "cut" && ![tie_low_net $old_net]} {
+                if {$kind ne "cut" && ![free_spare_net $old_net]} {
                     set on [expr {$old_net eq "NULL" ? "no net" : [plain [$old_net getName]]}]
                     lappend faults "$where: the input is not free, it is on $on"
                     continue
@@ -837,7 +864,9 @@ switch $::env(LAYOUT_STEP) {
         set layers_used {}
         foreach record $routed {
             foreach layer [split [lindex $record 2] ,] {
-                dict set layers_used $layer 1
+                if {$layer ne "-"} {
+                    dict set layers_used $layer 1
+                }
             }
         }
         set handle [open $route_file r]

@@ -127,6 +127,16 @@ timing-classes:
 	set -o pipefail; CLASS_RUN=$(abspath $(CLASS_RUN)) CLASS_OUT=$(abspath $(CLASS_OUT)) \
 		$(OPENROAD) -no_splash -no_init -threads 1 -exit flow/endpoint_classes.tcl 2>&1 | tee $(basename $(CLASS_OUT)).log
 
+# Timing of the override and of a trial join of a new term on spare gates, before a metal-only change of
+# the override condition, on the database, parasitics and libraries of a sign-off run
+TRIAL_RUN ?= build/signoff/$(LEVEL)
+TRIAL_OUT ?= build/override_trial
+.PHONY: override-trial
+override-trial:
+	@mkdir -p $(TRIAL_OUT)
+	set -o pipefail; TRIAL_RUN=$(abspath $(TRIAL_RUN)) TRIAL_OUT=$(abspath $(TRIAL_OUT)) \
+		$(OPENROAD) -no_splash -no_init -threads 2 -exit flow/override_trial.tcl 2>&1 | tee $(TRIAL_OUT)/override_trial.log
+
 # Hand-off views from the final stage
 FINAL_DB = $(LAYOUT_DIR)/$(FINAL_STAGE).odb
 LAYOUT_VIEWS = $(LAYOUT_DIR)/views

@@ -207,8 +207,8 @@ foreach gate $final_gates {
 # Follow each final gate's output through buffers and inverters to its loads
 # Polarity counts the inverters from the final gate's output. A net whose endpoints include one under the
 # critical limit and one over the relaxed limit is marked mixed.
-set critical_slack 50.0
-set relaxed_slack 150.0
+set critical_slack 40.0
+set relaxed_slack 100.0
 section "override nets, their buffer tree and loads" {net driver polarity loads load_cells endpoints worst_endpoint_slack_ps best_endpoint_slack_ps mixed}
 foreach gate $final_gates {
     set queue [list [list [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]] same]]
@@ -269,6 +269,9 @@ proc copies_of {pin polarity} {
 foreach {point register} {final_push u_target.override_push_q final_pop u_target.override_pop_q} {
     set data_pin [get_pins -of_objects [get_cells $register*] -filter "name == D"]
     set action_net($point) [get_nets -of_objects $data_pin]
+    foreach pin [get_pins -of_objects [get_cells -of_objects [driver_pin $action_net($point)]] -filter "direction == input"] {
+        point_row "$point (driver input)" $pin -
+    }
     point_row "$point (net driver)" [driver_pin $action_net($point)] true
     point_row "$point (register D)" $data_pin true
 }
@@ -504,7 +507,6 @@ foreach net $touched {
     $db_net rename trial_[$db_net getName]
     dict set signoff_slack [get_full_name $net] $slack
 }
-set tap_names [lmap net [dict values $taps] {get_full_name $net}]
 
 # Measure the touched nets and the endpoints before the edit
 proc endpoint_worst {} {
@@ -592,8 +594,9 @@ set signals [dict create]
 dict for {symbol net} $taps {
     dict set signals $symbol [sta::sta_to_db_net $net]
 }
+set trial_groups [dict create near $near_group second $second_group]
 proc spare_pin {group cell pin} {
-    set inst [$::block findInst $::spare_prefix[set ::${group}_group]_$cell]
+    set inst [$::block findInst $::spare_prefix[dict get $::trial_groups $group]_$cell]
     return [$inst findITerm $pin]
 }
 proc wire_spares {edits} {
@@ -609,12 +612,28 @@ proc wire_spares {edits} {
 wire_spares $term_edits
 set term_pins [get_pins [list ${spare_prefix}${near_group}_aoi22_1/Y ${spare_prefix}${near_group}_oai22_1/Y]]
 
-# Join the term at each confirmed join point in turn, time it and take the join off again
+# Measure the taps with the term wired and not yet joined, so that only their added load counts
+# The term's outputs drive nothing yet, so the worst path through a tap is one of its own.
+puts "override_trial: timing the taps"
+time_on_estimates
 set paths_file $out_dir/override_trial_paths.rpt
 file delete $paths_file
+section "trial taps, with the term wired and not joined" {signal net driver pin_cap_added_fF wire_cap_added_fF slack_signoff_ps slack_estimate_before_ps slack_with_tap_ps nearest_groups_um}
+dict for {symbol net} $taps {
+    set name [get_full_name $net]
+    lassign [dict get $before_net $name] cap_before pin_cap_before slack_before
+    set pin_added [expr {([$net pin_capacitance $scene max] - $pin_cap_before) * 1e15}]
+    set wire_added [expr {([$net capacitance $scene max] - $cap_before) * 1e15 - $pin_added}]
+    lassign [cell_centre [get_cells -of_objects [driver_pin $net]]] x y
+    row $symbol $name [get_full_name [driver_pin $net]] [format %.2f $pin_added] [format %.2f $wire_added] \
+        [dict get $signoff_slack $name] $slack_before [worst_slack_of [driver_pin $net]] [nearest_text $x $y]
+    report_checks -path_delay max -through [driver_pin $net] -format full_clock_expanded -fields {slew cap fanout} \
+        -digits 1 >> $paths_file
+}
+
+# Join the term at each confirmed join point in turn, time it and take the join off again
 set join_rows {}
 set group_rows {}
-set tap_rows {}
 foreach join $joins {
     lassign $join pin mismatch
     set point_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
@@ -649,34 +668,16 @@ foreach join $joins {
     dict for {group slack} $after_worst {
         lappend group_rows [list $point_name $group [dict get $before_worst $group] $slack]
     }
-    foreach net $touched {
-        set name [get_full_name $net]
-        if {$name ni $tap_names && $name ne $point_name} {
-            continue
-        }
-        lassign [dict get $before_net $name] cap_before pin_cap_before slack_before
-        set pin_added [expr {([$net pin_capacitance $scene max] - $pin_cap_before) * 1e15}]
-        set wire_added [expr {([$net capacitance $scene max] - $cap_before) * 1e15 - $pin_added}]
-        lassign [cell_centre [get_cells -of_objects [driver_pin $net]]] x y
-        lappend tap_rows [list $point_name $name [get_full_name [driver_pin $net]] [format %.2f $pin_added] [format %.2f $wire_added] \
-            [dict get $signoff_slack $name] $slack_before [worst_slack_of [driver_pin $net]] [nearest_text $x $y]]
-    }
     report_checks -path_delay max -through $join_pin -format full_clock_expanded -fields {slew cap fanout} \
         -digits 1 >> $paths_file
-    if {$pin eq [lindex $joins 0 0]} {
-        foreach name $tap_names {
-            report_checks -path_delay max -through [driver_pin [get_nets $name]] -format full_clock_expanded \
-                -fields {slew cap fanout} -digits 1 >> $paths_file
-        }
-    }
 
     # Take the join off
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $point_net
     }
-    foreach {group cell pin symbol} [dict get $join_edits $mismatch] {
-        [spare_pin $group $cell $pin] disconnect
+    foreach {group cell spare symbol} [dict get $join_edits $mismatch] {
+        [spare_pin $group $cell $spare] disconnect
     }
     foreach symbol {joined join_inner} {
         if {[dict exists $signals $symbol]} {
@@ -693,10 +694,6 @@ foreach item $join_rows {
 }
 section "trial joins, override endpoints by group" {join_point group worst_slack_before_ps worst_slack_after_ps}
 foreach item $group_rows {
-    row {*}$item
-}
-section "trial joins, tapped and cut nets" {join_point net driver pin_cap_change_fF wire_cap_change_fF slack_signoff_ps slack_estimate_before_ps slack_after_ps nearest_groups_um}
-foreach item $tap_rows {
     row {*}$item
 }
 close $table

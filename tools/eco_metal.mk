@@ -12,7 +12,7 @@ ECO_METAL_ENV = LAYOUT_DIR=$(abspath $(ECO_METAL_DIR)) LAYOUT_THREADS=$(ECO_META
 	LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) LAYOUT_DONT_USE=$(abspath $(LAYOUT_DONT_USE)) \
 	LAYOUT_ECO_START=$(abspath $(ECO_METAL_START)).odb LAYOUT_ECO_EDITS=$(abspath $(ECO_METAL_EDITS)) \
 	LAYOUT_ECO_PREFIX=$(ECO_METAL_PREFIX) LAYOUT_ECO_STAGE=$(ECO_METAL_STAGE) LAYOUT_ECO_LAYERS='$(ECO_METAL_LAYERS)' \
-	LAYOUT_ECO_ROUTE_OPTIONS='$(ECO_METAL_ROUTE_OPTIONS)'
+	LAYOUT_ECO_ROUTE_OPTIONS='$(ECO_METAL_ROUTE_OPTIONS)' LAYOUT_ALLOWED_CELLS=$(abspath $(CELL_DIR)/allowed_cells.txt)
 ECO_METAL_SCRIPT = $(call content,flow/eco_metal.tcl flow/config.tcl flow/setup.tcl)
 
 # Run one step of the stage script; the log keeps what the tool printed
@@ -22,9 +22,9 @@ define eco_metal_step
 		| tee $(ECO_METAL_DIR)/logs/$(ECO_METAL_STAGE)_$(2).log
 endef
 
-# Make the edits and take the wires off the changed nets
+# Make the edits, place any added cells with the fill around them, and take the wires off the changed nets
 $(ECO_METAL_BASE)_edit.odb $(ECO_METAL_BASE)_edit.def $(ECO_METAL_BASE)_nets.tsv &: $(ECO_METAL_SCRIPT) \
-		$(call content,$(ECO_METAL_EDITS)) $(ECO_METAL_START).odb
+		$(call content,$(ECO_METAL_EDITS) $(CELL_DIR)/allowed_cells.txt) $(ECO_METAL_START).odb
 	$(call eco_metal_step,edit,edit)
 
 # Route the changed nets with every other net held

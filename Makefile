@@ -466,7 +466,8 @@ include tools/eco_scope.mk
 
 # Metal-only ECO: a list of edits rewires spare cells on the final routed database, and only the nets
 # whose pins change are routed again, on the fewest layers that route clean. Cells, fill and every other
-# wire stay as they are. ECO_METAL_EDITS names the list.
+# wire stay as they are. ECO_METAL_EDITS names the list. Its add lines make the change an all-layer one:
+# each new cell takes the place of the fill beside a named cell, and no other cell moves.
 ECO_METAL_NAME ?= $(ECO_NAME)
 ECO_METAL_DIR ?= build/$(ECO_METAL_NAME)/layout
 ECO_METAL_STAGE := 8_$(ECO_METAL_NAME)

@@ -1,4 +1,4 @@
-# Metal-only ECO on the routed layout
+# Metal-only and added-cell ECO on the routed layout
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -13,6 +13,7 @@ set net_list $layout_dir/${eco_stage}_nets.tsv
 set route_file $layout_dir/${eco_stage}_routes.txt
 set scratch_def $layout_dir/${eco_stage}_scratch.def
 set summary $report_dir/${eco_stage}_summary.rpt
+set cells_file $report_dir/${eco_stage}_cells.tsv
 
 # Find an instance or net by its database name, or by the name the netlist or DEF gives it
 proc find_named {kind name} {
@@ -25,6 +26,14 @@ proc find_named {kind name} {
         }
     }
     return NULL
+}
+
+# Give the distance in um between the centres of two instances, along x plus along y
+proc center_distance {first second} {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    return [expr {(abs(([$a xMin] + [$a xMax]) - ([$b xMin] + [$b xMax])) +
+                   abs(([$a yMin] + [$a yMax]) - ([$b yMin] + [$b yMax]))) / 2000.0}]
 }
 
 # Name an object without the escapes, for reports
@@ -192,7 +201,7 @@ proc def_sections {text} {
     return $sections
 }
 
-# Read the components of a DEF as their masters and places by name
+# Read the components of a DEF as their masters, places and entries by name
 proc def_components {text} {
     set start [string first "\nCOMPONENTS " $text]
     set end [string first "\nEND COMPONENTS" $text]
@@ -205,7 +214,7 @@ proc def_components {text} {
             unset x
         }
         set words [split $entry " "]
-        dict set components [lindex $words 0] [list [lindex $words 1] $place]
+        dict set components [lindex $words 0] [list [lindex $words 1] $place $entry]
     }
     return $components
 }
@@ -213,6 +222,12 @@ proc def_components {text} {
 switch $::env(LAYOUT_STEP) {
     edit {
         # Read the start and the edit list
+        # Each line holds four fields split by tabs. The wiring kinds take an instance, a pin and a net: tap
+        # puts a free input of a spare or added cell on a net of the design, join on a net that another edit
+        # names, tie on the net of a tie-low cell, drive puts an output on a new net, and cut moves an input
+        # of a cell of the design onto a new net. The kind add takes the new instance's name, a master of
+        # the cell list and the standing instance that it goes nearest to. Without add lines the change is
+        # metal-only, and every cell and fill cell must stay exactly as it was.
         set eco_edits $::env(LAYOUT_ECO_EDITS)
         puts "eco_metal: reading $eco_start"
         read_db $eco_start
@@ -237,7 +252,52 @@ switch $::env(LAYOUT_STEP) {
         if {$edits eq {} && $faults eq {}} {
             lappend faults "the list holds no edit"
         }
-        puts "eco_metal: [llength $edits] edits read from $eco_edits"
+        set additions [lsearch -all -inline -index 1 -exact $edits add]
+        set edits [lsearch -all -inline -index 1 -not -exact $edits add]
+        puts "eco_metal: [llength $edits] edits and [llength $additions] added cells read from $eco_edits"
+
+        # Check each added cell: a new name, a logic gate of the cell list and a placed neighbour
+        set db [ord::get_db]
+        set allowed [dict create]
+        if {$additions ne {}} {
+            set handle [open $::env(LAYOUT_ALLOWED_CELLS) r]
+            foreach name [split [string trim [read $handle]] \n] {
+                dict set allowed [string trim $name] 1
+            }
+            close $handle
+        }
+        set added [dict create]
+        foreach edit $additions {
+            lassign $edit line_number kind inst_name master_name near_name
+            set where "line $line_number (add $inst_name $master_name $near_name)"
+            set master [$db findMaster $master_name]
+            set near [find_named inst $near_name]
+            if {![string match ${eco_prefix}* $inst_name]} {
+                lappend faults "$where: an added cell is named ${eco_prefix}*, and $inst_name is not"
+            } elseif {[find_named inst $inst_name] ne "NULL" || [dict exists $added $inst_name]} {
+                lappend faults "$where: an instance $inst_name exists already"
+            } elseif {$master eq "NULL"} {
+                lappend faults "$where: no master $master_name"
+            } elseif {![dict exists $allowed $master_name]} {
+                lappend faults "$where: $master_name is not on the cell list"
+            } elseif {[regexp {^(DFF|DHL|DLL|SDF|ICG)} $master_name]} {
+                lappend faults "$where: add takes a logic gate, and $master_name is a register or clock gate, which needs a clock and scan"
+            } elseif {[$master getType] ne "CORE"} {
+                lappend faults "$where: add takes a logic gate, and $master_name is a [string tolower [$master getType]] cell"
+            } elseif {$near eq "NULL"} {
+                lappend faults "$where: no instance $near_name to place the cell near"
+            } elseif {![$near isPlaced] || [[$near getMaster] getType] eq "CORE_SPACER"} {
+                lappend faults "$where: $near_name is no placed cell of the design"
+            } else {
+                dict set added $inst_name [list $line_number $master $near]
+            }
+        }
+
+        # Make the added cells, unplaced, so that the wiring edits can name their pins
+        dict for {name record} $added {
+            odb::dbInst_create $block [lindex $record 1] $name
+            puts "eco_metal: new cell $name ([[lindex $record 1] getName])"
+        }
 
         # Note every net that an edit names, and the new nets that a drive names
         set named_nets [dict create]
@@ -278,18 +338,19 @@ switch $::env(LAYOUT_STEP) {
             dict set seen_pins $pin_key $line_number
             set master [$inst getMaster]
             set spare [string match ${spare_prefix}* [$inst getName]]
+            set new_cell [dict exists $added [$inst getName]]
             set flop [expr {[is_flop_master [$master getName]] || [string match SDF* [$master getName]]}]
             set old_net [$iterm getNet]
             set net [find_named net $net_name]
 
-            # Take spare cells for tap, drive, join and tie, and a cell of the design for cut
+            # Take spare or added cells for tap, drive, join and tie, and a cell of the design for cut
             if {$kind eq "cut"} {
-                if {$spare} {
-                    lappend faults "$where: cut takes an input of a cell of the design, not of a spare"
+                if {$spare || $new_cell} {
+                    lappend faults "$where: cut takes an input of a cell of the design, not of a spare or added cell"
                     continue
                 }
-            } elseif {!$spare} {
-                lappend faults "$where: $kind takes a spare cell, and [$inst getName] is none"
+            } elseif {!$spare && !$new_cell} {
+                lappend faults "$where: $kind takes a spare or added cell, and [$inst getName] is neither"
                 continue
             }
             if {$spare && $flop} {
@@ -316,7 +377,8 @@ switch $::env(LAYOUT_STEP) {
                     lappend faults "$where: $pin_name is no input"
                     continue
                 }
-                if {$kind ne "cut" && ![tie_low_net $old_net]} {
+                # An added cell's inputs start on no net, a spare's on a tie-low net
+                if {$kind ne "cut" && ![tie_low_net $old_net] && !($new_cell && $old_net eq "NULL")} {
                     set on [expr {$old_net eq "NULL" ? "no net" : [plain [$old_net getName]]}]
                     lappend faults "$where: the input is not free, it is on $on"
                     continue
@@ -352,6 +414,15 @@ switch $::env(LAYOUT_STEP) {
                     if {![tie_low_net $net]} {
                         lappend faults "$where: $net_name is not the net of a tie-low cell"
                         continue
+                    }
+                    # Keep an added cell's tie within the reach of a spare group from where it goes
+                    if {$new_cell} {
+                        set tie_cell [[$net getFirstOutput] getInst]
+                        set gap [center_distance $tie_cell [lindex [dict get $added [$inst getName]] 2]]
+                        if {$gap > $spare_reach} {
+                            lappend faults "$where: the tie cell [plain [$tie_cell getName]] lies [format %.1f $gap] um from the added cell's neighbour, beyond the $spare_reach um reach"
+                            continue
+                        }
                     }
                 }
                 drive - cut {
@@ -449,6 +520,21 @@ switch $::env(LAYOUT_STEP) {
                 lappend notes "net [plain $name] now drives nothing"
             }
         }
+
+        # Check that every added cell has each input on a net and drives one
+        dict for {name record} $added {
+            foreach iterm [[$block findInst $name] getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] ne "NULL"} {
+                    continue
+                }
+                set pin [[$iterm getMTerm] getName]
+                if {[$iterm isOutputSignal]} {
+                    lappend faults "added cell [plain $name] drives nothing from $pin"
+                } else {
+                    lappend faults "added cell [plain $name] has its input $pin on no net"
+                }
+            }
+        }
         if {$faults ne {}} {
             foreach fault $faults {
                 puts "eco_metal: fault: $fault"
@@ -483,6 +569,155 @@ switch $::env(LAYOUT_STEP) {
         }
         foreach note $notes {
             puts "eco_metal: note: $note"
+        }
+
+        # Place the added cells in the fill, leaving every standing cell where it is
+        set placed {}
+        set fill_removed {}
+        set fill_added {}
+        if {[dict size $added] > 0} {
+            # Note every standing cell's master, place and status, and the fill runs of each row
+            # A run is a stretch of abutting fill cells, where a new cell can go without moving any other.
+            set standing [dict create]
+            set fill_masters [dict create]
+            set row_fill [dict create]
+            foreach inst [$block getInsts] {
+                set name [$inst getName]
+                if {[dict exists $added $name]} {
+                    continue
+                }
+                dict set standing $name [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+                if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+                    dict set fill_masters [[$inst getMaster] getName] 1
+                    set box [$inst getBBox]
+                    dict lappend row_fill [$box yMin] [list [$box xMin] [$box xMax] $inst]
+                }
+            }
+            set runs {}
+            dict for {y cells} $row_fill {
+                set run {}
+                foreach cell [lsort -integer -index 0 $cells] {
+                    lassign $cell x0 x1 inst
+                    if {$run ne {} && [lindex $run 1] == $x0} {
+                        lset run 1 $x1
+                        lset run 3 end+1 $inst
+                    } else {
+                        if {$run ne {}} {
+                            lappend runs $run
+                        }
+                        set run [list $x0 $x1 $y [list $inst]]
+                    }
+                }
+                lappend runs $run
+            }
+
+            # Place each added cell on the fill run nearest to its neighbour, and take out the fill under it
+            # Wires of standing nets may pass over the spot, so a short with a new pin is left to the
+            # routers' checks of the later steps.
+            set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+            dict for {name record} $added {
+                lassign $record line_number master near
+                set inst [$block findInst $name]
+                set width [$master getWidth]
+                set box [$near getBBox]
+                set near_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+                set near_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+                set best {}
+                set best_gap Inf
+                set index 0
+                foreach run $runs {
+                    lassign $run x0 x1 y
+                    if {$x1 - $x0 >= $width} {
+                        set x [expr {$x0 + round(($near_x - $width / 2.0 - $x0) / $site_width) * $site_width}]
+                        set x [expr {min(max($x, $x0), $x1 - $width)}]
+                        set gap [expr {abs($x + $width / 2.0 - $near_x) + abs($y + [$master getHeight] / 2.0 - $near_y)}]
+                        if {$gap < $best_gap} {
+                            set best_gap $gap
+                            set best [list $index $x]
+                        }
+                    }
+                    incr index
+                }
+                if {$best eq {}} {
+                    error "eco_metal: no run of fill is wide enough for $name"
+                }
+                lassign $best index x
+                lassign [lindex $runs $index] x0 x1 y fills
+                set orient [[lindex $fills 0] getOrient]
+                set kept_left {}
+                set kept_right {}
+                foreach fill $fills {
+                    set fill_box [$fill getBBox]
+                    if {[$fill_box xMax] <= $x} {
+                        lappend kept_left $fill
+                    } elseif {[$fill_box xMin] >= $x + $width} {
+                        lappend kept_right $fill
+                    } else {
+                        lappend fill_removed [list [$fill getName] [[$fill getMaster] getName] {*}[$fill getLocation] [$fill getOrient]]
+                        odb::dbInst_destroy $fill
+                    }
+                }
+                # Keep what is left of the run as fill that later cells may take
+                set runs [lreplace $runs $index $index]
+                foreach side [list $kept_left $kept_right] {
+                    if {$side ne {}} {
+                        lappend runs [list [[[lindex $side 0] getBBox] xMin] [[[lindex $side end] getBBox] xMax] $y $side]
+                    }
+                }
+                $inst setOrient $orient
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                puts [format "eco_metal: %s placed at (%.3f, %.3f) %s, %.1f um from %s" [plain $name] \
+                    [expr {$x / 1000.0}] [expr {$y / 1000.0}] $orient [center_distance $inst $near] [plain [$near getName]]]
+            }
+
+            # Legalize with every standing cell locked, then fill the sites left open under new names
+            set locked {}
+            foreach inst [$block getInsts] {
+                if {[dict exists $standing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+                    $inst setPlacementStatus LOCKED
+                    lappend locked $inst
+                }
+            }
+            detailed_placement
+            foreach inst $locked {
+                $inst setPlacementStatus PLACED
+            }
+            filler_placement -prefix ${eco_prefix}fill_ [dict keys $fill_masters]
+            global_connect
+            check_placement
+
+            # Check that no standing cell moved, and list the added cells and fill
+            set disturbed {}
+            foreach inst [$block getInsts] {
+                set name [$inst getName]
+                if {[dict exists $standing $name]} {
+                    lassign [dict get $standing $name] master_name location orient
+                    if {[[$inst getMaster] getName] ne $master_name || [$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+                        lappend disturbed [plain $name]
+                    }
+                } elseif {[dict exists $added $name]} {
+                    lassign [dict get $added $name] line_number master near
+                    lappend placed [list $name [$master getName] {*}[$inst getLocation] [$inst getOrient] \
+                        [$near getName] [format %.1f [center_distance $inst $near]]]
+                    foreach iterm [$inst getITerms] {
+                        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                            lappend faults "added cell [plain $name] has its supply pin [[$iterm getMTerm] getName] on no net"
+                        }
+                    }
+                } else {
+                    lappend fill_added [list $name [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+                }
+            }
+            set removed_names [lmap fill $fill_removed {lindex $fill 0}]
+            set missing [lmap name [dict keys $standing] {
+                expr {[$block findInst $name] eq "NULL" && $name ni $removed_names ? [plain $name] : [continue]}
+            }]
+            if {$disturbed ne {} || $missing ne {} || $faults ne {}} {
+                error "eco_metal: placement moved [llength $disturbed] standing cells ([lrange $disturbed 0 4]),\
+                    lost [llength $missing] ([lrange $missing 0 4]); [join $faults {; }]"
+            }
+            puts "eco_metal: [llength $placed] cells added, [llength $fill_removed] fill cells removed and [llength $fill_added] added"
         }
 
         # Take the wires off every net whose pins changed
@@ -527,7 +762,18 @@ switch $::env(LAYOUT_STEP) {
             puts $handle "# note: $note"
         }
         close $handle
-        puts "eco_metal: edits written to $edit_odb, $net_list and $report_dir/${eco_stage}_edits.tsv"
+        set handle [open $cells_file w]
+        puts $handle "# cells that the edit step added and the fill cells that it removed and added, place in um"
+        puts $handle "# kind\tinstance\tmaster\tx\ty\torient\tnear\tdistance_um"
+        foreach {kind records} [list added $placed fill_removed $fill_removed fill_added $fill_added] {
+            foreach record $records {
+                lassign $record name master_name x y orient near gap
+                puts $handle [join [list $kind [plain $name] $master_name [format %.3f [expr {$x / 1000.0}]] \
+                    [format %.3f [expr {$y / 1000.0}]] $orient {*}[expr {$kind eq "added" ? [list [plain $near] $gap] : {}}]] \t]
+            }
+        }
+        close $handle
+        puts "eco_metal: edits written to $edit_odb, $net_list, $report_dir/${eco_stage}_edits.tsv and $cells_file"
     }
     route {
         # Read the edited layout from its DEF into a scratch session
@@ -772,11 +1018,35 @@ switch $::env(LAYOUT_STEP) {
             }
         }
 
-        # Count the cells added, removed, resized and moved, fill included
+        # Read the cells that the edit step added and the fill that it changed
+        set planned [dict create added {} fill_removed {} fill_added {}]
+        foreach record [read_net_list $cells_file] {
+            dict lappend planned [lindex $record 0] [lindex $record 1]
+        }
+        set adding [expr {[dict get $planned added] ne {}}]
+
+        # Count the cells added, removed, resized, moved and otherwise altered, and apart from them the fill
+        # A fill cell whose entry changed counts as removed and added.
         set start_cells [def_components [dict get $start_sections COMPONENTS]]
         set final_cells [def_components [dict get $final_sections COMPONENTS]]
-        set cell_changes [dict create added {} removed {} resized {} moved {}]
+        set spacers [dict create]
+        foreach library [[ord::get_db] getLibs] {
+            foreach master [$library getMasters] {
+                if {[$master getType] eq "CORE_SPACER"} {
+                    dict set spacers [$master getName] 1
+                }
+            }
+        }
+        set cell_changes [dict create added {} removed {} resized {} moved {} altered {} fill_removed {} fill_added {}]
         dict for {name record} $final_cells {
+            set fill [dict exists $spacers [lindex $record 0]]
+            if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 2] eq [lindex $record 2]} {
+                continue
+            }
+            if {$fill} {
+                dict lappend cell_changes fill_added $name
+                continue
+            }
             if {![dict exists $start_cells $name]} {
                 dict lappend cell_changes added $name
                 continue
@@ -788,9 +1058,17 @@ switch $::env(LAYOUT_STEP) {
             if {[lindex $record 1] ne $place} {
                 dict lappend cell_changes moved $name
             }
+            if {[lindex $record 0] eq $master && [lindex $record 1] eq $place} {
+                dict lappend cell_changes altered $name
+            }
         }
         dict for {name record} $start_cells {
-            if {![dict exists $final_cells $name]} {
+            if {[dict exists $final_cells $name] && [lindex [dict get $final_cells $name] 2] eq [lindex $record 2]} {
+                continue
+            }
+            if {[dict exists $spacers [lindex $record 0]]} {
+                dict lappend cell_changes fill_removed $name
+            } elseif {![dict exists $final_cells $name]} {
                 dict lappend cell_changes removed $name
             }
         }
@@ -854,8 +1132,11 @@ switch $::env(LAYOUT_STEP) {
         puts $handle "nets_rerouted [llength $routed]"
         puts $handle "nets_rerouted_ceiling [expr {2 * [llength $edit_records]}]"
         puts $handle "layers_used [join [lsort -command [list layer_order $tech] [dict keys $layers_used]] ,]"
-        foreach kind {added removed resized moved} {
+        foreach kind {added removed resized moved altered} {
             puts $handle "cells_$kind [llength [dict get $cell_changes $kind]]"
+        }
+        foreach kind {fill_removed fill_added} {
+            puts $handle "$kind [llength [dict get $cell_changes $kind]]"
         }
         puts $handle "router_violations $markers"
         puts $handle "wiring_faults $wiring_faults"
@@ -878,23 +1159,48 @@ switch $::env(LAYOUT_STEP) {
         foreach record $edit_records {
             puts $handle "  [join $record {  }]"
         }
+        if {$adding} {
+            puts $handle ""
+            puts $handle "added cells (instance, master, x um, y um, orientation, neighbour, distance um)"
+            foreach record [lsearch -all -inline -index 0 -exact [read_net_list $cells_file] added] {
+                puts $handle "  [join [lrange $record 1 end] {  }]"
+            }
+        }
         foreach name [concat $altered $lost $extra $miscopied] {
             puts $handle "net_fault [plain $name]"
         }
-        foreach kind {added removed resized moved} {
+        foreach kind {added removed resized moved altered} {
             foreach name [dict get $cell_changes $kind] {
                 puts $handle "cell_$kind [plain $name]"
+            }
+        }
+        foreach kind {fill_removed fill_added} {
+            foreach name [dict get $cell_changes $kind] {
+                puts $handle "$kind [plain $name]"
             }
         }
         close $handle
         puts "eco_metal: summary in $summary"
 
         # Fail on anything that the ECO must leave as it was
+        # A metal-only change keeps COMPONENTS byte for byte. With added cells, exactly the cells and fill
+        # that the edit step listed may differ, and every other entry stays byte for byte.
         set failures {}
-        foreach kind {added removed resized moved} {
+        foreach kind {removed resized moved altered} {
             if {[dict get $cell_changes $kind] ne {}} {
                 lappend failures "[llength [dict get $cell_changes $kind]] cells $kind"
             }
+        }
+        foreach kind {added fill_removed fill_added} {
+            set found [lsort [lmap name [dict get $cell_changes $kind] {plain $name}]]
+            set expected [lsort [dict get $planned $kind]]
+            if {$found ne $expected} {
+                set label [dict get {added {cells added} fill_removed {fill cells removed} fill_added {fill cells added}} $kind]
+                lappend failures "[llength $found] $label where the edit step listed [llength $expected]"
+            }
+        }
+        if {$adding} {
+            set changed_sections [lsearch -all -inline -not -exact $changed_sections COMPONENTS]
         }
         if {$changed_sections ne {}} {
             lappend failures "DEF sections changed: [join $changed_sections {, }]"

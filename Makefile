@@ -424,7 +424,7 @@ eco-views: $(ECO_DB)
 # Sign off the ECO from a clean checkout: the frozen database, the ECO stage, the ECO's sign-off run
 # and the own checks on the ECO's database; every step runs, and the target fails if any failed
 ECO_STAGE_DONE = $(if $(filter metal,$(ECO_KIND)),eco-metal,$(ECO_LAYOUT_DIR)/$(ECO_STAGE).gds $(ECO_FROZEN))
-signoff-eco: $(ECO_STAGE_DONE) eco-views
+signoff-eco: eco-synth $(ECO_STAGE_DONE) eco-views
 	status=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) sim-apb SIM_APB_ROOT=$(ECO_TREE) SIM_APB_DIR=$(ECO_DIR)/tb_apb || status=1; \
@@ -511,8 +511,15 @@ $(ECO_METAL_MASKS): $(call content,scripts/mask_changes.py) $(ECO_METAL_START).g
 	$(PYTHON) scripts/mask_changes.py $(ECO_METAL_START).gds $(ECO_METAL_DIR)/$(ECO_METAL_STAGE).gds \
 		--layer-names $(KIT_DIR)/KLayout/asap7.lyp $(KIT_DIR)/KLayout/asap7.lyt --out $@
 
+# Write the ECO's frozen table and goals from the edit list and the cells that the stage placed;
+# signoff/ keeps a copy
+$(ECO_METAL_DIR)/frozen.toml: $(call content,scripts/eco_frozen_table.py $(ECO_METAL_EDITS)) $(ECO_METAL_FILES)
+	$(PYTHON) scripts/eco_frozen_table.py --edits $(ECO_METAL_EDITS) \
+		--cells $(ECO_METAL_DIR)/reports/$(ECO_METAL_STAGE)_cells.tsv --start $(LAYOUT_DIR)/$(FINAL_STAGE).def \
+		--prefix $(ECO_METAL_PREFIX) --out $@
+
 eco-metal: $(ECO_METAL_DIR)/$(ECO_METAL_STAGE).gds $(ECO_METAL_FILES) $(ECO_METAL_DIR)/scan_chains.json \
-	eco-metal-timing eco-metal-masks
+	$(ECO_METAL_DIR)/frozen.toml eco-metal-timing eco-metal-masks
 eco-metal-timing: $(ECO_METAL_TIMING_REPORT)
 eco-metal-masks: $(ECO_METAL_MASKS)
 endif

@@ -53,3 +53,21 @@ hallway_ftb_1200,setup_slack_ns,0.008152
 hallway_ftb_1200,synth_cells,49837
 hallway_ftb_1200,timed_endpoints,73486
 hallway_ftb_1200,wire_length_um,564036
+hallway_ftb_1200-eco2,bench_enqueue_per_kcycle,1000
+hallway_ftb_1200-eco2,bench_fetch_per_kcycle,1000
+hallway_ftb_1200-eco2,bench_prefetch_per_kcycle,1000
+hallway_ftb_1200-eco2,bench_workload_end_ns,11603
+hallway_ftb_1200-eco2,bench_workload_start_ns,2513
+hallway_ftb_1200-eco2,cell_area_um2,11229.9
+hallway_ftb_1200-eco2,core_area_um2,36105.7
+hallway_ftb_1200-eco2,die_area_um2,38251.7
+hallway_ftb_1200-eco2,excepted_endpoints,382
+hallway_ftb_1200-eco2,exceptions,22
+hallway_ftb_1200-eco2,hold_slack_ns,0.011409
+hallway_ftb_1200-eco2,max_delays_ns,10.833
+hallway_ftb_1200-eco2,period_ns,0.833
+hallway_ftb_1200-eco2,power_mw,152.544
+hallway_ftb_1200-eco2,setup_slack_ns,0.008152
+hallway_ftb_1200-eco2,synth_cells,49580
+hallway_ftb_1200-eco2,timed_endpoints,73486
+hallway_ftb_1200-eco2,wire_length_um,564152

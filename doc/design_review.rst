@@ -12,7 +12,8 @@ handling, its tests, its floorplan and its files. Rows E1 to E5 came from a
 reading of release 1.0's RTL against the plan and the interface, and are
 handled in release 1.1, the block's first ECO. Rows S1 to S6 came from a
 review of the plan of the 1.2 GHz speed grade (release 2.0) against its
-budgets and limits, each figure being release 1.1's recorded slack less 76 ps. Every fix below is
+budgets and limits, each figure being release 1.1's recorded slack less 76 ps. Rows M1 to M7 came
+from a review of the plan of ECO 2 (release 2.1), a change meant for 2.0's spare cells. Every fix below is
 part of the HALLWAY-FTB block specification or the HALLWAY-FTB interface
 specification.
 
@@ -436,3 +437,73 @@ inside that run. The other entries name a run record or a check.
      - floorplan and scan check on 2.0 in run 10; ``make
        check-floorplan-cases`` fails on a spare flop without the prefix and
        on a clocked one
+   * - M1
+     - Mapping the change from a cone comparison of the resynthesized
+       netlist: resynthesis restructures thousands of endpoints, and the
+       override reaches about 200 (the micro-buffer write, the restart
+       address and tag, ``dp_flush_tag``, the stage valids, the counter),
+       which cannot fit in spares.
+     - serious
+     - The change is a named list of edits on 2.0's final netlist, and the
+       edited netlist is proved equal to 2.1's RTL with the resynthesized
+       netlist as the proof's reference only.
+     - the edit list in run 13; ``make equiv`` on the edited netlist and
+       sign-off ``equiv`` and ``rtl`` in run 13s
+   * - M2
+     - A term built from ``ftb_hit``, the FTB exit type and the line cut
+       loads the heads of the worst paths (in ECO 1, 4 to 5 fF more on
+       ``ftb_hit`` cost 13 ps).
+     - serious
+     - The metal-only attempts took the final action from the D-pin nets
+       of ``override_push_q`` and ``override_pop_q`` and tapped the
+       micro-buffer exit once. The all-layer change takes it one gate
+       earlier, from the inputs of those nets' drivers, with new cells beside
+       them, and every tapped net is timed with its new load before sign-off.
+     - the table of tapped nets in run 13; sign-off setup in run 13s
+   * - M3
+     - The term needs 10 to 12 gates in two groups, 4 to 6 levels after the
+       final action, and arrives about when the compare does. No metal-only
+       lever exists if it is late.
+     - serious
+     - Measured before any edit: the compare's join points have at most
+       69 ps of slack and each spare join costs about 80 ps. Three metal-only
+       edits missed (-83.3, -189.3 and -170.4 ps), so the change was made
+       with nine new cells, and the metal-only miss is listed.
+     - run 12 (arrival and slack table); runs 12a to 12c; run 13
+   * - M4
+     - New cases and a 2.1 model on the main line would run on 2.0's RTL in
+       CI and fail every landing, and fail the lock.
+     - serious
+     - The main line's bench, cases and model stay 2.0's. The 2.1 RTL,
+       bench, model and cases are patches in ``eco/``, and each new case was
+       run once on 2.0's RTL and once on 2.1's.
+     - the five E2 cases in run 13 (fail on 2.0, pass on 2.1); CI and
+       sign-off ``lock`` on the landing
+   * - M5
+     - The chain's stacks act on the flags that L0 saw, the term reads the
+       exit that L1 read, so an entry rewritten between a block's L0 and
+       its L1 can still miss one push.
+     - minor
+     - The condition is stated on the exit that L1 read, and the row is a
+       known limit, since carrying the L0 flags needs new registers.
+     - none (stated in the specification and the interface, and listed in
+       the README)
+   * - M6
+     - The [frozen] table had no ``layers`` entry, so nothing held M8, M9
+       and their vias, and a byte comparison of two GDS streams calls every
+       layer changed.
+     - minor
+     - A ``layers`` entry for V7 to V9, M8 and M9, and the changed-mask list
+       from a geometric XOR layer by layer.
+     - sign-off ``frozen`` in run 13s; the mask list in the integration
+       notes
+   * - M7
+     - A ceiling of twice the ECO's own rerouted count is set from the
+       result that it judges, and limits how many nets move, not which.
+     - minor
+     - The ceiling is twice the edit list's wiring edits, written from the
+       list before routing. The stage routes only the changed nets and holds
+       every other net's wires, and fails if a rerouted net had less than
+       20 ps of setup slack before the edit.
+     - the ``frozen`` figures and the stage's list of rerouted nets in run
+       13

@@ -32,6 +32,130 @@ netlist with the RTL. What sign-off does not cover is listed under What was not
 checked.
 
 
+Changes from release 2.0
+========================
+
+Release 2.1 is release 2.0 with ECO 2. A block whose micro-buffer exit and
+confirmed exit differ only in their return-stack action now overrides, as the
+HALLWAY-FTB interface specification, section Release 2.1, states. You see one
+more ``dp_flush`` pulse and one more ``CNT_OVERRIDE`` count for each such
+block, and its corrected successor follows five cycles after it, as after any
+override. The returns that follow such a block no longer cost a backend
+redirect. Nothing changes at the pins: the abstract is release 2.0's (and so
+release 1.1's) byte for byte, the clock stays at 0.833 ns, and no port's
+timing moved by more than 0.1 ps (see Slack by interface in release 2.1).
+
+The change was planned for the spare cells and made with nine new cells
+instead, because no join through a spare gate met the clock (runs 12a to
+12c). Every standing cell of release 2.0 keeps its master, place and
+orientation. The new cells stand on sites that fill cells held, within
+1.2 um of the cells they read, near (188, 37) um: two AND3 (SLVT), three AND2,
+two NOR2 and one AO222. No spare cell is used, so all 20 groups stay free and
+no core point lies more than 32.7 um from one. The layout of release 2.1
+differs from release 2.0's on 24 of 42 GDS layers, from a geometric XOR of the
+two streams layer by layer (``make eco-metal-masks``, run 13s): the base
+layers of the new cells (GCut, Active, LIG, LISD, V0, SDT, SLVT and LVT, and
+the cells' pin text on the well and P_SUB pin layers), M1 to M7 and V1 to V6.
+M4 to M7 change because the stage routes each changed net afresh on M2 and M3,
+so the upper wires that some of them had are gone. The
+base layers change only under the new cells and the fill around them, and
+M8, M9 and the vias V7 to V9 do not change. Load the new netlist, timing
+views, parasitics and GDS.
+
+Slack by interface in release 2.1
+---------------------------------
+
+The worst port slack of each interface at 0.833 ns, timed by ``make
+interface-slack`` on run 13s's sign-off database, parasitics and libraries
+with the project's constraints, each mode and corner in a session of its own.
+It equals release 2.0's (run 10) in every entry but the hold of the ``dp_``
+inputs, which lost 0.1 ps. The new cells change internal paths only: the
+override's worst endpoint (``restart_ptag[5]``) went from +32.1 to +11.9 ps
+and the micro-buffer write data lost up to 23.7 ps, and the block's worst
+setup slack stays +8.2 ps at ``l2_ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Mode
+     - Setup at SS, input to register (ps)
+     - Setup at SS, register to output (ps)
+     - Hold at FF, input to register (ps)
+     - Hold at FF, register to output (ps)
+   * - ``dp_``
+     - func
+     - +69.7 (``dp_rsp_tag[4]``)
+     - +92.9 (``dp_req_addr[37]``)
+     - +25.9 (``dp_rsp_tag[5]``)
+     - +72.0 (``dp_req_tag[4]``)
+   * - ``dp_``
+     - shift
+     - +5636.6 (``dp_rsp_tag[4]``)
+     - +5659.9 (``dp_req_addr[37]``)
+     - +25.9 (``dp_rsp_tag[5]``)
+     - +72.0 (``dp_req_tag[4]``)
+   * - ``fetch_``
+     - func
+     - +31.7 (``fetch_ready``)
+     - +86.9 (``fetch_valid``)
+     - +31.4 (``fetch_ready``)
+     - +57.5 (``fetch_next_addr[42]``)
+   * - ``fetch_``
+     - shift
+     - +5558.7 (``fetch_ready``)
+     - +5613.9 (``fetch_valid``)
+     - +31.4 (``fetch_ready``)
+     - +57.5 (``fetch_next_addr[42]``)
+   * - ``be_``
+     - func
+     - +28.5 (``be_redirect_ftq_index[1]``)
+     - +56.5 (``be_commit_ready``)
+     - +18.3 (``be_commit_taken``)
+     - +108.1 (``be_commit_ready``)
+   * - ``be_``
+     - shift
+     - +5695.5 (``be_redirect_ftq_index[1]``)
+     - +5723.5 (``be_commit_ready``)
+     - +18.3 (``be_commit_taken``)
+     - +108.1 (``be_commit_ready``)
+   * - ``l2_``
+     - func
+     - +8.2 (``l2_ready``)
+     - +65.0 (``l2_valid``)
+     - +20.5 (``l2_ready``)
+     - +62.1 (``l2_line_addr[37]``)
+   * - ``l2_``
+     - shift
+     - +5625.1 (``l2_ready``)
+     - +5682.0 (``l2_valid``)
+     - +20.5 (``l2_ready``)
+     - +62.1 (``l2_line_addr[37]``)
+   * - ``apb_``
+     - func
+     - +5145.8 (``apb_penable``)
+     - +5407.1 (``apb_pready``)
+     - +12.0 (``apb_pwdata[24]``)
+     - +52.6 (``apb_prdata[23]``)
+   * - ``apb_``
+     - shift
+     - +5145.8 (``apb_penable``)
+     - +5407.1 (``apb_pready``)
+     - +12.0 (``apb_pwdata[24]``)
+     - +52.6 (``apb_prdata[23]``)
+   * - ``scan_``
+     - func
+     - +43.2 (``scan_in[12]``)
+     - +155.8 (``scan_out[7]``)
+     - +16.2 (``scan_in[15]``)
+     - +59.6 (``scan_out[15]``)
+   * - ``scan_``
+     - shift
+     - +5569.1 (``scan_in[15]``)
+     - +5528.2 (``scan_out[15]``)
+     - +16.2 (``scan_in[15]``)
+     - +59.6 (``scan_out[15]``)
+
 Changes from release 1.1
 ========================
 

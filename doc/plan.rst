@@ -1479,6 +1479,55 @@ tie cell drives still fails the check. The spare cells count in the
 utilization, and the hand-off lists them with their places.
 
 
+ECO 2 (release 2.1)
+===================
+
+Release 2.1 is release 2.0 with one change of function, the override on a
+return-stack action difference (see Override). It was planned as a
+metal-only change on 2.0's spare cells, for a block whose base layers are
+taped out, and made as an all-layer change with nine new cells, because no
+metal-only edit could meet the clock.
+
+The main line's RTL, bench, cases and model stay release 2.0's. The RTL
+change is one term of the override condition in ``ftb_check`` behind the
+parameter ``OVERRIDE_ON_STACK_ACTION``, and it and the bench's five new cases
+are patches in ``eco/`` that make applies to a copy. With the parameter off,
+the copy is proved equal to 2.0's RTL. The layout change is a named list of
+edits on 2.0's final routed netlist (``eco/eco2_edits.tsv``), applied by the
+ECO stage on 2.0's final database. The stage routes only the nets whose pins
+change and holds every other wire, and the edited netlist is proved equal to
+2.1's RTL, with the resynthesized netlist as the reference.
+
+Term and join
+-------------
+
+The compare of successor and length meets ``l4_valid`` in eight final gates
+near (187, 37) um, and every copy of the override reads the compare through
+the AND tree below them. The term joins that tree at ``_035935_``, which is
+high when one part of the compare finds no difference. An AND2 holds it low
+when the actions differ. The term is formed from the micro-buffer exit bits
+and ``micro_hit`` of the L4 block register and from the final exit's call and
+return, which are formed again beside the join from the inputs of the gates
+that drive the D pins of ``override_push_q`` and ``override_pop_q``.
+
+The spare groups could not carry it. The join points of the compare have at
+most 69 ps of setup slack, and a join through a spare gate 13 um away costs
+about 80 ps before the term arrives. Three metal-only edits missed by 83 to
+189 ps. The nine new cells stand within 1.2 um of the nets they read, on
+sites that fill cells held, so no standing cell moves and 2.0's slack is
+kept.
+
+Frozen layout
+-------------
+
+The ECO's sign-off configuration keeps 2.0's ports, pins, pin order,
+outline, placement, base layers and clock tree, and M8, M9 and the vias V7
+to V9. The base layers may differ only at the new cells and the fill cells
+that they and the new fill replace, which the edit step lists. The ECO
+adds no more cells than the edit list names, removes, resizes and moves
+none, and reroutes no more than twice the list's wiring edits.
+
+
 Changes from release 1.0
 ========================
 

@@ -10,8 +10,12 @@ instruction cache to the south.
 
 The ports, handshakes and registers are specified in the HALLWAY-FTB interface
 specification, and the function, floorplan and clocking in the HALLWAY-FTB
-block specification. These notes describe release 2.0, the 1.2 GHz speed grade
-of release 1.1. Its RTL is release 1.1's, synthesized and laid out afresh for a
+block specification. These notes describe release 2.1, which is release 2.0
+with one change of function made on its layout (ECO 2, see Changes from release
+2.0). The sections after that one describe release 2.0, and hold for release
+2.1 except where that section says otherwise, because ECO 2 keeps every
+standing cell, pin and view format of release 2.0 and adds nine cells inside.
+Release 2.0 is the 1.2 GHz speed grade of release 1.1. Its RTL is release 1.1's, synthesized and laid out afresh for a
 ``clk_core`` period of 0.833 ns in release 1.1's outline, with every pin where
 it was and with spare cells for metal-only changes. Figures are from run 10,
 which ran ``make signoff`` on a clean checkout of commit 1ebb21b, or from the
@@ -22,7 +26,10 @@ figure was not measured again on release 2.0. It is given where release 2.0
 keeps what it describes, or as the reference for a change. Any figure without
 a run is the specification's or a setting of the flow.
 
-The block is signed off at 1.2 GHz. Run 10 gave SIGNOFF PASS at the sign-off
+Release 2.1 is signed off at 1.2 GHz: run 13s, ``make signoff`` on a clean
+checkout of commit cfe83c9, gave SIGNOFF PASS at the ECO's sign-off level
+``hallway_ftb_1200-eco2``, frozen included, and its own checks passed. Release
+2.0 is signed off as well. Run 10 gave SIGNOFF PASS at the sign-off
 level ``hallway_ftb_1200`` in every check that applies to it, and the project's
 own checks that ``make signoff`` runs after sign-off passed as well: the APB
 unit bench, the scan shift simulation, the four-state reset check on the RTL
@@ -216,10 +223,12 @@ from release 1.0, lists these with two corrected figures.
 Hand-off views
 ==============
 
-``make handoff`` builds every view from the final database of release 2.0,
-stage ``7_eco``, and gathers them in ``build/handoff/``. It runs whatever
-stages are out of date first, from synthesis to the GDS. ``make release-1.1``
-rebuilds release 1.1 from its own commit, if you need its views again. Every
+``make handoff`` builds every view from the final database of release 2.1,
+stage ``8_eco2`` (ECO 2 on release 2.0's stage ``7_eco``), and gathers them in
+``build/handoff/``. It runs whatever stages are out of date first, from
+synthesis to the GDS. Run 13s's hand-off, at commit 557b543, holds 18 files.
+``make release-2.0`` and ``make release-1.1`` rebuild those releases from their
+own commits, if you need their views again. Every
 view that carries timing is written in a session of the layout tool that loads
 one corner alone, because with both corners loaded the fast view would take the
 slow clock-to-output.
@@ -1228,7 +1237,9 @@ Spare cells
 ===========
 
 The layout carries 20 groups of spare cells for metal-only changes, 400 cells
-in all. The groups stand near the points of a grid of 10 columns by 2 rows
+in all. ECO 2 uses none of them, so in release 2.1 all 20 groups are free, and
+the hand-off's ``spare_cells.tsv`` marks every cell ``free`` in its use column
+(run 13s). The groups stand near the points of a grid of 10 columns by 2 rows
 over the core, each at the nearest place that is clear of macros, keep-outs
 and taps. No point of the core is more than 32.7 um from a group's centre
 (run 10's placement stage), against the 40 um that the flow allows. The table

@@ -84,13 +84,9 @@ ci-equiv:
 # A metal-only ECO runs its stage, whose timing fails on a changed net with negative slack, and its mask list
 ci-eco: eco-synth
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/ci/eco_function -j $(SIGNOFF_CORES)
-ifeq ($(ECO_KIND),metal)
-	$(MAKE) eco-metal
-else
-	$(MAKE) eco-gate
-	$(PYTHON) scripts/check_flow.py --report $(ECO_LAYOUT_DIR)/reports/$(ECO_STAGE)_gate.rpt \
-		--log $(ECO_LAYOUT_DIR)/logs/$(ECO_STAGE)_gate.log
-endif
+	$(if $(filter metal,$(ECO_KIND)),$(MAKE) eco-metal,$(MAKE) eco-gate)
+	$(if $(filter metal,$(ECO_KIND)),,$(PYTHON) scripts/check_flow.py --report $(ECO_LAYOUT_DIR)/reports/$(ECO_STAGE)_gate.rpt \
+		--log $(ECO_LAYOUT_DIR)/logs/$(ECO_STAGE)_gate.log)
 	$(MAKE) equiv ECO_SUBMAKE=1 SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_RTL)" \
 		EQ_NETLIST=$(ECO_LAYOUT_DIR)/$(ECO_STAGE).v EQ_NAME=eco
 

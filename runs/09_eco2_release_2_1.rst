@@ -263,7 +263,21 @@ inputs (+25.9 ps against +26.0).
 Run 13r: the release run
 ------------------------
 
-XXRELEASE
+``signoff run signoff/hallway_ftb_1200_eco2.toml --release -j 8`` on run 13s's
+layout (the same DEF, netlist, views and frozen table, built again in the main
+checkout at commit 557b543, with run 13s's GDS), in 26 minutes::
+
+    PASS  rebuilt      5 of 5 items passed, 2 s
+    PASS  lock         2 of 2 items passed, 2 s
+    PASS  frozen       13 of 13 items passed, 325 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS hallway_ftb_1200-eco2: 31 passed; not applicable: antenna, levels, faults
+
+Its figures are run 13s's: setup +8.2 ps at SS, hold +11.4 ps at FF, 9 cells
+added and 21 nets rerouted. ``make handoff`` at commit 557b543 wrote 18 files
+from the ECO's layout, with that commit in the manifest and the spare list
+showing 0 of 400 spares used.
 
 Not run or not checked
 ----------------------

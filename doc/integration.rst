@@ -1403,6 +1403,20 @@ in um and orientation. The table above was made by the same script from run
 What was not checked
 ====================
 
+* ECO 2 was planned as a metal-only change and is not one. Three edits on the
+  spare cells missed setup at SS by 83 to 189 ps (runs 12a to 12c), so release
+  2.1's base layers differ from release 2.0's at nine new cells, and a mask set
+  that kept 2.0's base layers cannot carry it.
+* A micro-buffer entry rewritten between a block's L0 and its L1 can still
+  leave one push or pop missed in release 2.1 (the HALLWAY-FTB block
+  specification, section Override). No test shows it.
+* No test checks whether a dropped override rewrites its block's micro-buffer
+  entry. Release 2.1's RTL does not, and the specification leaves it open.
+* In release 2.1, sign-off's mutant check caught 27 of 30 mutants and 17 of 20
+  control mutants (run 13s). Mutant 28, which sign-off proved equivalent on
+  release 2.0, survives there because its bounded proof stopped undecided. It
+  is judged out of reach by reasoning, not by a proof (run 13s's record).
+
 * ASAP7 has no antenna rules, so sign-off's antenna check does not apply and
   the layout was not checked for antenna effects.
 * The macros have typical-only timing and no layout. Every path through them

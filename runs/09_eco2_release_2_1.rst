@@ -233,7 +233,8 @@ Mutant 28 (``restart_valid`` stuck at 1 in the ``hold`` term of
 bounded proof on 2.1 stops undecided at 8 frames. It differs only in a cycle
 with a stall, an empty L0 and no kill or resume, which happens only between a
 core reset and the first redirect, when no block has entered the queue and so
-no stall can be raised. A monitor in the bench found its term different in 3
+no stall can be raised. A scratch monitor added to the bench outside the
+repository found its term different in 3
 cycles of the 8 runs, each with a kill or resume in the same cycle. The other
 five survivors are release 2.0's, with run 5's reasons, and a second reading
 of each on 2.1's RTL found no input that the interface allows which shows

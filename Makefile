@@ -708,3 +708,21 @@ check-cycles-cases: cycles-reference cycles-copies
 			|| { echo "check-cycles-cases: FAIL $$case passed the proof"; exit 1; }; \
 	done; \
 	echo "check-cycles-cases: PASS, $(words $(CYCLES_CASES)) changes fail the lockstep and the proof ($$(( $$(date +%s) - start )) s)"
+
+# Show that the ECO stage's edit step refuses each bad edit list and makes no edit
+ECO_CASES_DIR = build/eco_cases
+.PHONY: check-eco-cases
+check-eco-cases: $(ECO_METAL_START).odb
+	@for list in tests/cases/bad_eco_*.tsv; do \
+		case=$$(basename $$list .tsv); \
+		echo "check-eco-cases: $$case must be refused"; \
+		rm -rf $(ECO_CASES_DIR)/$$case; \
+		if $(MAKE) --no-print-directory -o $(ECO_METAL_START).odb $(ECO_CASES_DIR)/$$case/$(ECO_METAL_STAGE)_edit.odb \
+			ECO_METAL_DIR=$(ECO_CASES_DIR)/$$case ECO_METAL_EDITS=$$list > $(ECO_CASES_DIR).$$case.log 2>&1; then \
+			echo "check-eco-cases: FAIL $$case was accepted"; exit 1; \
+		fi; \
+		grep -q -E "no edit made|nothing written" $(ECO_CASES_DIR).$$case.log \
+			|| { echo "check-eco-cases: FAIL $$case did not run to the edit check"; tail -5 $(ECO_CASES_DIR).$$case.log; exit 1; }; \
+		grep "fault" $(ECO_CASES_DIR).$$case.log | head -3; \
+	done; \
+	echo "check-eco-cases: PASS, every bad edit list was refused"

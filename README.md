@@ -115,7 +115,7 @@ the `signoff` command, which is the project's sign-off.
 | `make sim`, `make sim-verilator` | The testbench runs in four states, or in Verilator |
 | `make check-scan`, `make check-reset` | Scan shift through every chain, and the four-state reset check |
 | `make sim-apb`, `make check-abstract` | The APB slave's unit bench, and the abstract against the final layout |
-| `make check-pins`, `make check-cycles` | The abstract's pins against release 1.1's, and release 2.0's cycle comparison with release 1.1 (proof and lockstep); `check-pins-cases`, `check-cycles-cases` and `check-spares-cases` show each check failing on bad inputs |
+| `make check-pins`, `make check-cycles` | The abstract's pins against release 1.1's, and release 2.0's cycle comparison with release 1.1 (proof and lockstep); `check-pins-cases`, `check-cycles-cases`, `check-spares-cases` and `check-eco-cases` show each check failing on bad inputs |
 | `make timing-classes` | The failing or near-critical setup endpoints of a sign-off run by class, with the next-block loop's slack |
 | `make model` | Regenerates the directed cases from the reference model |
 

@@ -280,6 +280,14 @@ added and 21 nets rerouted. ``make handoff`` at commit 557b543 wrote 18 files
 from the ECO's layout, with that commit in the manifest and the spare list
 showing 0 of 400 spares used.
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit e00075f with an empty home folder
+(``make test``, the ECO's sign-off lock, design and bench, its stage with its
+timing and mask list, and equivalence of the edited netlist included) passed
+in 22 minutes 54 seconds, part of it beside run 13r.
+
 Not run or not checked
 ----------------------
 

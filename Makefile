@@ -321,9 +321,10 @@ interface-slack: $(INTERFACE_FIGURES)
 
 # Functional ECO: the frozen tree with the patches in eco/ applied to a copy under build/, synthesized
 # and sign-off checked on its own, and built as an ECO stage on the frozen final routed database. ECO 2
-# (release 2.1) is a metal-only change on release 2.0's spare cells, made from a list of edits
-# (ECO_KIND metal). Release 1.1 (ECO 1 on release 1.0) copied new cones into the layout (ECO_KIND
-# function) and keeps its own patches at its commit.
+# (release 2.1) is a named list of edits on release 2.0's final netlist (ECO_KIND metal): spare cells
+# rewired in metal, and new cells where the list adds them, as ECO 2's nine cells. Release 1.1 (ECO 1
+# on release 1.0) copied new cones into the layout (ECO_KIND function) and keeps its own patches at its
+# commit.
 ECO_NAME := eco2
 ECO_KIND := metal
 ECO_DIR := build/$(ECO_NAME)

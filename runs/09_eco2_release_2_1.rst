@@ -280,6 +280,20 @@ added and 21 nets rerouted. ``make handoff`` at commit 557b543 wrote 18 files
 from the ECO's layout, with that commit in the manifest and the spare list
 showing 0 of 400 spares used.
 
+Run 13b: release 2.1 rebuilt from its own commit
+------------------------------------------------
+
+``make release-2.1`` on a clean checkout of commit 8500490 checked out the
+release's commit e8796fb under ``build/releases/2.1`` and ran its ``make
+signoff`` there, in 39 minutes::
+
+    SIGNOFF PASS hallway_ftb_1200-eco2: 29 passed; not applicable: lock, antenna, levels, faults, record
+    signoff-eco: own checks and sign-off ended with status 0
+    release 2.1: rebuild from e8796fbd311b301851db985692aeb3f300166d72 ended with status 0
+
+Its ``8_eco2.def`` is byte for byte run 13s's, and all of its 108 figures but
+the simulator's run time equal run 13s's.
+
 Continuous integration
 ----------------------
 

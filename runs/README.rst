@@ -38,4 +38,5 @@ Run Date and input                   Stage         WNS       TNS     Hold      O
 13  ECO 2 with nine new cells        8_eco2        +9.6      0       +11.4     n/a      0   11,230    ``09_eco2_release_2_1.rst``
 13s make signoff, clean cfe83c9      extracted     +8.2      0       +11.4     n/a      0   11,230    ``09_eco2_release_2_1.rst``
 13r release run on run 13s           extracted     +8.2      0       +11.4     n/a      0   11,230    ``09_eco2_release_2_1.rst``
+13b 2.1 rebuilt by release-2.1       extracted     +8.2      0       +11.4     n/a      0   11,230    ``09_eco2_release_2_1.rst``
 === ================================ ============= ========= ======= ========= ======== === ========= =================================

@@ -146,7 +146,7 @@ the `signoff` command, which is the project's sign-off.
 | v1.0 | efa503e, the design of 96e0406 with its sign-off record | The block at 1.1 GHz | `make release-1.0` runs `make signoff` in a work tree of efa503e. `make signoff` on a clean checkout of 96e0406: SIGNOFF PASS, own checks passed (run 5); `signoff run --release` on that layout at efa503e: SIGNOFF PASS (run 5r); `make release-1.0` on a clean checkout of 28f4800: SIGNOFF PASS with run 5's figures (run 5b) |
 | v1.1 | 552fa87 | ECO 1 on v1.0: the return stack after a redirect naming the last committed slot (E1), the always-ready ports after reset (E2), corrected cycles for `be_commit_ready` and the counters (E3, E4) | `make release-1.1` runs `make signoff-eco1` in a work tree of 552fa87. `make signoff-eco1` on a clean checkout of 1b63cbe: SIGNOFF PASS with frozen passed, own checks passed (run 6); `signoff run signoff/hallway_ftb_eco1.toml --release` on that layout at f6db65b: SIGNOFF PASS (run 6r); `make release-1.1` on a clean checkout of 4fb7659: SIGNOFF PASS with run 6's figures (run 6b) |
 | v2.0 | 90adf6d, the design of 1ebb21b with its sign-off records | The 1.2 GHz speed grade of v1.1 in its slot: the same RTL, pins and cycle behaviour, the clock at 0.833 ns, 20 spare cell groups | `make release-2.0` runs `make signoff` in a work tree of 90adf6d. `make signoff` on a clean checkout of 1ebb21b: SIGNOFF PASS on `hallway_ftb_1200`, own checks passed (run 10); `signoff run signoff/hallway_ftb_1200.toml --release` on that layout at 1d04244: SIGNOFF PASS with the lock and the record (run 10r); `make release-2.0` on a clean checkout of db0e7bc: SIGNOFF PASS with run 10's figures (run 11) |
-| v2.1 | e8796fb, the design of cfe83c9 with its sign-off records | ECO 2 on v2.0: the check also overrides a block whose two exits differ only in their return-stack action; made with 9 new cells, since no metal-only edit met the clock | `make release-2.1` runs `make signoff` in a work tree of e8796fb. `make signoff` on a clean checkout of cfe83c9: SIGNOFF PASS on `hallway_ftb_1200-eco2` with frozen passed, own checks passed (run 13s); `signoff run signoff/hallway_ftb_1200_eco2.toml --release` on that layout at 557b543: SIGNOFF PASS with the lock, the record and frozen (run 13r) |
+| v2.1 | e8796fb, the design of cfe83c9 with its sign-off records | ECO 2 on v2.0: the check also overrides a block whose two exits differ only in their return-stack action; made with 9 new cells, since no metal-only edit met the clock | `make release-2.1` runs `make signoff` in a work tree of e8796fb. `make signoff` on a clean checkout of cfe83c9: SIGNOFF PASS on `hallway_ftb_1200-eco2` with frozen passed, own checks passed (run 13s); `signoff run signoff/hallway_ftb_1200_eco2.toml --release` on that layout at 557b543: SIGNOFF PASS with the lock, the record and frozen (run 13r); `make release-2.1` on a clean checkout of 8500490: SIGNOFF PASS with run 13s's figures (run 13b) |
 
 Open in release 2.1: ECO 2 is not the metal-only change that was planned, since
 three edits on the spare cells missed setup by 83 to 189 ps (runs 12a to 12c),

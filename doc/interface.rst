@@ -836,21 +836,25 @@ Requests that meet
    * - Two commits that allocate the same block (same set and start tag)
      - The update unit remembers the last 8 FTB writes that it put into
        its write buffer (set, way and start tag), buffered, being written
-       or already written. A write that invalidates a way for a far target
-       is one of the 8 but matches nothing. The second allocation is
-       dropped while the first write is among the 8. If the first write
-       reached the SRAM before the second block's lookup, that lookup hits
-       and updates the way. A block allocated again after 8 more writes can
-       be held in two ways, and the lowest way wins on every lookup.
+       or already written. A write counts while it is the latest of the 8
+       to its set and way. A write that invalidates a way for a far target
+       is one of the 8 and ends the older writes to that way, but never
+       counts itself. The second allocation is dropped while the first
+       write counts. If the first write reached the SRAM before the second
+       block's lookup, that lookup hits and updates the way. A block whose
+       way a later write took, or invalidated, is allocated again at its
+       next commit. A block allocated again after 8 more writes can be held
+       in two ways, and the lowest way wins on every lookup.
    * - Two commits of new blocks in one set, different blocks, close
        together
      - Both blocks are kept. Each lookup that misses records a victim way
        (the lowest invalid way of the set, else the bank's round-robin
-       way). An allocation takes its recorded victim way when none of the
-       last 8 writes wrote that way of its set, else the lowest way of its
-       set that none of them wrote. Only when all four ways of the set were
-       written among the last 8 does it take the recorded victim and
-       replace the block there. So two blocks that both recorded the same
+       way). An allocation takes its recorded victim way when no counting
+       write among the last 8 holds that way of its set, else the lowest
+       way of its set that none holds. A way whose latest write invalidated
+       it is held by none. Only when counting writes hold all four ways of
+       the set does it take the recorded victim and replace the block
+       there. So two blocks that both recorded the same
        victim, because both looked up before either was written, go into
        two ways.
    * - A commit during the initialization sweep

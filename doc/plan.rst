@@ -822,16 +822,21 @@ buffered writes. They see the SRAM.
 
 Allocation rule. The update unit remembers the last 8 FTB writes that it put
 into the write buffer (set, way and start tag), whether they are still
-buffered, being written or already in the SRAM. A write that invalidates a
-way for a far target takes a place among the 8 but matches nothing. An
-allocation is dropped when one of the 8 has its set and start tag. Otherwise
-it takes the recorded victim way when none of the 8 wrote that way of its
-set, else the lowest way of its set that none of them wrote. When all four
-ways of the set were written among them, it takes the recorded victim. Two
-new blocks of one set that looked up before either was written record the
-same victim, and this rule puts them into different ways. It also keeps one
-block from being allocated twice within 8 writes, so a double hit is rare,
-and then the lowest way wins.
+buffered, being written or already in the SRAM. A write counts only while it
+is the latest of the 8 to its set and way, since a later write to that way
+has replaced the block that it wrote. A write that invalidates a way for a
+far target takes a place among the 8 and ends the older writes to its way,
+but it never counts itself. An allocation is dropped when a counting write
+has its set and start tag. Otherwise it takes the recorded victim way when
+no counting write holds that way of its set, else the lowest way of its set
+that no counting write holds. When counting writes hold all four ways of the
+set, it takes the recorded victim. A way whose latest write invalidated it
+is therefore free for the choice. Two new blocks of one set that looked up
+before either was written record the same victim, and this rule puts them
+into different ways. It also keeps a block that looked up twice before its
+first write from being allocated twice, so a double hit is rare, and then
+the lowest way wins. A block that a later write has evicted is allocated
+again at its next commit.
 
 The compare with the 8 writes is made in the stage before the write buffer
 and registered. In the buffer's input stage only the write that entered the

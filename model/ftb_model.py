@@ -213,11 +213,12 @@ class Branch:
     """A branch of the program.
 
     From occurrence exit_switch on, the exit is exit_type2 instead, as when the code at the
-    address is rewritten; 0 means never.
+    address is rewritten; 0 means never. Each move (occurrence, target) sets the target from
+    that occurrence on, after the switch to target2 and any earlier move.
     """
 
     def __init__(self, address, exit_type, target1=0, target2=0, switch=SWITCH_NEVER,
-                 direction=DIR_TAKEN, count=0, exit_switch=0, exit_type2=0):
+                 direction=DIR_TAKEN, count=0, exit_switch=0, exit_type2=0, moves=()):
         self.address = address
         self.exit_type = exit_type
         self.target1 = target1
@@ -227,6 +228,7 @@ class Branch:
         self.count = count
         self.exit_switch = exit_switch
         self.exit_type2 = exit_type2
+        self.moves = sorted(moves)
 
     def exit_at(self, occurrence):
         if self.exit_switch and occurrence >= self.exit_switch:
@@ -250,9 +252,13 @@ class Branch:
         return self.direction in (DIR_TAKEN, DIR_LOOP, DIR_TAKEN_FIRST)
 
     def target_at(self, occurrence):
+        target = self.target1
         if self.switch != SWITCH_NEVER and occurrence >= self.switch:
-            return self.target2
-        return self.target1
+            target = self.target2
+        for first, moved in self.moves:
+            if occurrence >= first:
+                target = moved
+        return target
 
 
 class Program:
@@ -480,11 +486,14 @@ class UpdateUnit:
     """Commit merge, write buffer and the record of the last 8 writes.
 
     A commit is merged when its write would enter the buffer, so it sees the
-    buffer and the recent writes as they stand then.
+    buffer and the recent writes as they stand then.  With every_write each
+    valid one of the 8 counts for the allocation rule, whatever was written
+    to its way after it, as in release 3.0.
     """
 
-    def __init__(self, ftb, wb_timeout=WB_TIMEOUT_RESET):
+    def __init__(self, ftb, wb_timeout=WB_TIMEOUT_RESET, every_write=False):
         self.ftb = ftb
+        self.every_write = every_write
         self.timeout = max(1, wb_timeout)
         self.incoming = []
         self.buffer = []
@@ -562,9 +571,17 @@ class UpdateUnit:
             return
         if kind != "ftb":
             return
+        # Compare only the newest recent write to each way of the set
+        # An older write to that way no longer stands for the block in it, and an invalidating write frees
+        # the way.
         held = set()
+        reached = set()
         for write in self.recent:
-            if write.index == index and write.descriptor.valid:
+            if write.index != index or write.way in reached:
+                continue
+            if not self.every_write:
+                reached.add(write.way)
+            if write.descriptor.valid:
                 if write.descriptor.tag == merged.tag:
                     return
                 held.add(write.way)
@@ -615,13 +632,14 @@ class FrontEndModel:
     A lookup hits in L0 and reads the hit entry in L1, a cycle later, so it
     reads a write that lands one cycle before it would first hit.  With
     l1_term the stack-action term compares the exit read in L1, as release
-    2.1 does, instead of the action that the chain took in L0.
+    2.1 does, instead of the action that the chain took in L0.  every_write
+    gives the update unit release 3.0's allocation rule.
     """
 
     REDIRECT_CYCLES = 12
 
     def __init__(self, program, dp_plan=None, commit_delay=8, wb_timeout=WB_TIMEOUT_RESET, commit_limit=None,
-                 micro_latency=5, l1_term=False):
+                 micro_latency=5, l1_term=False, every_write=False):
         self.program = program
         self.micro_latency = micro_latency
         self.l1_term = l1_term
@@ -632,7 +650,7 @@ class FrontEndModel:
         self.commit_delay = commit_delay
         self.ftb = FtbArray()
         self.micro = MicroBuffer()
-        self.update = UpdateUnit(self.ftb, wb_timeout)
+        self.update = UpdateUnit(self.ftb, wb_timeout, every_write)
         self.stack = ReturnStack()
         self.pending_micro = []
         self.pending_commits = []

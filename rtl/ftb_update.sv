@@ -2,6 +2,10 @@
 
 module ftb_update
   import ftb_pkg::*;
+#(
+  // A recent write counts only while no later one of the 8 wrote its set and way; 0 gives release 3.0's rule
+  parameter bit LATEST_WRITE_ONLY = 1'b1
+)
 (
   input  logic         clk,
   input  logic         reset,
@@ -123,8 +127,10 @@ module ftb_update
   logic        shifted_q;
 
   logic [RECENT-1:0] recent_valid_q;
+  logic [RECENT-1:0] recent_kept;
   recent_t     recent_q [RECENT];
   logic        newest_same_set;
+  logic        newest_cancels;
   logic        duplicate;
   logic [3:0]  written;
   logic [3:0]  free;
@@ -288,13 +294,49 @@ module ftb_update
 
   always_comb begin
     if (shifted_q) begin
-      duplicate = c4_older_duplicate_q | (newest_same_set & (recent_q[0].tag == c4_data_q.tag));
+      duplicate = (c4_older_duplicate_q & ~newest_cancels) | (newest_same_set & (recent_q[0].tag == c4_data_q.tag));
       written = c4_older_written_q;
       written[recent_q[0].way] = written[recent_q[0].way] | newest_same_set;
+      if (LATEST_WRITE_ONLY & (recent_q[0].set == c4_set_q)) begin
+        written[recent_q[0].way] = recent_valid_q[0];
+      end
     end else begin
       duplicate = c4_older_duplicate_q | c4_oldest_duplicate_q;
       written = c4_older_written_q | c4_oldest_written_q;
     end
+  end
+
+  // End a record when a later write reaches its set and way, and cancel a match that the write in between ended
+  if (LATEST_WRITE_ONLY) begin : g_latest
+    logic [3:0] older_match;
+    logic [3:0] c4_older_match_q;
+    logic [3:0] other_ways;
+
+    always_comb begin
+      older_match = 4'd0;
+      for (int k = 0; k < RECENT - 1; k++) begin
+        older_match[recent_q[k].way] = older_match[recent_q[k].way]
+            | (recent_valid_q[k] & (recent_q[k].set == set) & (recent_q[k].tag == tag));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (c3_valid_q) begin
+        c4_older_match_q <= older_match;
+      end
+    end
+
+    always_comb begin
+      for (int k = 0; k < RECENT; k++) begin
+        recent_kept[k] = ~((recent_q[k].set == c4_set_q) & (recent_q[k].way == insert_entry.way));
+      end
+    end
+
+    assign other_ways = c4_older_match_q & ~(4'd1 << recent_q[0].way);
+    assign newest_cancels = (recent_q[0].set == c4_set_q) & c4_older_match_q[recent_q[0].way] & (other_ways == 4'd0);
+  end else begin : g_every_write
+    assign recent_kept = '1;
+    assign newest_cancels = 1'b0;
   end
 
   // Take the recorded victim unless a recent write holds it, else the lowest way free of them
@@ -349,7 +391,7 @@ module ftb_update
     end else begin
       shifted_q <= insert;
       if (insert) begin
-        recent_valid_q <= {recent_valid_q[RECENT-2:0], c4_data_q.valid};
+        recent_valid_q <= {recent_valid_q[RECENT-2:0] & recent_kept[RECENT-2:0], c4_data_q.valid};
       end
     end
   end

@@ -551,36 +551,33 @@ release-%: release-tree-%
 	done; \
 	echo "release $*: rebuild from $(RELEASE_COMMIT_$*) ended with status $$status"; exit $$status
 
-# Scope against release 2.1. A copy of the main line's RTL with the stack-action term set to release 2.1's
-# must be proved equal to release 2.1's RTL (its commit with its patches applied), which shows that the main
-# line changes nothing else. With release 3.0's term, the proof must fail at exactly the registers that the
-# override reaches in one cycle.
-SCOPE_RELEASE := 2.1
+# Scope against release 3.0. A copy of the main line's RTL with the allocation rule set to release 3.0's
+# must be proved equal to release 3.0's RTL, which shows that the main line changes nothing else. With the
+# main line's rule, the proof must fail at exactly the update unit's registers that its write decision reaches.
+SCOPE_RELEASE := 3.0
 SCOPE_DIR ?= build/scope
-SCOPE_REFERENCE_TREE = $(RELEASE_DIR)/$(SCOPE_RELEASE)/build/eco2/tree
+SCOPE_REFERENCE_TREE = $(RELEASE_DIR)/$(SCOPE_RELEASE)
 tree_sources = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)/design.json 2>/dev/null)
 SCOPE_REFERENCE_RTL = $(addprefix $(SCOPE_REFERENCE_TREE)/,$(call tree_sources,$(SCOPE_REFERENCE_TREE)))
-SCOPE_FILE := rtl/ftb_check.sv
-SCOPE_PARAMETER := STACK_ACTION_AT_L0
+SCOPE_FILE := rtl/ftb_update.sv
+SCOPE_PARAMETER := LATEST_WRITE_ONLY
 SCOPE_RTL = $(addprefix $(SCOPE_DIR)/tree/,$(SYNTH_RTL))
-SCOPE_POINTS := u_check.l2_valid_q u_check.l3_valid_q u_check.l4_valid_q u_check.micro_write_valid \
-	u_check.micro_write_data[103:0] u_target.l1_valid u_target.restart_valid u_target.restore_valid \
-	u_target.restart_addr_q[46:0] u_target.restart_ptag[15:0] u_target.dp_flush u_target.dp_flush_tag[5:0] \
-	u_apb.u_core.u_lookup_counters.event_q[3]
-SCOPE_NEW_REGISTERS := $(foreach stage,l2 l3 l4,$(foreach action,push pop,u_check.g_chain_action.$(stage)_$(action)_q))
+SCOPE_POINTS := u_update.be_commit_ready u_update.count_q[2:0] u_update.shifted_q u_update.tail_q[1:0] \
+	$(foreach entry,0 1 2 3,u_update.g_buffer[$(entry)].u_entry.q[66:65] u_update.g_buffer[$(entry)].u_entry.u_gate.u_cell) \
+	u_update.recent_valid_q[7:0] u_update.recent_q[0][13:0] $(foreach record,1 2 3 4 5 6 7,u_update.recent_q[$(record)][23:0])
+SCOPE_NEW_REGISTERS := $(foreach way,0 1 2 3,u_update.g_latest.c4_older_match_q[$(way)])
 
 .PHONY: scope-reference scope-tree
 
-# Check out release 2.1 with its patches, and list the files of rtl/ that differ from its rtl/
+# Check out release 3.0, and list the files of rtl/ that differ from its rtl/
 scope-reference:
 	$(MAKE) --no-print-directory release-tree-$(SCOPE_RELEASE)
-	$(MAKE) --no-print-directory -C $(RELEASE_DIR)/$(SCOPE_RELEASE) eco-tree
 	@test -s $(SCOPE_REFERENCE_TREE)/design.json -a -d $(SCOPE_REFERENCE_TREE)/rtl \
 		|| { echo "scope: FAIL no sources of release $(SCOPE_RELEASE) in $(SCOPE_REFERENCE_TREE)"; exit 1; }
 	@echo "scope: files of rtl/ that differ from release $(SCOPE_RELEASE)'s: $$(diff -rq rtl $(SCOPE_REFERENCE_TREE)/rtl | wc -l)"
 	@diff -rq rtl $(SCOPE_REFERENCE_TREE)/rtl | sed 's/^/  /' || true
 
-# Copy the main line's sources and set the term to release 2.1's in the copy
+# Copy the main line's sources and set the allocation rule to release 3.0's in the copy
 scope-tree:
 	rm -rf $(SCOPE_DIR)/tree
 	mkdir -p $(SCOPE_DIR)/tree

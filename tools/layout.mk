@@ -69,6 +69,7 @@ ir-lattice: export LAYOUT_IR_LATTICE = 1
 ir-lattice: export LAYOUT_IR_DEF = $(abspath $(IR_LATTICE_DEF))
 ir-lattice: export LAYOUT_IR_POWER = $(abspath $(IR_POWER))
 ir-lattice: export LAYOUT_IR_MACRO_POWER = $(IR_MACRO_POWER)
+ir-lattice: export LAYOUT_IR_LIMIT_PCT = $(IR_LIMIT_PCT)
 ir-lattice:
 	$(call layout_stage,flow/ir.tcl,ir_lattice,ir_lattice)
 

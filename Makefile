@@ -78,9 +78,12 @@ IR_MACRO_POWER = $(shell $(PYTHON) -c 'import sys, tomllib; macros = tomllib.loa
 
 # The drop at every offset of the bump lattice, on the layout and power table that sign-off judges;
 # make ir-lattice fails unless the committed offset (bump_offset in flow/bump_settings.tcl) is the
-# worst, and make signoff runs it after sign-off
+# worst and every offset is within the level's ir_drop_pct, and make signoff runs it after sign-off
 IR_LATTICE_DEF ?= $(LAYOUT_DIR)/$(FINAL_STAGE).def
 IR_LATTICE_THREADS ?= 2
+IR_LIMITS ?= signoff/$(LEVEL).limits.toml
+IR_LIMIT_PCT = $(shell $(PYTHON) -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["limits"]["ir_drop_pct"])' \
+	$(IR_LIMITS) 2>/dev/null)
 
 # Continuous integration
 test: ci-function ci-flow ci-early ci-equiv ci-checks $(if $(ECO_PATCHES),ci-eco)
@@ -687,6 +690,26 @@ check-pins-cases: $(CHECK_LEF)
 		rm -f $(PINS_CASES_DIR)/$$case.def; \
 	done
 	@echo "check-pins-cases: every case failed as expected"
+
+# Show that the lattice fails on a limit below the drop and on limits without one, each in a folder of its own
+IR_CASES_DIR = build/ir_lattice_cases
+.PHONY: ir-lattice-cases
+ir-lattice-cases:
+	@for limits in tests/cases/bad_ir_limit_*.toml; do \
+		case=$$(basename $$limits .toml); \
+		expected=$$(sed -n 's/^# Expect: //p' $$limits); \
+		test -n "$$expected" || { echo "ir-lattice-cases: $$limits names no expected failure"; exit 1; }; \
+		echo "ir-lattice-cases: $$case must fail with '$$expected'"; \
+		mkdir -p $(IR_CASES_DIR); \
+		if $(MAKE) --no-print-directory ir-lattice LAYOUT_DIR=$(IR_CASES_DIR)/$$case IR_LIMITS=$$limits \
+			IR_LATTICE_DEF=$(abspath $(IR_LATTICE_DEF)) IR_POWER=$(abspath $(IR_POWER)) > $(IR_CASES_DIR)/$$case.log 2>&1; then \
+			echo "ir-lattice-cases: FAIL $$case passed"; exit 1; \
+		fi; \
+		grep -q -- "$$expected" $(IR_CASES_DIR)/$$case.log \
+			|| { echo "ir-lattice-cases: FAIL $$case failed without '$$expected'"; tail -5 $(IR_CASES_DIR)/$$case.log; exit 1; }; \
+		grep -m 3 "FAIL\|no drop limit" $(IR_CASES_DIR)/$$case.log; \
+	done
+	@echo "ir-lattice-cases: every case failed as expected"
 
 # Show that the ECO stage's edit step refuses each bad edit list and makes no edit
 ECO_CASES_DIR = build/eco_cases

@@ -7,6 +7,14 @@ set stage [expr {[info exists ::env(LAYOUT_IR_STAGE)] ? $::env(LAYOUT_IR_STAGE) 
 set def_file [expr {[info exists ::env(LAYOUT_IR_DEF)] ? $::env(LAYOUT_IR_DEF) : "$layout_dir/$stage.def"}]
 set lattice [expr {[info exists ::env(LAYOUT_IR_LATTICE)] && $::env(LAYOUT_IR_LATTICE)}]
 
+# Take the level's drop limit, in percent of the supply, for the lattice
+if {$lattice} {
+    if {![info exists ::env(LAYOUT_IR_LIMIT_PCT)] || ![string is double -strict $::env(LAYOUT_IR_LIMIT_PCT)]} {
+        error "ir: no drop limit in LAYOUT_IR_LIMIT_PCT; the Makefile takes it from the level's ir_drop_pct"
+    }
+    set ir_limit_pct $::env(LAYOUT_IR_LIMIT_PCT)
+}
+
 # Read the layout alone from its DEF, as sign-off does; the solver would take set_layer_rc's
 # values over the kit's resistances
 read_layout_def $def_file
@@ -215,6 +223,7 @@ lappend lines "ir_lattice: pitch $bump_pitch um, pad $bump_pad um, VDD and VSS i
 lappend lines [format "%8s %8s %5s %5s %6s %6s %8s %6s %8s %6s" x_um y_um n_VDD n_VSS f_VDD f_VSS VDD_mV VDD_% VSS_mV VSS_%]
 set worst_offset {}
 set worst_drop -1.0
+set over {}
 foreach offset $offsets {
     set row [format "%8.2f %8.2f" {*}$offset]
     set figures {}
@@ -228,6 +237,9 @@ foreach offset $offsets {
         set worst [lindex [dict get $results $offset $net_name] 2]
         append row [format " %8.2f %6.2f" [expr {$worst * 1e3}] [expr {100.0 * $worst / $ir_supply}]]
         set drop [expr {max($drop, $worst)}]
+        if {100.0 * $worst / $ir_supply > $ir_limit_pct} {
+            lappend over [format "(%s) %s %.2f%%" [join $offset ", "] $net_name [expr {100.0 * $worst / $ir_supply}]]
+        }
     }
     if {$drop > $worst_drop} {
         set worst_drop $drop
@@ -241,16 +253,26 @@ lappend lines [format "ir_lattice_worst_offset %s %s %.2f mV %.2f%%" {*}$worst_o
     [expr {100.0 * $worst_drop / $ir_supply}]]
 lappend lines [format "ir_lattice_committed_offset %s %s %.2f mV %.2f%%" {*}$committed [expr {$committed_drop * 1e3}] \
     [expr {100.0 * $committed_drop / $ir_supply}]]
+lappend lines [format "ir_lattice_limit %.2f%% offsets_over %d" $ir_limit_pct [llength $over]]
 set report [open $report_dir/ir_lattice.rpt w]
 puts $report [join $lines "\n"]
 close $report
 puts [join $lines "\n"]
 puts "ir_lattice: wrote $report_dir/ir_lattice.rpt"
 
-# Fail unless the committed feed points are those of the worst offset
+# Fail unless every offset is within the limit and the committed feed points are those of the worst offset
+set failed 0
+foreach item $over {
+    puts [format "ir_lattice: FAIL the offset %s is over the limit of %.2f%%" $item $ir_limit_pct]
+    set failed 1
+}
 if {$committed_drop < $worst_drop} {
     puts [format "ir_lattice: FAIL the committed offset (%s) drops %.2f mV, the offset (%s) %.2f mV; set bump_offset to {%s} in flow/bump_settings.tcl" \
         [join $committed ", "] [expr {$committed_drop * 1e3}] [join $worst_offset ", "] [expr {$worst_drop * 1e3}] $worst_offset]
+    set failed 1
+}
+if {$failed} {
     exit 1
 }
-puts "ir_lattice: PASS, the committed offset ([join $committed {, }]) is the worst of [llength $offsets]"
+puts [format "ir_lattice: PASS, every one of the %d offsets is within %.2f%% and the committed offset (%s) is the worst" \
+    [llength $offsets] $ir_limit_pct [join $committed {, }]]

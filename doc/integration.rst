@@ -1525,8 +1525,8 @@ What was not checked
   the restart, the restore of the return stacks, ``dp_flush_tag`` and
   ``CNT_OVERRIDE`` follow the redirect. The same holds for an override of a
   block that the redirect discards, and in every release. The HALLWAY-FTB
-  interface specification does not state the write, and no test of the bench
-  checks it.
+  interface specification states the write (Requests that meet), and no test
+  of the bench checks it.
 * In release 3.0's RTL, sign-off's mutant check caught 27 of 30 mutants and
   17 of 20 control mutants (run record Release 3.0 function). Six mutants
   survive, as in release 2.1. All six (20, 25, 28, 91, 100 and 105) are

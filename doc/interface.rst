@@ -554,8 +554,8 @@ and ignore writes.
      - ``CNT_FTB_HIT``
      - RW
      - 0
-     - [31:0] lookups whose bank mux result in L3 is a hit, also for blocks
-       squashed later
+     - [31:0] L1 lookups that hit the FTB, also for blocks squashed after
+       their lookup. A lookup in cycle t is an event in L4 (t+3).
    * - 0x10C
      - ``CNT_OVERRIDE``
      - RW
@@ -742,12 +742,16 @@ performed in the core domain between the core reset and that point.
        R3
      - Completes normally, with 5 to 8 wait states for the first one.
    * - ``presetn`` falls during an access
-     - ``apb_pready`` stays low from the fall, and the access is abandoned. A
-       write takes effect when ``presetn`` falls after the access phase has
-       begun. It has no effect when ``presetn`` falls before that, apart from
-       a fall within a setup time of the edge that begins the access phase,
-       which can go either way. The core half completes an access that it
-       has taken and then waits for the request to go low.
+     - ``apb_pready`` stays low from the fall, and the access is abandoned.
+       The slave takes the access at the next ``pclk`` edge after the one
+       that begins the access phase. A write takes effect when ``presetn``
+       falls after that next edge, or earlier while you still hold
+       ``apb_psel`` and ``apb_penable`` at that edge. It has no effect when
+       you drop them before that edge, or when ``presetn`` falls before the
+       access phase begins, apart from a fall within a setup time of the
+       edge that begins the access phase, which can go either way. The core
+       half completes an access that it has taken and then waits for the
+       request to go low.
    * - An access while ``presetn`` is low
      - Not answered, because ``apb_pready`` is low.
    * - An access whose access phase begins at P1 to P4, with the core domain
@@ -789,8 +793,9 @@ Requests that meet
        cycle r+1, which meet at the L0 redirect mux
      - The redirect wins and the override is dropped. ``dp_flush`` pulses
        once, with the redirect's tag, and ``CNT_OVERRIDE`` does not count the
-       dropped override. An override for a block that the redirect discards
-       is dropped as well.
+       dropped override. The dropped override's micro-buffer write is still
+       performed. An override for a block that the redirect discards is
+       dropped as well.
    * - An override decided in L4 in cycle r, after a redirect accepted in
        cycle r
      - Both act, in r+1 and r+2. ``dp_flush`` pulses in both cycles.
@@ -875,13 +880,14 @@ Requests that meet
    * - A counter step and an override rewrite of one micro-buffer entry
      - The rewrite carries the stepped counter.
    * - A micro-buffer entry rewritten between a block's L0 and its L1
-     - L1 uses the new contents for the block's length, exit type and next
-       address. The return stack follows the call and return flags that L0
-       saw, and the block carries those flags to L4. When they differ from
-       the confirmed exit, the block overrides as in the row below, so the
-       stack follows the confirmed exit. Release 2.1 compared the exit that
-       L1 read, did not override such a block, and could miss one push or
-       pop.
+     - L1 takes the block's length, exit type, whether it is taken and its
+       target from the new contents, and uses the return stack's top in
+       place of the target only when L0 popped. The return stack follows the
+       call and return flags that L0 saw, and the block carries those flags
+       to L4. When they differ from the confirmed exit, the block overrides
+       as in the row below, so the stack follows the confirmed exit. Release
+       2.1 compared the exit that L1 read, did not override such a block,
+       and could miss one push or pop.
    * - A block whose chain action and confirmed exit differ only in their
        return-stack action (a push on a call, a pop on a return, or none),
        with the same next address and length

@@ -348,7 +348,8 @@ one cycle apart.
        cycle r
      - r+2
    * - First request after a backend redirect accepted in cycle r
-     - r+3
+     - r+3, or r+4 or r+5 when the FTQ is nearly full (see Fetch target
+       queue)
 
 No request leaves in a cycle in which ``dp_flush`` pulses, because the block in
 L1 in that cycle is squashed.
@@ -419,21 +420,27 @@ At most one entry is written per cycle. The sources, in priority order, are:
 1. an override, which rewrites the aliased or stale entry with the confirmed
    block,
 2. an FTB hit that the micro-buffer missed,
-3. a counter step that changes only the entry's counter, which also rewrites
-   the whole entry,
+3. a counter step, which writes the whole entry from the block in L4 with
+   the stepped counter, under the block's own partial tag,
 4. the commit of a block with a far target (see the region rule below).
 
 The first three come from the block in L4, so at most one of them occurs in a
-cycle. A far-target write waits while the block in L4 writes. A newer
-far-target write replaces one that is still waiting, and the older one is
-lost. A write is chosen in one cycle and performed in the next. Every write
-performed counts once in ``CNT_MICRO_ALLOC``.
+cycle. A counter step's write can differ from the hit entry in more than its
+counter, for example when the entry was rewritten between the block's L0 and
+its L1, or when the FTB gave the block another target. A write is chosen in
+one cycle and performed in the next. The write of a block in L4 is chosen in
+the cycle after L4. A far-target write is chosen in the 4th cycle after its
+commit's handshake, or in the first later cycle in which no write of a block
+in L4 is chosen. A newer far-target write replaces one that is still waiting,
+and the older one is lost. Every write performed counts once in
+``CNT_MICRO_ALLOC``.
 
 Every micro-buffer write compares its partial tag with all entries and with
 the write being performed, and overwrites the entry that matches. Only a write
 that matches nothing allocates an entry, choosing the lowest invalid entry, or
 else the entry at a round-robin pointer. So the hit vector in L0 is never more
-than one-hot.
+than one-hot. The pointer is 0 after reset and advances by one on each
+allocation that uses it, wrapping after the last entry.
 
 The counter is written as 2 for a taken block and 1 for a not-taken one. The
 exception is a micro-buffer hit on a conditional exit for which a predictor
@@ -523,10 +530,11 @@ bit and start tag. When two valid ways match, the lowest way wins.
 
 Victim. A lookup that misses records a victim way for a later allocation. It
 is the lowest invalid way of the set, or else the way named by the bank's
-2-bit round-robin counter. The counter advances on every allocation into its
-bank. A lookup that was displaced by a write (see the update unit) reads no
-set and records the round-robin way, which its commit does not use. Every
-lookup during the initialization sweep records the round-robin way as well.
+2-bit round-robin counter. The counter advances when the write of an
+allocation into its bank is made into the SRAM. A lookup that was displaced
+by a write (see the update unit) reads no set and records the round-robin
+way, which its commit does not use. Every lookup during the initialization
+sweep records the round-robin way as well.
 
 Models. The project has its own simulation models of both macros, because
 the kit's 256x64 model ORs each write into the old word and the kit's regfile
@@ -580,9 +588,11 @@ wraps and overwrites the oldest entry, and underflow wraps.
 The pointer and the partial-tag copy follow the loop in L0. On every call hit
 in L0 the copy pushes the hit entry's fall-through partial tag, and on every
 return hit it pops. The top of the full stack is held in a register, which
-is written into its entry every cycle. In L1 a call loads the register with
-the block's fall-through address, and a return loads it from the entry below.
-A return's full target is the top register, read in L1.
+is written into its entry in each cycle in which L1 holds a block. A restore
+writes the checkpoint's top into the checkpoint's entry instead. Only the
+pointer and the top are reset, not the entries. In L1 a call loads the
+register with the block's fall-through address, and a return loads it from
+the entry below. A return's full target is the top register, read in L1.
 
 Each block carries a checkpoint of the stack as it was before the block, made
 of the pointer and the top. The checkpoint travels with the block through the
@@ -637,11 +647,19 @@ uncommitted block. After reset there is no last committed block, and slot 63
 takes that role. The first block goes into slot 0, and a redirect that names
 slot 63 before the first commit flushes every block.
 
-The loop stalls L0 when the uncommitted blocks plus the blocks in L0 to L4
-number 63 or more. The decision is registered, so it is made one cycle ahead,
-and it ignores the commits of the cycle in which it is made. The stalled
-block in L0 is held as a restart and enters L1 when the stall ends. Enqueue
-itself never stalls.
+The loop stalls L0 when the uncommitted blocks, the blocks in L1 to L4 and a
+block that moves from L0 into L1 number 63 or more. A block that the stall
+holds in L0 is not counted. The decision is registered, so it is made one
+cycle ahead, and it ignores the commits of the cycle in which it is made. The
+stalled block in L0 is held as a restart and enters L1 when the stall ends.
+Enqueue itself never stalls.
+
+The decisions made in r+1 and r+2 for a backend redirect accepted in cycle r
+still count the blocks that the redirect discards, because the FTQ pointers
+change at the end of r+2. From r+3 on, the count and ``STATUS`` see only the
+uncommitted blocks that it keeps. The first request after the redirect is
+therefore in r+3 when the count in r+1 is below 63, in r+4 when it is 63 or
+more, and in r+5 when the FTQ also holds 63 uncommitted blocks in r+2.
 
 A commit always completes its handshake. Its index is checked one cycle later
 against the head. A commit whose index is not the head, or that arrives while

@@ -155,10 +155,9 @@ power and drop checks on its detailed routes only (runs 14c and 14d), each
 floorplan built once at 4 threads; the proofs of mutants 20 and 105 are split into parts
 whose assumptions are other parts' assertions, and that link is argued in run
 record 10, not checked by a tool, while sign-off's mutant check still counts
-the six survivors; a dropped override still performs its micro-buffer write,
-which the specification does not state and the bench does not check; a
-redirect naming the last committed slot one cycle after another redirect is
-covered by a directed simulation and not by the testbench; the stand-alone
+the six survivors; a redirect naming the last committed slot one cycle
+after another redirect is covered by a directed simulation and not by the
+testbench; the stand-alone
 constraints of the shift mode agree with the project's only with sign-off's
 copy of the clock-gate Liberty; the CI gate's rule for an input that drives
 logic and has no constraint has not been seen failing on a real case;

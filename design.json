@@ -37,7 +37,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=directed_a", "+test=directed_b", "+test=reset", "+test=config",
+    "plusargs": ["+test=workload", "+test=directed_a", "+test=directed_b",
+                 "+test=case +case=alloc_way_reused", "+test=case +case=alloc_way_invalidated",
+                 "+test=reset", "+test=config",
                  "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
   },
   "spec": "doc/plan.rst",

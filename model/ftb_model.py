@@ -213,12 +213,11 @@ class Branch:
     """A branch of the program.
 
     From occurrence exit_switch on, the exit is exit_type2 instead, as when the code at the
-    address is rewritten; 0 means never. Each move (occurrence, target) sets the target from
-    that occurrence on, after the switch to target2 and any earlier move.
+    address is rewritten; 0 means never.
     """
 
     def __init__(self, address, exit_type, target1=0, target2=0, switch=SWITCH_NEVER,
-                 direction=DIR_TAKEN, count=0, exit_switch=0, exit_type2=0, moves=()):
+                 direction=DIR_TAKEN, count=0, exit_switch=0, exit_type2=0):
         self.address = address
         self.exit_type = exit_type
         self.target1 = target1
@@ -228,7 +227,6 @@ class Branch:
         self.count = count
         self.exit_switch = exit_switch
         self.exit_type2 = exit_type2
-        self.moves = sorted(moves)
 
     def exit_at(self, occurrence):
         if self.exit_switch and occurrence >= self.exit_switch:
@@ -252,13 +250,9 @@ class Branch:
         return self.direction in (DIR_TAKEN, DIR_LOOP, DIR_TAKEN_FIRST)
 
     def target_at(self, occurrence):
-        target = self.target1
         if self.switch != SWITCH_NEVER and occurrence >= self.switch:
-            target = self.target2
-        for first, moved in self.moves:
-            if occurrence >= first:
-                target = moved
-        return target
+            return self.target2
+        return self.target1
 
 
 class Program:

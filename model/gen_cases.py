@@ -35,9 +35,6 @@ Word 0 of every record is {kind[63:60], spare[59:56], check[55:48], address[46:0
                         w2 {exact overrides[33], micro-buffer writes fixed[32],
                             forced writes[31:0]}, at the end of the case; with exact
                             overrides, CNT_OVERRIDE must equal the override flushes seen
-  kind 8  target move   address = the branch's last halfword, w1[31:0] occurrence,
-                        w2[46:0] target: from that occurrence on the target is w2,
-                        after target2; moves follow their branch in order of occurrence
   kind 15 end
 
 Block check mask bits: 0 length, 1 exit, 2 taken, 3 next, 4 page_cross,
@@ -71,7 +68,6 @@ KIND_WINDOW = 4
 KIND_PREDICTOR = 5
 KIND_ACTION = 6
 KIND_COUNTS = 7
-KIND_MOVE = 8
 KIND_END = 15
 
 MASK_LENGTH = 1 << 0
@@ -94,7 +90,7 @@ ACTION_INTERRUPT_SAME_CYCLE = 6
 NO_CYCLES = 0xFFFFFFFF
 
 # Records of each kind that the bench holds
-BENCH_LIMITS = {3: 128, 4: 64, 5: 64, 6: 32, 8: 16}
+BENCH_LIMITS = {3: 128, 4: 64, 5: 64, 6: 32}
 
 # Commit delays, in blocks, that every check must hold for
 COMMIT_DELAYS = (8, 5, 12, 20)
@@ -112,7 +108,7 @@ CHECK = {
     "R1": 1, "R2": 2, "R3": 3, "R4": 4, "R6": 6, "R14": 14, "R16": 16, "R17": 17,
     "C1": 21, "C2": 22, "C3": 23, "C4": 24, "C5": 25, "C6": 26, "C7": 27, "C8": 28, "C9": 29, "C10": 20, "SWEEP": 36, "C11": 19,
     "WORKLOAD": 30, "RANDOM": 31, "R18": 18, "COUNTS": 32, "PREFETCH": 33, "WB": 34, "CAPACITY": 35,
-    "D2_STACK": 37, "D2_RECENT": 38, "D2_MICRO": 39, "E1": 40, "E2": 41, "Q1": 42, "ALLOC": 43,
+    "D2_STACK": 37, "D2_RECENT": 38, "D2_MICRO": 39, "E1": 40, "E2": 41, "Q1": 42,
 }
 
 REGION_BASE = {0x15: 0x15 << 41, 0x1F: 0x1F << 41, 0x2A: 0x2A << 41}
@@ -261,9 +257,6 @@ class Case:
                          branch.target1 | branch.exit_type << 48 | branch.direction << 51,
                          branch.target2 | branch.count << 47,
                          branch.switch | branch.exit_switch << 16 | branch.exit_type2 << 32))
-        for address in sorted(self.program.branches):
-            for occurrence, target in self.program.branches[address].moves:
-                rows.append((KIND_MOVE, 0, address, occurrence, target, 0))
         rows.extend(self.records)
         rows.append((KIND_END, 0, 0, 0, 0, 0))
         words = []
@@ -274,7 +267,6 @@ class Case:
 
     def write(self):
         kinds = [record[0] for record in self.records]
-        kinds += [KIND_MOVE for branch in self.program.branches.values() for move in branch.moves]
         for kind, limit in BENCH_LIMITS.items():
             require(kinds.count(kind) <= limit, "%s: more than %d records of kind %d" % (self.name, limit, kind))
         require(len(self.program.branches) <= 512 and len(self.words()) <= 8192, "%s: too large for the bench" % self.name)
@@ -1970,46 +1962,49 @@ def redirects_of(outcomes, start, first):
 
 
 def alloc_way_reused_case():
-    """A block is allocated again after a later write took its way. Jump blocks A, B, C, X and T share FTB
-    set 0, in bank 0, and the loop from A through B and C to y0 ... y111 and back holds more blocks than the
-    micro-buffer, so that the FTB predicts it. C's target moves to X, then to T for one pass, then back to X.
-    C's two rewrites of its way 2 stay among the last 8 writes. T takes A's way 0, A takes B's way 1, and B
-    takes its recorded victim, C's way 2, because writes among the last 8 hold all four ways. C then misses,
-    and B's write ends C's rewrites, so C is allocated at that commit and the loop runs without a redirect.
-    With release 3.0's rule the rewrites still match and C is redirected on every pass. Four jump blocks in
-    other sets lie before B, before C and before X, so that each write lands before the next lookup of its
-    set in the model and in the design. From the 15th pass the last block jumps to Z, which loops on itself,
-    so that no block writes the micro-buffer after the last commit."""
+    """A block is allocated again after a later write took its way. Jump blocks A, B, C and X share FTB set 0,
+    in bank 0, and the loop from A through B, C and X to y0 ... y111 and back holds more blocks than the
+    micro-buffer, so that the FTB predicts it. After training, C's target switches from the first of the
+    blocks before X to the second, which rewrites C's way 2, and X becomes an indirect jump to the same
+    target, which rewrites X's way 3. An interrupt after C then sends the path once through T, a fifth block
+    of the set, which jumps back to C's target. T takes A's way 0, A takes B's way 1, and B takes its recorded
+    victim, C's way 2, because writes among the last 8 hold all four ways. C then misses, and B's write ends
+    C's rewrite, so C is allocated at that commit and the loop runs without a redirect. With release 3.0's
+    rule the rewrite still matches and C is redirected on every pass. Jump blocks in other sets lie before B,
+    before C and before X, so that each write lands before the next lookup of its set in the model and in the
+    design. From the 14th pass the last block jumps to Z, which loops on itself, so that no block writes the
+    micro-buffer after the last commit."""
     a, b, c, x, t = 0xC200000, 0xC300000, 0xC400000, 0xC500000, 0xC600000
     z = 0xC700000 + 0x4A3
     named = [a, b, c, x, t, z]
-    others = near_blocks(MICRO_ENTRIES + 16 + 12, 0xD000000, named)
-    before_b, before_c, before_x, loop = others[:4], others[4:8], others[8:12], others[12:]
-    first_move, detour, quiet = 3, 5, 14
+    others = near_blocks(MICRO_ENTRIES + 16 + 13, 0xD000000, named)
+    before_b, before_c, before_x, loop = others[:4], others[4:8], others[8:13], others[13:]
+    switch, detour, quiet = 3, 5, 14
     case = Case("alloc_way_reused", a, commits=2200)
     case.block(a, 2, EXIT_JUMP, before_b[0])
     chain(case, before_b, b)
     case.block(b, 3, EXIT_JUMP, before_c[0])
     chain(case, before_c, c)
-    case.block(c, 4, EXIT_JUMP, loop[0], target2=before_x[0], switch=first_move,
-               moves=[(detour, t), (detour + 1, before_x[0])])
+    case.block(c, 4, EXIT_JUMP, before_x[0], target2=before_x[1], switch=switch)
     chain(case, before_x, x)
-    case.block(x, 5, EXIT_JUMP, loop[0])
-    case.block(t, 6, EXIT_JUMP, before_x[0])
+    case.block(x, 5, EXIT_JUMP, loop[0], exit_switch=switch + 1, exit_type2=EXIT_INDIRECT)
+    case.block(t, 6, EXIT_JUMP, before_x[1])
     chain(case, loop[:-1], loop[-1])
     case.block(loop[-1], 3, EXIT_JUMP, a, target2=z, switch=quiet)
     case.block(z, 4, EXIT_JUMP, z)
+    case.interrupt(case.path_occurrence(c, detour), t)
     require(all(ftb_set(s) == 0 for s in named[:5]) and len(set(ftb_tag(s) for s in named[:5])) == 5,
             "alloc_way_reused: A, B, C, X and T are not five blocks of set 0")
     require_alias_free(case, named + others, ways=5)
     case.run_model(case.commits)
 
-    # Check the ways that the model gives set 0 after training
+    # Check the writes that the model gives set 0 after training
     outcomes, writes = set_writes(case, 0)
     tags = dict((ftb_tag(s), name) for s, name in zip(named, "ABCXT"))
-    order = [(tags[tag], way, valid) for tag, way, valid in writes[3:]]
-    require(order == [("C", 2, 1), ("X", 3, 1), ("C", 2, 1), ("T", 0, 1), ("A", 1, 1), ("B", 2, 1), ("C", 3, 1),
-                      ("X", 0, 1)], "alloc_way_reused: the model writes set 0 as %s" % order)
+    order = [(tags[tag], way, valid) for tag, way, valid in writes]
+    require(order == [("A", 0, 1), ("B", 1, 1), ("C", 2, 1), ("X", 3, 1), ("C", 2, 1), ("X", 3, 1), ("T", 0, 1),
+                      ("A", 1, 1), ("B", 2, 1), ("C", 3, 1), ("X", 0, 1)],
+            "alloc_way_reused: the model writes set 0 as %s" % order)
 
     # Show that release 3.0's rule locks C out from the pass after the detour
     settled = case.occurrence(a, detour + 2)
@@ -2022,64 +2017,70 @@ def alloc_way_reused_case():
     for index in (detour + 2, detour + 4):
         position = case.occurrence(c, index)
         require(case.outcomes[position].ftb_hit, "alloc_way_reused: the model misses C")
-        case.check_block("ALLOC", position, MASK_BLOCK | MASK_REDIRECT)
-    overrides, redirects, cycles = case.check_window("ALLOC", settled, case.occurrence(a, detour + 5))
+        case.check_block("D2_RECENT", position, MASK_BLOCK | MASK_REDIRECT)
+    overrides, redirects, cycles = case.check_window("D2_RECENT", settled, case.occurrence(a, detour + 5))
     require(redirects == 0, "alloc_way_reused: the model redirects after the detour")
-    case.expect_counts("ALLOC")
+    case.expect_counts("D2_RECENT")
     return case
 
 
 def alloc_way_invalidated_case():
-    """A block is allocated again after its way was written invalid. A jump A and an indirect C share FTB
-    set 0, and the loop A, C, y0 to y111 holds more blocks than the micro-buffer. C's target moves from y0
-    to y1, which rewrites C's way 1, then to F in a far region for two passes, and then back to y0. C's first
-    far commit writes way 1 invalid, which ends the rewrite, so the first commit with y0 allocates C again,
-    in the invalid way. With release 3.0's rule the rewrite still matches and C is redirected on every pass.
-    From the 12th pass the last block jumps to Z, which loops on itself, so that no block writes the
-    micro-buffer after the last commit."""
+    """A block is allocated again after its way was written invalid. A jump A and a jump C share FTB set 0,
+    and the loop A, y0 to y111 holds more blocks than the micro-buffer. After training, y111 switches its
+    target from A to P, which calls C, and C jumps to P's fall-through D, which jumps to A. C's allocation
+    in way 1 is then among the last 8 writes. Two passes later C's target switches to F in a far region, and
+    C's first far commit writes way 1 invalid, which ends the allocation. Two passes after that C becomes a
+    return to D, which has no target and is near, so C's first commit as a return allocates it again, in
+    the invalid way. With release 3.0's rule the allocation still matches and C is redirected on every
+    pass. From D's 9th pass D jumps to Z, which loops on itself, so that no block writes the micro-buffer
+    after the last commit."""
     a, c = 0xE100000, 0xE200000
+    p = 0xE300000 + 0x1A1
+    d = p + 5
     far = (11 << 41) | 0x3A0040
-    z = 0xE300000 + 0x4A3
-    named = [a, c, far, z]
+    z = 0xE400000 + 0x4A3
+    named = [a, c, p, d, far, z]
     loop = near_blocks(MICRO_ENTRIES + 16, 0xF000000, named)
-    near_move, far_move, back, quiet = 3, 5, 7, 11
-    case = Case("alloc_way_invalidated", a, commits=1700)
-    case.block(a, 2, EXIT_JUMP, c)
-    case.block(c, 4, EXIT_INDIRECT, loop[0], target2=loop[1], switch=near_move,
-               moves=[(far_move, far), (back, loop[0])])
-    case.block(far, 3, EXIT_JUMP, loop[1])
+    enter, far_switch, return_switch, quiet = 3, 2, 4, 8
+    case = Case("alloc_way_invalidated", a, commits=1500)
+    case.block(a, 2, EXIT_JUMP, loop[0])
     chain(case, loop[:-1], loop[-1])
-    case.block(loop[-1], 3, EXIT_JUMP, a, target2=z, switch=quiet)
+    case.block(loop[-1], 3, EXIT_JUMP, a, target2=p, switch=enter)
+    case.block(p, 4, EXIT_CALL, c)
+    case.block(c, 4, EXIT_JUMP, d, target2=far, switch=far_switch, exit_switch=return_switch,
+               exit_type2=EXIT_RETURN)
+    case.block(d, 3, EXIT_JUMP, a, target2=z, switch=quiet)
+    case.block(far, 3, EXIT_JUMP, d)
     case.block(z, 4, EXIT_JUMP, z)
     require(ftb_set(a) == 0 and ftb_set(c) == 0 and ftb_tag(a) != ftb_tag(c),
             "alloc_way_invalidated: A and C are not two blocks of set 0")
-    require(region_of(far) != region_of(c) and region_of(loop[0]) == region_of(c),
+    require(region_of(far) != region_of(c) and region_of(d) == region_of(c) and fall_through(p, 4) == d,
             "alloc_way_invalidated: C's targets are misplaced")
     require_alias_free(case, named + loop)
     case.run_model(case.commits)
 
-    # Check the writes that the model gives set 0 after training
+    # Check the writes that the model gives set 0
     outcomes, writes = set_writes(case, 0)
     tags = {ftb_tag(a): "A", ftb_tag(c): "C"}
-    order = [(tags[tag], way, valid) for tag, way, valid in writes[2:]]
-    require(order == [("C", 1, 1), ("C", 1, 0), ("C", 1, 1)], "alloc_way_invalidated: the model writes set 0 as %s"
-            % order)
+    order = [(tags[tag], way, valid) for tag, way, valid in writes]
+    require(order == [("A", 0, 1), ("C", 1, 1), ("C", 1, 0), ("C", 1, 1)],
+            "alloc_way_invalidated: the model writes set 0 as %s" % order)
 
-    # Show that release 3.0's rule locks C out once its target is near again
-    settled = case.occurrence(a, back + 1)
+    # Show that release 3.0's rule locks C out once it is a return
+    settled = case.occurrence(p, return_switch + 1)
     older, older_writes = set_writes(case, 0, every_write=True)
     require(len(older_writes) == len(writes) - 1 and len(redirects_of(older, c, settled)) >= 3,
             "alloc_way_invalidated: release 3.0's rule does not lock C out in the model")
 
     # Check C and a window of three passes without a redirect
     require(not redirects_of(case.outcomes, c, settled), "alloc_way_invalidated: C is still redirected in the model")
-    for index in (back + 1, back + 3):
+    for index in (return_switch + 1, return_switch + 3):
         position = case.occurrence(c, index)
         require(case.outcomes[position].ftb_hit, "alloc_way_invalidated: the model misses C")
-        case.check_block("ALLOC", position, MASK_BLOCK | MASK_REDIRECT)
-    overrides, redirects, cycles = case.check_window("ALLOC", settled, case.occurrence(a, back + 4))
-    require(redirects == 0, "alloc_way_invalidated: the model redirects after C's target is near again")
-    case.expect_counts("ALLOC")
+        case.check_block("D2_RECENT", position, MASK_BLOCK | MASK_REDIRECT)
+    overrides, redirects, cycles = case.check_window("D2_RECENT", settled, case.occurrence(p, return_switch + 4))
+    require(redirects == 0, "alloc_way_invalidated: the model redirects after C has become a return")
+    case.expect_counts("D2_RECENT")
     return case
 
 

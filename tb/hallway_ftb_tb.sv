@@ -40,7 +40,6 @@ module hallway_ftb_tb;
   localparam int KIND_PREDICTOR = 5;
   localparam int KIND_ACTION = 6;
   localparam int KIND_COUNTS = 7;
-  localparam int KIND_MOVE = 8;
   localparam int KIND_END = 15;
 
   // Predictor modes
@@ -66,7 +65,6 @@ module hallway_ftb_tb;
   localparam int MAX_WINDOWS = 64;
   localparam int MAX_PLANS = 64;
   localparam int MAX_ACTIONS = 32;
-  localparam int MAX_MOVES = 16;
   localparam int TRUTH_SIZE = 4096;
   localparam int REQ_SIZE = 128;
   localparam int RECENT_LINES = 256;
@@ -278,7 +276,6 @@ module hallway_ftb_tb;
       40: return "E1 return stack after a redirect naming the last committed slot";
       41: return "E2 override on the return stack action";
       42: return "Q1 override on the stack action taken in L0";
-      43: return "allocation after a later write to the way";
       default: return "check";
     endcase
   endfunction
@@ -357,10 +354,6 @@ module hallway_ftb_tb;
   int br_exit_switch [MAX_BRANCHES];
   int br_exit2 [MAX_BRANCHES];
   int br_occurrence [MAX_BRANCHES];
-  int move_count = 0;
-  int mv_branch [MAX_MOVES];
-  int mv_occurrence [MAX_MOVES];
-  longint mv_target [MAX_MOVES];
   int check_count = 0;
   int ck_id [MAX_CHECKS];
   int ck_position [MAX_CHECKS];
@@ -433,7 +426,6 @@ module hallway_ftb_tb;
     window_count = 0;
     plan_count = 0;
     action_count = 0;
-    move_count = 0;
     counts_expected = 1'b0;
     branch_index.delete();
     case_entry = -1;
@@ -447,7 +439,7 @@ module hallway_ftb_tb;
         break;
       end
       if (branch_count >= MAX_BRANCHES || check_count >= MAX_CHECKS || window_count >= MAX_WINDOWS
-          || plan_count >= MAX_PLANS || action_count >= MAX_ACTIONS || move_count >= MAX_MOVES) begin
+          || plan_count >= MAX_PLANS || action_count >= MAX_ACTIONS) begin
         fail($sformatf("case %s has more records of one kind than the bench holds", name));
       end
       case (kind)
@@ -513,17 +505,6 @@ module hallway_ftb_tb;
           counts_forced = longint'(w2[31:0]);
           counts_micro_fixed = w2[32];
           counts_exact_overrides = w2[33];
-        end
-        KIND_MOVE: begin
-          if (!branch_index.exists(longint'(w0[46:0]))) begin
-            fail($sformatf("case %s: target move for %h, where no branch is listed before it", name,
-                           longint'(w0[46:0]) << 1));
-          end else begin
-            mv_branch[move_count] = branch_index[longint'(w0[46:0])];
-            mv_occurrence[move_count] = int'(w1[31:0]);
-            mv_target[move_count] = longint'(w2[46:0]);
-            move_count++;
-          end
         end
         default: fail($sformatf("case %s: unknown record kind %0d", name, kind));
       endcase
@@ -651,14 +632,6 @@ module hallway_ftb_tb;
           end else begin
             tr_target[slot] = br_target1[index];
           end
-
-          // Apply the target moves in file order, so that the latest one reached wins
-          for (int i = 0; i < move_count; i++) begin
-            if (mv_branch[i] == index && occurrence >= mv_occurrence[i]) begin
-              tr_target[slot] = mv_target[i];
-            end
-          end
-
           if (tr_exit[slot] == EXIT_COND) begin
             tr_taken[slot] = branch_taken(index, occurrence);
           end else begin
@@ -2395,7 +2368,7 @@ module hallway_ftb_tb;
                        "e1_return_early", "e1_return_same_cycle", "e1_last_committed", "e2_jump_to_call",
                        "e2_call_to_jump", "e2_call_fall_through", "e2_return_indirect",
                        "e2_override_meets_redirect", "q1_jump_to_call", "q1_call_to_jump",
-                       "q1_rewrite_meets_redirect", "alloc_way_reused", "alloc_way_invalidated"};
+                       "q1_rewrite_meets_redirect"};
     run_directed(names);
     quiesce();
     check_counters("directed");

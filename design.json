@@ -39,6 +39,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=directed_a", "+test=directed_b",
                  "+test=case +case=alloc_way_reused", "+test=case +case=alloc_way_invalidated",
+                 "+test=case +case=alloc_way_rewritten",
                  "+test=reset", "+test=config",
                  "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
   },

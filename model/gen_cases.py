@@ -2084,6 +2084,85 @@ def alloc_way_invalidated_case():
     return case
 
 
+def alloc_way_rewritten_case():
+    """A block is allocated again after a hit rewrote its way in the commit just before its second one.
+    Jump blocks P, Q1, Q2 and Q3 fill FTB set 0x200, in bank 0, in that order, which leaves the bank's
+    round-robin way at P's way 0, and a loop of 40 jump blocks in other banks leads to C, a new block of
+    the set. C is a conditional branch on the last halfword of its line, not taken on its first two passes,
+    and falls through to P at the start of the next line. C misses and is allocated in way 0. P, a
+    conditional branch on its first pass, is now a jump to C, so it hits way 0 and rewrites it, and C
+    misses again before either write lands. The backend commits in batches of 8, so C's second commit
+    follows P's in the next cycle: C's own allocation is among the last 8 writes at its compare, and P's
+    write ends it one cycle before the decision. C is then allocated in way 1 and hits from its third
+    pass on, when it is taken into the loop. Had the allocation been dropped, C would miss on its third
+    pass, and with release 3.0's rule it misses on every pass. P's third pass jumps into the loop, whose
+    last block jumps from its 10th pass on to Z, which loops on itself, so that no block writes the
+    micro-buffer after the last commit."""
+    c = 0x1A7FFFF
+    p = c + 1
+    fall = p + 15
+    z = 0x1E00000 + 0x4A3
+    fillers = []
+    for base in (0x1B00000, 0x1C00000, 0x1D00000):
+        address = base
+        while ftb_set(address) != ftb_set(c) or line_offset(address):
+            address += 32
+        fillers.append(address)
+    enter = near_blocks(1, 0x1F00000, [c, p, fall, z] + fillers)[0]
+    named = [c, p, fall, z, enter] + fillers
+    loop = near_blocks(40, 0x2000000, named)
+    taken_from, quiet = 2, 9
+    case = Case("alloc_way_rewritten", enter, commits=1000, batch=8)
+    case.block(enter, 2, EXIT_JUMP, p)
+    case.block(p, 14, EXIT_COND, c, target2=loop[0], switch=taken_from, direction=DIR_LOOP, count=1,
+               exit_switch=1, exit_type2=EXIT_JUMP)
+    case.block(fall, 3, EXIT_JUMP, fillers[0])
+    chain(case, fillers, loop[0])
+    chain(case, loop[:-1], loop[-1])
+    case.block(loop[-1], 3, EXIT_JUMP, c, target2=z, switch=quiet)
+    case.block(c, 0, EXIT_COND, loop[0], direction=DIR_NOT_TAKEN_FIRST, count=taken_from)
+    case.block(z, 4, EXIT_JUMP, z)
+    require(all(ftb_set(s) == ftb_set(c) for s in [p] + fillers) and ftb_bank(c) == 0
+            and len(set(ftb_tag(s) for s in [c, p] + fillers)) == 5,
+            "alloc_way_rewritten: C, P, Q1, Q2 and Q3 are not five blocks of one set in bank 0")
+    require(default_length(c) == 0 and fall_through(c, 0) == p and ftb_bank(fall) != 0 and ftb_bank(enter) != 0,
+            "alloc_way_rewritten: C, P and the blocks around them are misplaced")
+    require_alias_free(case, named + loop, ways=5)
+    case.run_model(case.commits)
+
+    # Check that C misses, P hits way 0 and C misses again, without a redirect
+    first = case.occurrence(c, 0)
+    steps = case.outcomes[first:first + 3]
+    require([o.step.block.start for o in steps] == [c, p, c]
+            and [(o.ftb_hit, o.lookup.way, o.redirect) for o in steps]
+            == [(False, 0, False), (True, 0, False), (False, 0, False)],
+            "alloc_way_rewritten: the model does not miss C, hit P in way 0 and miss C again")
+
+    # Check the writes that the model gives the set
+    outcomes, writes = set_writes(case, ftb_set(c))
+    tags = dict((ftb_tag(s), name) for s, name in zip([c, p] + fillers, ["C", "P", "Q1", "Q2", "Q3"]))
+    order = [(tags[tag], way, valid) for tag, way, valid in writes]
+    require(order == [("P", 0, 1), ("Q1", 1, 1), ("Q2", 2, 1), ("Q3", 3, 1), ("C", 0, 1), ("P", 0, 1),
+                      ("C", 1, 1), ("P", 0, 1)],
+            "alloc_way_rewritten: the model writes the set as %s" % order)
+
+    # Show that release 3.0's rule locks C out
+    settled = case.occurrence(c, taken_from)
+    older, older_writes = set_writes(case, ftb_set(c), every_write=True)
+    require(len(older_writes) == len(writes) - 1 and len(redirects_of(older, c, settled)) >= 3,
+            "alloc_way_rewritten: release 3.0's rule does not lock C out in the model")
+
+    # Check C and a window of three passes without a redirect
+    for index in (taken_from, taken_from + 1):
+        position = case.occurrence(c, index)
+        require(case.outcomes[position].ftb_hit, "alloc_way_rewritten: the model misses C")
+        case.check_block("D2_RECENT", position, MASK_BLOCK | MASK_WAY | MASK_OVERRIDE | MASK_REDIRECT)
+    overrides, redirects, cycles = case.check_window("D2_RECENT", settled, case.occurrence(c, taken_from + 3))
+    require(redirects == 0, "alloc_way_rewritten: the model redirects after C's second allocation")
+    case.expect_counts("D2_RECENT")
+    return case
+
+
 def reset_traffic_case():
     """Steady traffic with calls for the reset run."""
     p = lambda line, offset: place(0x15, 140, line, offset)  # noqa: E731
@@ -2272,6 +2351,7 @@ def main():
         micro_capacity_case(), c9_case(), c10_case(), ras_drift_case(), micro_fill_case(0), micro_fill_case(1),
         sweep_case(), dup_case(), c11_case(), four_cold_case(), d2_restore_case(),
         d2_recent_case(), d2_micro_case(), alloc_way_reused_case(), alloc_way_invalidated_case(),
+        alloc_way_rewritten_case(),
         random_case(1, 101, functions=6, blocks_per_function=(2, 7), commits=2500),
         random_alias_case(2, 202, commits=2500),
         random_case(3, 303, functions=8, blocks_per_function=(3, 9), commits=2500),

@@ -127,6 +127,7 @@ module proof_update_copy
     registers_equal &= u_design.c4_oldest_written_q == u_other.c4_oldest_written_q;
     registers_equal &= u_design.c4_set_q == u_other.c4_set_q;
     registers_equal &= u_design.c4_victim_q == u_other.c4_victim_q;
+    registers_equal &= u_design.g_latest.c4_older_match_q == u_other.g_latest.c4_older_match_q;
     registers_equal &= u_design.commit_index == u_other.commit_index;
     registers_equal &= u_design.count_q == u_other.count_q;
     registers_equal &= u_design.head_q == u_other.head_q;

@@ -12,33 +12,37 @@ west.
 
 The ports, handshakes and registers are specified in the HALLWAY-FTB interface
 specification, and the function, floorplan and clocking in the HALLWAY-FTB
-block specification. These notes describe release 3.0, the main line. It is
-release 2.1's block, with its ports, port budgets and 1.2 GHz clock, laid out
-anew in the square slot, with one change of function in the override (see
-Changes from release 2.1).
+block specification. These notes describe the main line. It is release 3.0
+with one change of function in the update unit's allocation rule (see Changes
+from release 3.0), laid out again in the same outline and floorplan. Release
+3.0 is release 2.1's block, with its ports, port budgets and 1.2 GHz clock,
+laid out anew in the square slot, with one change of function in the override
+(see Changes from release 2.1).
 
 The top module keeps the name ``hallway_ftb`` in every release. So a chip
 holds either the strip part of releases 1.0 to 2.1 or the square part of
-release 3.0, never both, and you load the views of one of them only.
+release 3.0 or of the main line, never two of them, and you load the views of
+one of them only.
 
 The strip part's notes stay valid for releases 1.0 to 2.1 as they stand at
 release 2.1's commit e8796fb. ``make release-2.1`` rebuilds and signs off
 release 2.1 from that commit in a work tree under ``build/releases/``, with
 its hand-off views, and ``make release-2.0``, ``make release-1.1`` and ``make
-release-1.0`` do the same for the older releases.
+release-1.0`` do the same for the older releases. Release 3.0's notes stand
+at its commit 041d51d, and ``make release-3.0`` rebuilds and signs off
+release 3.0 from that commit. Release 3.0 was signed off in runs 16s and 16r.
 
-Release 3.0 is signed off. ``make signoff`` on a clean checkout of commit
-bef75c5 built the square part from synthesis to GDS and gave SIGNOFF PASS on
-``hallway_ftb_sq``, and every own check passed in the same run (run 16s). The
-release run at commit 1cc77c4 gave SIGNOFF PASS with the lock and the record
-(run 16r), and the hand-off is built from run 16s's final layout at that
-commit. Each figure in these notes names the run that made it. Sign-off and
-own-check figures are from run 16s. ``make interface-slack`` and ``make
-timing-classes`` were run only in the closure work (run 15s), on the same
-layout, which run 16s rebuilt byte for byte. A figure without a run is the
-specification's, a setting of the flow or derived from one. Timing through the
-memory macros, the power and the drop rest on typical-only macro views and
-the specification's macro power, so they are estimates.
+``make signoff`` on a clean checkout of commit f12bbee built the main line
+from synthesis to GDS at 8 threads and gave SIGNOFF PASS on
+``hallway_ftb_sq``, and every own check passed in the same run (run 17s). Its
+final DEF is byte for byte that of run 17, from which the committed timing
+views were built. Each figure in these notes names the run that made it.
+Sign-off and own-check figures are from run 17s, and ``make
+interface-slack``, ``make timing-classes`` and ``make compare-sdc`` were run
+on run 17s's sign-off folder and final layout. A figure without a run is the
+specification's, a setting of the flow or derived from one. Timing through
+the memory macros, the power and the drop rest on typical-only macro views
+and the specification's macro power, so they are estimates.
 
 
 Changes from release 2.1
@@ -65,10 +69,10 @@ q1_rewrite_meets_redirect fail on release 2.1's RTL and pass on release
 3.0's, and sign-off's design, bench, coverage and mutant checks passed on
 release 3.0's RTL at commit e2bd7ab (run record Release 3.0 function). The
 parameter ``STACK_ACTION_AT_L0`` of ``ftb_check`` at 0 gives release 2.1's
-term, and ``make scope`` proves the main line's RTL with that setting equal to
-release 2.1's RTL, which shows that nothing else changed. It passed at commit
-e2bd7ab (Tool bindings, section Scope against release 2.1) and again in run
-16s, four proofs with exit 0 in 131 s. Nothing else changes at the ports.
+term. For release 3.0, ``make scope`` proved its RTL with that setting equal
+to release 2.1's RTL, which shows that nothing else changed. It passed at
+commit e2bd7ab (Tool bindings, section Scope against release 2.1) and again in
+run 16s, four proofs with exit 0 in 131 s. Nothing else changes at the ports.
 
 Layout
 ------
@@ -112,6 +116,30 @@ with 30 ps setup and 10 ps hold uncertainty, and the port budgets stay in ps
 as they were (see Port timing budgets). ``pclk``, the scan shift mode, the
 resets and their timing, the cell list and the files of the hand-off do not
 change.
+
+
+Changes from release 3.0
+========================
+
+The update unit's allocation rule is the one change of function. Of the last
+8 FTB writes that the unit remembers, a write now counts only while it is the
+latest of the 8 to its set and way, and a write that invalidates a way for a
+far target ends the older writes to that way without counting itself. In
+release 3.0 every one of the 8 counted, so a block whose way a later write had
+taken or invalidated was not allocated again while its own write was among
+them, and in a loop that made no other FTB write it missed the FTB on every
+pass. Such a block is now allocated again at its next commit, so you see its
+FTB write in ``CNT_FTB_WRITE`` and FTB hits instead of backend redirects on
+its later passes. The HALLWAY-FTB block specification, section Update unit
+and write buffer, states the rule, and the HALLWAY-FTB interface
+specification, section Requests that meet, gives its cases. The parameter
+``LATEST_WRITE_ONLY`` of ``ftb_update`` at 0 gives release 3.0's rule, and
+``make scope`` proves the main line's RTL with that setting equal to release
+3.0's RTL, which it did in run 17s (four proofs with exit 0 in 56 s, the two
+netlists byte for byte equal). The ports, budgets, outline, pins, macro
+places and abstract stay as in release 3.0. The layout was built again, so
+load the new timing views, netlist, parasitics and GDS, and note that the
+clock tree's insertion delay has grown (see Insertion delay).
 
 
 Hand-off views
@@ -181,9 +209,10 @@ no GDS, netlist or parasitics. The abstract and the two Liberty views are also
 committed in ``views/``, and sign-off rebuilds them and compares them with the
 committed ones. The committed files begin with the project's own title line
 and name no tool, date or path, so a rebuild from the same database gives the
-same bytes. The views committed with commit dfa6e19 are the square's. Run 16s
-built them again from its final layout, and sign-off's ``rebuilt`` check
-found them equal to the committed ones.
+same bytes. The abstract committed with commit dfa6e19 and the Liberty views
+committed with commit 8a5d23e are the main line's. Run 17s built them again
+from its final layout, and sign-off's ``rebuilt`` check found them equal to
+the committed ones.
 
 Each Liberty view is timed from ``constraints/func.sdc`` without its
 ``set_driving_cell`` line, so its arcs count no driver at the pins and your
@@ -216,7 +245,7 @@ database. It checks the size against the die, every port's name, direction,
 use, layers and shapes, that the supply pins lie on M9 alone, that M1 to M7 are
 obstructed over the whole outline, and that no obstruction covers a supply
 pin. ``make check-abstract-cases`` shows it failing on eight edited copies of
-the abstract, among them a moved pin and a missing port. In run 16s it passed.
+the abstract, among them a moved pin and a missing port. In run 17s it passed.
 All 481 ports matched in direction, use, layer and location, each supply net
 had its 189 straps on M9, and M1 to M7 were obstructed over the whole outline.
 
@@ -224,7 +253,7 @@ had its 189 straps on M9, and M1 to M7 were obstructed over the whole outline.
 groups of the floorplan. It fails on a port off its interface's edge, outside
 its stretch or on another layer, and on a missing or added port. ``make
 check-pins-cases`` shows it failing on edited copies of the abstract and the
-layout. In run 16s it passed 5,765 checks, with all 479 signal ports in their
+layout. In run 17s it passed 5,765 checks, with all 479 signal ports in their
 8 groups in both the abstract and the final layout.
 
 
@@ -324,11 +353,12 @@ synchronous. The block is timed with an uncertainty of 30 ps for setup and
 10 ps for hold on ``clk_core``, and 300 ps for setup and 10 ps for hold on
 ``pclk``. The jitter of your clocks must fit inside these figures.
 
-Inside the block, the ``clk_core`` pin drives one buffer at the centre of the
-core, (97.1, 97.2) um, which is the root of the tree, so the pin's net runs
-about 95 um east from the edge before any load. The tree spreads from there to
-the registers and to the clock pins of the 23 macros, which hang on the same
-tree. ``pclk`` has a small tree of its own from its pin.
+Inside the block, the ``clk_core`` pin drives one buffer 14.5 um in from the
+west edge, at (14.5, 104.8) um, and that buffer drives the fixed root buffer at
+the centre of the core, (97.1, 97.2) um (final layout of run 17s). The tree
+spreads from the root to the registers and to the clock pins of the 23
+macros, which hang on the same tree. ``pclk`` has a small tree of its own from
+its pin.
 
 Insertion delay
 ---------------
@@ -345,11 +375,12 @@ the views of the layout that you load, since the tree of the square differs
 from the strip's.
 
 The rising-edge values below are those of the views committed with commit
-dfa6e19, which run 16s built again and found equal. The early value is the
+8a5d23e, which run 17s built again and found equal. The early value is the
 earliest register with the early derate, and the late value the latest with
-the late derate. The square's tree is about 70 ps faster at SS than the
-strip's, whose release 2.0 views gave 277.8 and 313.2 ps for ``clk_core`` at
-SS and 0 ps slew, so give your tree builder the new figures.
+the late derate. At SS and 0 ps slew the ``clk_core`` tree is 55 to 66 ps
+slower than release 3.0's, whose views gave 206.8 and 244.9 ps, and close to
+the strip's, whose release 2.0 views gave 277.8 and 313.2 ps. Give your tree
+builder the new figures.
 
 .. list-table:: Insertion delay in the Liberty views, rising edge
    :header-rows: 1
@@ -363,31 +394,31 @@ SS and 0 ps slew, so give your tree builder the new figures.
      - Late at 20 ps slew (ps)
    * - ``clk_core``
      - SS
-     - 206.8
-     - 244.9
-     - 212.7
-     - 250.8
+     - 261.9
+     - 311.1
+     - 267.8
+     - 316.8
    * - ``clk_core``
      - FF
-     - 122.9
-     - 153.9
-     - 127.3
-     - 158.2
+     - 160.5
+     - 199.9
+     - 164.6
+     - 203.9
    * - ``pclk``
      - SS
-     - 49.0
-     - 53.1
-     - 54.8
-     - 58.9
+     - 47.7
+     - 51.2
+     - 53.5
+     - 57.0
    * - ``pclk``
      - FF
-     - 30.8
-     - 34.0
-     - 34.9
-     - 38.0
+     - 30.2
+     - 32.5
+     - 34.3
+     - 36.6
 
-The pin capacitance of ``clk_core`` is 2.44 fF at SS and 2.90 fF at FF, and
-that of ``pclk`` 5.11 fF and 5.56 fF, from the same views.
+The pin capacitance of ``clk_core`` is 5.21 fF at SS and 5.66 fF at FF, and
+that of ``pclk`` 4.62 fF and 5.08 fF, from the same views.
 
 Skew at the port registers
 --------------------------
@@ -399,7 +430,7 @@ register on a port path to see its clock within 5% of the period of the mean
 at every corner, which is 41.65 ps for ``clk_core`` and 500 ps for ``pclk`` in
 the functional mode.
 
-.. list-table:: Clock arrival in the functional mode, sign-off, run 16s
+.. list-table:: Clock arrival in the functional mode, sign-off, run 17s
    :header-rows: 1
    :widths: 16 10 22 16 36
 
@@ -410,43 +441,45 @@ the functional mode.
      - Furthest port register from the mean (ps)
    * - ``clk_core``
      - SS
-     - 237.4
+     - 314.6
      - 560
-     - 6.8
+     - 9.8
    * - ``clk_core``
      - TT
-     - 178.3
+     - 237.6
      - 560
-     - 8.0
+     - 8.2
    * - ``clk_core``
      - FF
-     - 145.5
+     - 195.4
      - 560
-     - 9.4
+     - 9.1
    * - ``pclk``
      - SS
-     - 78.3
+     - 74.6
      - 83
-     - 0.6
+     - 0.5
    * - ``pclk``
      - TT
-     - 55.8
+     - 53.4
      - 83
-     - 0.7
+     - 0.3
    * - ``pclk``
      - FF
-     - 43.7
+     - 41.9
      - 83
-     - 0.7
+     - 0.4
 
-Sign-off reports 20.9 ps of clock skew at the registers. The slowest
-clock slew at a register is 43.6 ps at TT (``u_micro.hit_q[11]``), within
-sign-off's 60 ps (run 16s). The first layouts of F1 and F2 (runs 14a and 14b)
-gave 255.7 and 247.0 ps of insertion at SS, but those figures were timed on
-the placement's estimate (run record Runs 14a to 14d, section What was not
-checked), so the figures above replace them. Built again with the final flow
-and judged by sign-off on their detailed routes (runs 14c and 14d), F1 and F2
-gave mean arrivals at the port registers of 237.4 and 242.7 ps at SS.
+Sign-off reports 31.3 ps of clock skew at the registers. The slowest clock
+slew at a register is 41.7 ps at TT
+(``u_micro.g_entry[89].u_entry.contents[59]``), within sign-off's 60 ps (run
+17s). The mean arrival at SS is 77 ps later than release 3.0's 237.4 ps (run
+16s). The first layouts of F1 and F2 (runs 14a and 14b) gave 255.7 and
+247.0 ps of insertion at SS, but those figures were timed on the placement's
+estimate (run record Runs 14a to 14d, section What was not checked), so
+sign-off's figures replace them. Built again with the final flow and judged
+by sign-off on their detailed routes (runs 14c and 14d), F1 and F2 gave mean
+arrivals at the port registers of 237.4 and 242.7 ps at SS.
 
 
 Port timing budgets
@@ -519,33 +552,34 @@ configuration alike. The Liberty views give the real pin capacitance and the
 output delay as a function of load, so your timer uses your own drivers and
 loads.
 
-The ``clk_core`` pin meets the root buffer at the core's centre and the
-``pclk`` pin the root of its own tree, and the two address bits
+The ``clk_core`` pin meets the first buffer of its tree near the west edge and
+the ``pclk`` pin the root of its own tree, and the two address bits
 ``apb_paddr[1:0]``, which the block does not read, meet nothing. Every other
 port meets exactly one buffer inside the block, which timing repair keeps
 through to the routed database, so the pin capacitance and the drive of a port
 do not depend on the logic behind it.
 
-In run 16s every port path met its budget in both modes at SS, TT and FF.
+In run 17s every port path met its budget in both modes at SS, TT and FF.
 Sign-off's electrical check found no port that meets logic without a buffer,
 and no pin over its slew or capacitance limit at any corner. The worst slew
-was 211 ps against 320 ps, and the worst load 14.1 fF against 23.0 fF.
+was 212.5 ps against 320 ps, and the worst load 15.4 fF against 23.0 fF.
 
 Slack by interface at 0.833 ns
 ------------------------------
 
 The table gives the worst slack at the ports of each interface, setup at SS
-and hold at FF, in ps. It comes from ``make interface-slack`` in the closure
-work (run 15s), on run 15a's sign-off folder, whose layout run 16s rebuilt
-byte for byte. The ``be_`` inputs set the block's worst setup path, +12.1 ps
-from ``be_redirect_valid``, the load enable of the 60-bit redirect register,
-to ``redirect_addr_q[21]``, as sign-off also reported it in run 16s. The
-``l2_ready`` input, which set the strip's worst path at +8.2 ps in release 2.1
-(run 13s), has +14.3 ps. In the shift mode every port has 4,000 ps of the
-10 ns cycle, so its setup slack is large, and its hold slack equals the
-functional mode's.
+and hold at FF, in ps. It comes from ``make interface-slack`` on run 17s's
+sign-off folder. The ``be_`` inputs set the block's worst setup path,
++11.5 ps from ``be_redirect_valid``, the load enable of the 60-bit redirect
+register, to ``redirect_addr_q[45]``, as sign-off also reported it in run
+17s. The ``l2_ready`` input, which set the strip's worst path at +8.2 ps in
+release 2.1 (run 13s), has +27.7 ps for setup, but it sets the block's worst
+hold path, +8.9 ps at FF to the read enable of the prefetch copy's register
+file (``u_ftq.u_prefetch_copy.u_ram``). In the shift mode every port has
+4,000 ps of the 10 ns cycle, so its setup slack is large, and its hold slack
+equals the functional mode's.
 
-.. list-table:: Worst port slack by interface and mode in ps, run 15s
+.. list-table:: Worst port slack by interface and mode in ps, run 17s
    :header-rows: 1
    :widths: 10 8 21 20 21 20
 
@@ -557,81 +591,81 @@ functional mode's.
      - Hold at FF, output
    * - ``dp_``
      - func
-     - +89.2 (``dp_rsp_tag[4]``)
-     - +76.4 (``dp_req_addr[28]``)
-     - +30.5 (``dp_rsp_taken``)
-     - +72.8 (``dp_req_tag[3]``)
+     - +50.9 (``dp_rsp_tag[4]``)
+     - +66.1 (``dp_req_addr[16]``)
+     - +21.9 (``dp_rsp_taken``)
+     - +69.5 (``dp_req_tag[2]``)
    * - ``dp_``
      - shift
-     - +5,656.2 (``dp_rsp_tag[4]``)
-     - +5,643.4 (``dp_req_addr[28]``)
-     - +30.5 (``dp_rsp_taken``)
-     - +72.8 (``dp_req_tag[3]``)
+     - +5,617.9 (``dp_rsp_tag[4]``)
+     - +5,633.1 (``dp_req_addr[16]``)
+     - +21.9 (``dp_rsp_taken``)
+     - +69.5 (``dp_req_tag[2]``)
    * - ``fetch_``
      - func
-     - +32.9 (``fetch_ready``)
-     - +141.3 (``fetch_valid``)
-     - +30.7 (``fetch_ready``)
-     - +56.4 (``fetch_next_addr[26]``)
+     - +31.9 (``fetch_ready``)
+     - +83.3 (``fetch_flush``)
+     - +23.2 (``fetch_ready``)
+     - +56.1 (``fetch_next_addr[20]``)
    * - ``fetch_``
      - shift
-     - +5,559.9 (``fetch_ready``)
-     - +5,668.3 (``fetch_valid``)
-     - +30.7 (``fetch_ready``)
-     - +56.4 (``fetch_next_addr[26]``)
+     - +5,558.9 (``fetch_ready``)
+     - +5,610.4 (``fetch_flush``)
+     - +23.2 (``fetch_ready``)
+     - +56.1 (``fetch_next_addr[20]``)
    * - ``be_``
      - func
-     - +12.1 (``be_redirect_valid``)
-     - +78.5 (``be_redirect_ready``)
-     - +21.8 (``be_redirect_addr[24]``)
-     - +85.2 (``be_commit_ready``)
+     - +11.5 (``be_redirect_valid``)
+     - +74.8 (``be_redirect_ready``)
+     - +11.8 (``be_redirect_addr[39]``)
+     - +80.8 (``be_commit_ready``)
    * - ``be_``
      - shift
-     - +5,679.1 (``be_redirect_valid``)
-     - +5,745.4 (``be_redirect_ready``)
-     - +21.8 (``be_redirect_addr[24]``)
-     - +85.2 (``be_commit_ready``)
+     - +5,678.5 (``be_redirect_valid``)
+     - +5,741.9 (``be_redirect_ready``)
+     - +11.8 (``be_redirect_addr[39]``)
+     - +80.8 (``be_commit_ready``)
    * - ``l2_``
      - func
-     - +14.3 (``l2_ready``)
-     - +97.6 (``l2_valid``)
-     - +21.6 (``l2_ready``)
-     - +58.0 (``l2_line_addr[7]``)
+     - +27.7 (``l2_ready``)
+     - +72.6 (``l2_valid``)
+     - +8.9 (``l2_ready``)
+     - +61.2 (``l2_line_addr[15]``)
    * - ``l2_``
      - shift
-     - +5,631.3 (``l2_ready``)
-     - +5,714.6 (``l2_valid``)
-     - +21.6 (``l2_ready``)
-     - +58.0 (``l2_line_addr[7]``)
+     - +5,644.7 (``l2_ready``)
+     - +5,689.6 (``l2_valid``)
+     - +8.9 (``l2_ready``)
+     - +61.2 (``l2_line_addr[15]``)
    * - ``apb_``
      - func
-     - +5,242.0 (``apb_penable``)
-     - +5,432.1 (``apb_pready``)
-     - +11.0 (``apb_pwdata[29]``)
-     - +52.2 (``apb_pslverr``)
+     - +5,235.6 (``apb_penable``)
+     - +5,389.4 (``apb_pready``)
+     - +11.5 (``apb_pwdata[19]``)
+     - +52.7 (``apb_prdata[0]``)
    * - ``apb_``
      - shift
-     - +5,242.0 (``apb_penable``)
-     - +5,432.1 (``apb_pready``)
-     - +11.0 (``apb_pwdata[29]``)
-     - +52.2 (``apb_pslverr``)
+     - +5,235.6 (``apb_penable``)
+     - +5,389.4 (``apb_pready``)
+     - +11.5 (``apb_pwdata[19]``)
+     - +52.7 (``apb_prdata[0]``)
    * - ``scan_``
      - func
-     - +75.5 (``scan_in[1]``)
-     - +136.7 (``scan_out[12]``)
-     - +15.9 (``scan_in[15]``)
-     - +52.5 (``scan_out[8]``)
+     - +76.8 (``scan_in[2]``)
+     - +154.7 (``scan_out[0]``)
+     - +12.3 (``scan_in[8]``)
+     - +56.0 (``scan_out[7]``)
    * - ``scan_``
      - shift
-     - +5,568.1 (``scan_in[15]``)
-     - +5,495.3 (``scan_out[15]``)
-     - +15.9 (``scan_in[15]``)
-     - +52.5 (``scan_out[8]``)
+     - +5,572.7 (``scan_in[15]``)
+     - +5,490.6 (``scan_out[15]``)
+     - +12.3 (``scan_in[8]``)
+     - +56.0 (``scan_out[7]``)
 
 The bounded paths from the reset pins to the outputs that they gate are not
-in the table. In run 16s the worst of them at SS was ``rst_core_n`` to
-``be_commit_ready`` with +106.0 ps, and ``presetn`` to ``apb_pready`` had
-+5,863 ps.
+in the table. In run 17s the worst of them at SS was ``rst_core_n`` to
+``be_redirect_ready`` with +80.0 ps, and ``presetn`` to ``apb_pready`` had
++5,862 ps.
 
 ``make interface-slack`` builds the full table of the worst slack at the ports
 of each interface, in both modes, setup at SS and hold at FF, with the port
@@ -681,16 +715,17 @@ constraints. The stand-alone constraints are written by the same script for
 every release, and they hold for the database that they were measured on.
 Rebuild them with ``make handoff`` whenever the layout changes.
 
-``make compare-sdc`` on run 16s's final layout at commit 1cc77c4 passed in
-the func mode, every group at SS and FF within 0.9 ps of the block
-constraints (the input and output groups, 0.70 and 0.85 ps apart) and no
-endpoint unconstrained. In the shift mode a plain timer with the kit's own
-Liberty leaves 13,156 endpoints unconstrained under either set, because it
-passes no clock through a clock gate whose test enable is held at 1, as in
-release 2.1. With sign-off's copy of the clock gates' Liberty
-(``COMPARE_LIBERTY_RUN`` set to the sign-off folder) the shift mode passed
-too, every group within 0.06 ps (run record Release 3.0 signed off, section
-Stand-alone constraints).
+``make compare-sdc`` was run on run 17s's final layout, with stand-alone
+constraints that ``flow/views.tcl`` wrote from that layout and its view
+parasitics, as ``make handoff`` writes them. It passed in the func mode, every
+group at SS and FF within 1.1 ps of the block constraints (the input and
+output setup groups at SS, 1.07 ps apart) and no endpoint unconstrained. In
+the shift mode a plain timer with the kit's own Liberty leaves 13,156
+endpoints unconstrained under either set, because it passes no clock through
+a clock gate whose test enable is held at 1, as in releases 2.1 and 3.0. With
+the kit's Liberty the input hold group at FF also differed by 2.18 ps. With
+sign-off's copy of the clock gates' Liberty (``COMPARE_LIBERTY_RUN`` set to
+run 17s's sign-off folder) the shift mode passed, every group within 0.37 ps.
 
 
 Resets
@@ -791,11 +826,15 @@ at 0. It is also the test enable of every clock gate, so a 1 opens every gate.
    * - Chains
      - Clock
      - Ports
-     - Length in run 16s
-   * - 0 to 14
+     - Length in run 17s
+   * - 0 to 3
      - ``clk_core``
      - ``scan_in[n]``, ``scan_out[n]``
-     - 1,112 flops each, 0.00% apart (limit 5%)
+     - 1,113 flops each
+   * - 4 to 14
+     - ``clk_core``
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 1,112 flops each, 0.09% apart from chains 0 to 3 (limit 5%)
    * - 15
      - ``pclk``
      - ``scan_in[15]``, ``scan_out[15]``
@@ -810,11 +849,13 @@ in, and a chain of odd length returns their complement. ``scan_chains.json``
 lists each chain's clock, ports, length and cells from ``scan_in`` to
 ``scan_out``. The scan stitch stage writes it again on every run, so take the
 lengths and the polarity of each chain from the same build as the netlist.
-Every chain of run 16s has an even length, so every chain returns the bits as
-shifted in. The scan shift simulation of run 16s shifted 1,368 cycles through
-all 16 chains of the final netlist and saw each pattern arrive after exactly
-its chain's length, and the floorplan and scan check found the same lengths in
-the final layout.
+In run 17s chains 0 to 3 have an odd length, so they return the complement of
+the bits shifted in, and every other chain returns the bits as shifted in.
+Release 3.0's chains all had an even length. The scan shift simulation of run
+17s shifted 1,369 cycles through all 16 chains of the final netlist and saw
+each pattern arrive after exactly its chain's length, inverted on chains 0 to
+3, and the floorplan and scan check found the same lengths in the final
+layout.
 
 ``scan_en`` meets one buffer and then a tree that the layout repairs for slew
 and load at every stage.
@@ -885,14 +926,15 @@ figures no longer hold and must be computed again with your points. With
 your lattice at any of the 32 offsets the drop is at most that of the
 committed one, since ``make ir-lattice`` fails when another offset is worse.
 
-``make ir-lattice`` in run 16s gave the drop below on the final layout, with
-sign-off's power table of 151.8 mW. The committed offset (40, 0) um is the
-worst, at 1.73% on ``VSS`` (12.08 mV). Over the 32 offsets the drop ranges
-from 1.11 to 1.69% on ``VDD`` and from 1.19 to 1.73% on ``VSS``. The check
-ranks the offsets by their worse net, so the ``VDD`` drop at (0, 0) um,
-1.69%, lies above the committed offset's 1.54%.
+``make ir-lattice`` in run 17s gave the drop below on the final layout, with
+sign-off's power table of 149.3 mW. The committed offset (40, 0) um is the
+worst, at 1.72% on ``VSS`` (12.03 mV), and no offset exceeds the
+specification's 2%. Over the 32 offsets the drop ranges from 1.23 to 1.68% on
+``VDD`` and from 1.20 to 1.72% on ``VSS``. The check ranks the offsets by
+their worse net, so the ``VDD`` drop at (0, 0) um, 1.68%, lies above the
+committed offset's 1.54%.
 
-.. list-table:: Static drop at each lattice offset, share of 0.70 V, run 16s
+.. list-table:: Static drop at each lattice offset, share of 0.70 V, run 17s
    :header-rows: 1
    :widths: 12 12 13 13 12 12 13 13
 
@@ -906,131 +948,131 @@ ranks the offsets by their worse net, so the ``VDD`` drop at (0, 0) um,
      - ``VSS`` (%)
    * - 0
      - 0
-     - 1.69
+     - 1.68
      - 1.57
      - 0
      - 20
-     - 1.31
-     - 1.49
+     - 1.33
+     - 1.48
    * - 10
      - 0
-     - 1.34
-     - 1.36
+     - 1.42
+     - 1.35
      - 10
      - 20
-     - 1.29
-     - 1.27
+     - 1.36
+     - 1.21
    * - 20
      - 0
-     - 1.32
+     - 1.53
      - 1.29
      - 20
      - 20
-     - 1.26
-     - 1.23
+     - 1.44
+     - 1.22
    * - 30
      - 0
-     - 1.32
+     - 1.52
      - 1.49
      - 30
      - 20
-     - 1.26
-     - 1.31
+     - 1.44
+     - 1.22
    * - 40
      - 0
      - 1.54
-     - 1.73
+     - 1.72
      - 40
      - 20
-     - 1.31
+     - 1.36
      - 1.38
    * - 50
      - 0
      - 1.32
-     - 1.40
+     - 1.45
      - 50
      - 20
-     - 1.23
-     - 1.35
+     - 1.29
+     - 1.40
    * - 60
      - 0
-     - 1.25
-     - 1.31
+     - 1.29
+     - 1.52
      - 60
      - 20
-     - 1.17
-     - 1.27
+     - 1.24
+     - 1.48
    * - 70
      - 0
-     - 1.46
-     - 1.32
+     - 1.45
+     - 1.52
      - 70
      - 20
-     - 1.26
-     - 1.34
+     - 1.27
+     - 1.49
    * - 0
      - 10
-     - 1.46
-     - 1.46
+     - 1.45
+     - 1.45
      - 0
      - 30
-     - 1.30
+     - 1.29
      - 1.49
    * - 10
      - 10
-     - 1.31
-     - 1.30
+     - 1.36
+     - 1.22
      - 10
      - 30
-     - 1.14
-     - 1.19
-   * - 20
-     - 10
-     - 1.29
-     - 1.22
-     - 20
-     - 30
-     - 1.16
-     - 1.22
-   * - 30
-     - 10
      - 1.28
      - 1.32
+   * - 20
+     - 10
+     - 1.47
+     - 1.20
+     - 20
+     - 30
+     - 1.26
+     - 1.31
+   * - 30
+     - 10
+     - 1.46
+     - 1.26
      - 30
      - 30
-     - 1.16
-     - 1.22
+     - 1.27
+     - 1.31
    * - 40
      - 10
-     - 1.32
+     - 1.35
      - 1.50
      - 40
      - 30
-     - 1.32
+     - 1.31
      - 1.38
    * - 50
      - 10
-     - 1.25
-     - 1.37
+     - 1.31
+     - 1.40
      - 50
      - 30
-     - 1.11
-     - 1.26
+     - 1.28
+     - 1.34
    * - 60
      - 10
-     - 1.17
-     - 1.30
+     - 1.23
+     - 1.50
      - 60
      - 30
-     - 1.17
-     - 1.22
+     - 1.37
+     - 1.32
    * - 70
      - 10
-     - 1.27
-     - 1.30
+     - 1.29
+     - 1.51
      - 70
      - 30
-     - 1.17
+     - 1.36
      - 1.33
 
 IR drop and power
@@ -1053,6 +1095,10 @@ offset with the same power table.
      - Power (mW)
      - Current on each net at 0.70 V (mA)
      - Run
+   * - Main line, the square, signed off
+     - 149.3
+     - 213
+     - 17s
    * - Release 3.0, the square, signed off
      - 151.8
      - 217
@@ -1065,10 +1111,10 @@ offset with the same power table.
 The square draws about what the strip does. At the committed offset each of
 the 8 pads of a net carries about 27 mA, against about 14.5 mA for the strip's
 15 (estimate from the figures above), so the drop in your package and bumps
-rises with it. Sign-off splits run 16s's power as below. The macros' share
+rises with it. Sign-off splits run 17s's power as below. The macros' share
 holds the specification's power for each macro on top of their Liberty power.
 
-.. list-table:: Workload power by group at TT, sign-off, run 16s
+.. list-table:: Workload power by group at TT, sign-off, run 17s
    :header-rows: 1
    :widths: 60 40
 
@@ -1077,21 +1123,21 @@ holds the specification's power for each macro on top of their Liberty power.
    * - Memory macros
      - 132.4
    * - Clock network
-     - 9.0
+     - 6.5
    * - Registers
      - 6.8
    * - Combinational logic
-     - 3.7
+     - 3.6
    * - Total
-     - 151.8
+     - 149.3
    * - Leakage, included in the groups above
-     - 3.07
+     - 3.05
 
 Sign-off's drop on the committed feed points is below the limit on both
 nets. Both worst points lie in SRAMs of the north row, at the west and east
 ends of the SRAM block.
 
-.. list-table:: Static drop at the committed offset, sign-off, run 16s
+.. list-table:: Static drop at the committed offset, sign-off, run 17s
    :header-rows: 1
    :widths: 14 24 62
 
@@ -1099,13 +1145,13 @@ ends of the SRAM block.
      - Drop
      - Worst point
    * - ``VDD``
-     - 1.42% (9.96 mV)
+     - 1.42% (9.94 mV)
      - ``u_main.g_bank[3].g_way[1].u_sram.u_ram`` at (178.664, 171.408) um
    * - ``VSS``
-     - 1.58% (11.03 mV)
+     - 1.57% (10.99 mV)
      - ``u_main.g_bank[0].g_way[0].u_sram.u_ram`` at (15.608, 171.024) um
 
-``make ir-lattice`` reads 1.73% at the same offset, 0.15 points more than
+``make ir-lattice`` reads 1.72% at the same offset, 0.15 points more than
 sign-off, since it takes the macros' stated power over their whole outline.
 
 The power and the drop are estimates, because the macro models are typical
@@ -1133,7 +1179,7 @@ columns face one pin channel, banks 0 to 3 from west to east, with ways 0 and
 1 in the north row and ways 2 and 3 in the south row. The register files form
 a row 28 um above the south edge of the core, under which the fetch pins
 stand. The table gives the lower-left corner of each macro on the die, as the
-floorplan places it, and the final layout of run 16s holds every macro fixed
+floorplan places it, and the final layout of run 17s holds every macro fixed
 at exactly this place and orientation. The south row stands 0.024 um below
 the macro grid, so that its flipped pins meet the M4 tracks.
 
@@ -1266,37 +1312,40 @@ the macro grid, so that its flipped pins meet the M4 tracks.
 Size
 ====
 
-.. list-table:: Size of the final layout, run 16s
+.. list-table:: Size of the final layout, run 17s
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Synthesized cells
-     - 49,361, of which 16,770 are registers
+     - 48,691, of which 16,774 are registers
    * - Synthesized cells without buffers and ties, against the 100,000 planned
-     - 49,237
+     - 48,557
    * - Standard cells of the scan netlist
-     - 9,505.7 um2
+     - 9,485.8 um2
    * - Scan netlist and macros over the core
-     - 61.98%
+     - 61.92%
    * - Placed cells without fill
-     - 64,076
+     - 70,578
    * - Cell area without fill
-     - 11,176.2 um2
+     - 11,555.8 um2
    * - Placed utilization, with macros and taps
-     - 67.1%
+     - 68.2%
    * - SLVT share of the cells
-     - 8.86% (5,675 cells)
+     - 6.53% (4,607 cells)
    * - Router violations
      - 0
    * - Open signal nets
-     - 0 of 65,613
+     - 0 of 72,129
 
 The outline was frozen so that the scan netlist and the macros fill 62% of the
 core, and the floorplan check fails outside 61.5 to 62.5%. The placed design
-fills more, with timing repair, clock buffers and the spare cells. Release
-2.1 had 15.90% SLVT cells on the strip (run 13s).
+fills more, with timing repair, clock buffers and the spare cells. The main
+line's final layout has 10% more placed cells than release 3.0's (64,076 in
+11,176.2 um2, run 16s), and the repair at the global and detailed routing
+stages added 6,394 of its cells (stage reports of run 17s). Release 2.1 had
+15.90% SLVT cells on the strip (run 13s).
 
 
 Spare cells
@@ -1311,7 +1360,7 @@ the median place of its registers: group 17 beside the override check's L3 and
 L4 registers, and group 18 beside the return stacks' restore registers. The
 hand-off's ``spare_cells.tsv`` gives every group's cells and places.
 
-.. list-table:: Spare cell placement, run 16s
+.. list-table:: Spare cell placement, run 17s
    :header-rows: 1
    :widths: 70 30
 
@@ -1320,9 +1369,9 @@ hand-off's ``spare_cells.tsv`` gives every group's cells and places.
    * - Worst distance from a point of the core to a group's centre
      - 34.0 um, at (2.2, 192.2) um
    * - Distance of groups 17 and 18 from their registers' median place
-     - 0.1 um, 0.1 um
+     - 0.0 um, 0.1 um
    * - Sites kept free in the 24 x 24 um square around the override check
-     - 1,600 of 39,506 (4.1%)
+     - 1,960 of 39,506 (5.0%)
    * - Spare cells in use
      - 0 of 360
 
@@ -1330,9 +1379,9 @@ The placement stage measures the distance over points 0.5 um apart. The list
 in the hand-off, which measures it from the cells of the final layout, gives
 34.2 um. The check's anchor is the median place of its 214 registers and the
 restore's anchor that of its 101 registers. The table gives each group's
-centre on the die, from the placement stage of run 16s.
+centre on the die, from the placement stage of run 17s.
 
-.. list-table:: Spare group centres, run 16s
+.. list-table:: Spare group centres, run 17s
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -1405,19 +1454,19 @@ centre on the die, from the placement stage of run 16s.
      - 168.3
      - its grid point
    * - 17
-     - 121.3
-     - 69.0
+     - 115.5
+     - 70.6
      - the override check
    * - 18
-     - 106.0
-     - 60.1
+     - 108.1
+     - 59.8
      - the return stacks' restore
 
 A change at the L4 override is planned as an all-layer change with new cells,
 because ECO 2 showed that spare gates cannot build a term a few gates deep in
 time. The placement therefore keeps holes of placement blockage in a square
-of 24 x 24 um around the check. In run 16s, 40 of the pattern's 54 holes
-were placed, and the other 14 fell on sites that were not free. The final
+of 24 x 24 um around the check. In run 17s, 49 of the pattern's 54 holes
+were placed, and the other 5 fell on sites that were not free. The final
 stage removes the holes before the fill, so the fill cells hold those sites in
 the hand-off, and such a change takes its cells' places back from the fill.
 
@@ -1503,6 +1552,10 @@ release 1.1 corrects.
 What was not checked
 ====================
 
+* Run 17s compared neither the lock nor the recorded figures, which were not
+  applicable there, since the clone had no locked files beside it and the run
+  wrote its figures without comparing them. No release run has been made on
+  the main line's layout.
 * The first comparison of F1 and F2 (runs 14a and 14b) used the layout
   tool's timing and read its path groups on the placement's estimate (run
   record Runs 14a to 14d, section What was not checked). The second (runs
@@ -1510,11 +1563,12 @@ What was not checked
   clock, power and drop checks, but not with its electrical, DRC or LVS
   checks, and each variant was built once in each pair, at 4 threads. Only
   F1 was closed.
-* The signed-off layout was built at 8 threads only (runs 15 and 16s), and no
-  other seed or thread count was tried.
+* The main line's layout was built at 8 threads only (runs 17 and 17s), as
+  release 3.0's was (runs 15 and 16s), and no other seed or thread count was
+  tried.
 * ``make compare-sdc`` agrees in the shift mode only with sign-off's copy
   of the clock gates' Liberty. With the kit's own, a plain timer leaves
-  13,156 endpoints unconstrained under either constraint set.
+  13,156 endpoints unconstrained under either constraint set (run 17s).
 * The drop is computed at 32 offsets of the bump lattice, 10 um apart. A slot
   whose lattice falls between those steps was not computed.
 * A backend redirect that meets an override at the L0 redirect mux drops the
@@ -1527,15 +1581,21 @@ What was not checked
   block that the redirect discards, and in every release. The HALLWAY-FTB
   interface specification states the write (Requests that meet), and no test
   of the bench checks it.
-* In release 3.0's RTL, sign-off's mutant check caught 27 of 30 mutants and
-  17 of 20 control mutants (run record Release 3.0 function). Six mutants
-  survive, as in release 2.1. All six (20, 25, 28, 91, 100 and 105) are
-  proved unable to change a port of the RTL by ``make prove-mutants``, with
-  the interface's rules that each proof names. Sign-off's check cannot read
-  these proofs, so it still counts the six as survivors. The proofs of
-  mutants 20 and 105 are split into parts, each of which assumes what another
-  part asserts. That the parts hold together is argued in the run record
-  Release 3.0 function, and no tool checks that link.
+* In the main line's RTL, sign-off's mutant check caught 28 of 30 mutants
+  and 17 of 20 control mutants (run 17t). Five mutants survive, 20, 25, 91,
+  100 and 105, as in release 3.0. ``make prove-mutants`` proved all five
+  unable to change a port on the main line's RTL at commit e4df6dc, with the
+  interface's rules that each proof names (run record Allocation fix on the
+  square part). Sign-off's check cannot read these proofs, so it still
+  counts the five as survivors. The proofs of mutants 20 and 105 are split
+  into parts, each of which assumes what another part asserts. That the
+  parts hold together is argued in the run record Release 3.0 function, and
+  no tool checks that link.
+* The case that catches mutant 5 of the allocation rule
+  (``alloc_way_rewritten``) rests on the bench's commit timing, which no
+  check of its own holds. A change of the bench's commit batching or of the
+  commit pipeline could leave it passing without reaching the cancel that
+  it tests.
 * The stack-action term's cases and faults were run in simulation of the RTL,
   not at gate level.
 * ASAP7 has no antenna rules, so sign-off's antenna check does not apply and
@@ -1546,8 +1606,8 @@ What was not checked
 * ASAP7 has no LVS deck. Sign-off traces the metal and vias of the GDS to the
   pins of the cells and extracts no device, so no transistor-level LVS is run.
 * The DRC deck ran 258 rules on 80 of the die's 400 windows and found 0
-  violations there. It left 116,344 markers in 19 rules that stock ASAP7
-  blocks also break, which sign-off does not judge (run 16s). The other 320
+  violations there. It left 117,884 markers in 18 rules that stock ASAP7
+  blocks also break, which sign-off does not judge (run 17s). The other 320
   windows were not checked.
 * The static drop and the power are estimates. The macros draw their Liberty
   power with the specification's figure for each macro added on top, and the
@@ -1571,8 +1631,10 @@ What was not checked
   endpoints unconstrained (the scan inputs and six ``scan_out`` ports) with
   either constraint set on releases 1.1 and 2.0, because the kit's clock-gate
   view passes no clock while its test enable is 1. Sign-off times them with
-  its own copy of that view. The cause is the kit's view, not the layout, and
-  it was not measured again on release 3.0.
+  its own copy of that view. The cause is the kit's view, not the layout. On
+  the main line's layout (run 17s) the count was the same, and the input hold
+  group at FF also differed by 2.18 ps between the two sets with the kit's
+  view.
 * The views have not been compared against flat timing of a chip that holds
   the block.
 * The testbench drives one backend redirect at a time, so a redirect naming

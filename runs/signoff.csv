@@ -76,17 +76,17 @@ hallway_ftb_sq,bench_fetch_per_kcycle,1000
 hallway_ftb_sq,bench_prefetch_per_kcycle,1000
 hallway_ftb_sq,bench_workload_end_ns,11603
 hallway_ftb_sq,bench_workload_start_ns,2513
-hallway_ftb_sq,cell_area_um2,11176.2
+hallway_ftb_sq,cell_area_um2,11555.8
 hallway_ftb_sq,core_area_um2,36109.9
 hallway_ftb_sq,die_area_um2,37770.4
 hallway_ftb_sq,die_aspect_ratio,0.999444
 hallway_ftb_sq,excepted_endpoints,382
 hallway_ftb_sq,exceptions,22
-hallway_ftb_sq,hold_slack_ns,0.011014
+hallway_ftb_sq,hold_slack_ns,0.008942
 hallway_ftb_sq,max_delays_ns,10.833
 hallway_ftb_sq,period_ns,0.833
-hallway_ftb_sq,power_mw,151.806
-hallway_ftb_sq,setup_slack_ns,0.012127
-hallway_ftb_sq,synth_cells,49361
-hallway_ftb_sq,timed_endpoints,73354
-hallway_ftb_sq,wire_length_um,504265
+hallway_ftb_sq,power_mw,149.333
+hallway_ftb_sq,setup_slack_ns,0.011456
+hallway_ftb_sq,synth_cells,48691
+hallway_ftb_sq,timed_endpoints,72470
+hallway_ftb_sq,wire_length_um,554814

@@ -9,16 +9,20 @@ prefetch walker, the update unit and the redirect logic each read the queue
 through their own register-file copy. The block is `hallway_ftb`, built flat
 on ASAP7 with 23 memory macros.
 
-The main line is release 3.0: release 2.1's block at 1.2 GHz (0.833 ns), laid
-out anew for a near-square slot (sign-off level `hallway_ftb_sq`), with the
-override's return-stack action term taken from the action that the chain took
-in L0. Releases 1.0 to 2.1 are the strip part, 4.5:1, and stay signed off at
+The main line is release 3.0 with one change of function: an FTB write of
+the update unit's last 8 counts for the allocation rule only while it is the
+latest to its set and way, so a block whose way a later write took or
+invalidated is allocated again. Release 3.0 is release 2.1's block at
+1.2 GHz (0.833 ns), laid out anew for a near-square slot (sign-off level
+`hallway_ftb_sq`), with the override's return-stack action term taken from
+the action that the chain took in L0. The main line keeps its outline, pins
+and floorplan, and was laid out again. Releases 1.0 to 2.1 are the strip part, 4.5:1, and stay signed off at
 their own commits. The top keeps the name `hallway_ftb`, so a chip holds the
 strip or the square part, not both.
 
 ![Placed layout](doc/images/hallway_ftb_sq_layout.png)
 
-The placed layout of release 3.0 (stage 3_repair of run 15, which run 16s
+The placed layout of the main line (stage 3_repair of run 17, which run 17s
 rebuilt byte for byte from a clean checkout), north up, with the power grid
 hidden. The 16 FTB SRAMs fill the north part of the core in two rows of
 eight, labelled by bank and way (B0 W0 to B3 W3), with one pin channel in
@@ -37,13 +41,12 @@ signal wires on M2 to M7. The strip's pictures of
 release 2.0 stay beside them (`doc/images/hallway_ftb_layout.png` and
 `doc/images/hallway_ftb_routed.png`).
 
-**Status.** Release 3.0 is signed off. `make signoff` on a clean checkout of
-commit bef75c5 built the square part from synthesis to GDS and gave SIGNOFF
-PASS on `hallway_ftb_sq`, with every own check passed in the same run (run
-16s, 58 minutes). The release run, `signoff run signoff/hallway_ftb_sq.toml
---release`, on that layout at commit 1cc77c4 is run 16r, and `make
-release-3.0` on a clean checkout of commit 0de5ba5 rebuilt the release with
-run 16s's figures (run 16b; see Releases).
+**Status.** The main line is signed off. `make signoff` on a clean checkout
+of commit 78f4bbe built it from synthesis to GDS and gave SIGNOFF PASS on
+`hallway_ftb_sq`, with every own check passed in the same run (run 17t, 24
+minutes), and run 17s did the same on commit f12bbee with the same layout
+and figures. Release 3.0 stays signed off at its commit, and `make
+release-3.0` rebuilds it (runs 16s, 16r and 16b; see Releases).
 Release 2.1 stays signed off at its commit, and `make release-2.1` on the new
 main line gave run 13s's figures again (run 13c). The open items are listed
 below the Releases table, and what sign-off and the own checks leave
@@ -53,8 +56,11 @@ in `tools/README.rst`.
 
 ## Targets and results
 
-Every figure is from run 16s (release 3.0, `make signoff` on a clean checkout
-of commit bef75c5) unless the row names another run. The records of the
+Every figure is from run 17s (the main line, `make signoff` on a clean
+checkout of commit f12bbee) unless the row names another run, and run 17t
+rebuilt the same layout. The record of the allocation fix
+(`runs/14_allocation_fix.rst`) gives the reports behind them and compares
+them with release 3.0's. The records of the
 floorplan choice (`runs/11_square_floorplan.rst`), of closure
 (`runs/12_square_closure.rst`) and of the release
 (`runs/13_release_3_0.rst`) give the reports behind them. Release 2.1's
@@ -62,29 +68,29 @@ figures (run 13s) stay in `runs/09_eco2_release_2_1.rst`.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| clk_core | 1.2 GHz (0.833 ns) at SS, 0.63 V, 100 C; 30 ps setup and 10 ps hold uncertainty; 5% OCV | setup +12.1 ps at SS (TNS 0), hold +11.0 ps at FF, in both modes; the next-block loop +51.7 ps (`make timing-classes` on run 15a's sign-off of the same layout) | sign-off `slack`; `make timing-classes` |
+| clk_core | 1.2 GHz (0.833 ns) at SS, 0.63 V, 100 C; 30 ps setup and 10 ps hold uncertainty; 5% OCV | setup +11.5 ps at SS (TNS 0), hold +8.9 ps at FF, in both modes; the next-block loop +49.4 ps | sign-off `slack`; `make timing-classes` |
 | pclk | 100 MHz, asynchronous, 300 ps setup uncertainty | met; 82 crossings bounded and listed | sign-off `slack`, `crossings` |
 | Modes | `func` and scan `shift` at 100 MHz, at SS and FF | both timed at SS, TT and FF; shift setup +5.24 ns | sign-off `corners` |
-| Port budgets | dp 400, fetch 360, be 500, l2 450 ps, APB 4 ns, in both directions | all met; worst setup `be_redirect_valid` +12.1 ps and `l2_ready` +14.3 ps, `fetch_ready` +32.9 ps; port-register skew 6.8 ps at SS (limit 41.7) | sign-off `slack`, `clocks`; `make interface-slack` (on run 15a's sign-off of the same layout); integration notes, Slack by interface at 0.833 ns |
-| Function | the override's stack-action term from the action taken in L0 (review row Q1) | the three Q1 cases fail on 2.1's RTL and pass on 3.0's; eight faults of the term caught | run record 10, `make check-term-mutants` |
-| Scope | 3.0's RTL with 2.1's term equal to 2.1's RTL | proved (four proofs, exit 0, 131 s); with 3.0's term it differs at exactly the override's 182 register bits | `make scope` in run 16s, `make scope-cases` |
-| Size | `cells = 100000`, twice release 2.1's measured size | 49,361 synthesized (16,770 registers), 64,076 placed without fill | sign-off `size`, `placement` |
+| Port budgets | dp 400, fetch 360, be 500, l2 450 ps, APB 4 ns, in both directions | all met; worst setup `be_redirect_valid` +11.5 ps, `l2_ready` +27.7 ps and `fetch_ready` +31.9 ps; worst hold `l2_ready` +8.9 ps; port-register skew 9.8 ps at SS (limit 41.7) | sign-off `slack`, `clocks`; `make interface-slack`; integration notes, Slack by interface at 0.833 ns |
+| Function | the override's stack-action term from the action taken in L0 (review row Q1); a block allocated again once a later write took or invalidated its way | the three Q1 cases fail on 2.1's RTL and pass on 3.0's; eight faults of the term caught; the two allocation cases fail on 3.0's rule and pass on the main line's | run record 10, `make check-term-mutants`; run record 14 (`alloc_way_reused`, `alloc_way_invalidated`, `alloc_way_rewritten`) |
+| Scope | the main line's RTL with 3.0's allocation rule equal to 3.0's RTL | proved (four proofs, exit 0, 56 s, the two netlists byte for byte equal); with the main line's rule it differs at exactly 209 points of the update unit | `make scope` in run 17s, `make scope-cases` |
+| Size | `cells = 100000`, twice release 2.1's measured size | 48,691 synthesized (16,774 registers), 70,578 placed without fill | sign-off `size`, `placement` |
 | Memories | 23 SRAMs | 16 `fakeram_256x64` and 7 `fakeregfile_64x64` | sign-off `macros` |
-| Outline | die at most 38,252 um2, width over height 0.8 to 1.25; core at 62% of the scan netlist and macros | die 194.292 x 194.400 um, 37,770.4 um2, ratio 0.9994; core 189.972 x 190.080 um at 61.98%; 67.1% placed | sign-off `goals`, `placement`; `make check-floorplan` |
+| Outline | die at most 38,252 um2, width over height 0.8 to 1.25; core at 62% of the scan netlist and macros | die 194.292 x 194.400 um, 37,770.4 um2, ratio 0.9994; core 189.972 x 190.080 um at 61.92%; 68.2% placed | sign-off `goals`, `placement`; `make check-floorplan` |
 | Floorplan | F1 or F2, chosen from placed and global-routed figures (Q2) | F1: SRAM banks on the north, regfile row 28 um above the south edge; on sign-off's extraction both meet timing within the 20 to 50 ps that decides nothing, and F2 has 13% more wire and a worst drop of 1.95% against 1.73% | runs 14a to 14d |
 | Pins | by interface on the plan's edges | 479 signal pins, each on its edge, stretch and layer; `dp_` north, `fetch_` south, `be_` east, clocks, resets, `l2_`, APB and scan west | `make check-pins`, `make check-abstract` |
-| Clock | entry at the middle of the west edge, tree from the core's centre | mean clock arrival at the registers 237 ps at SS, skew 20.9 ps, clock slew 43.6 ps at TT (limit 60) | sign-off `clocks` |
+| Clock | entry at the middle of the west edge, tree from the core's centre | mean clock arrival at the registers 315 ps at SS (release 3.0: 237), skew 31.3 ps, clock slew 41.7 ps at TT (limit 60) | sign-off `clocks` |
 | Cell list | no instance outside the list | 0 outside, in the final netlist | `make check-cells` |
-| SLVT share | at most 35% of cells, reported against release 2.1 | 8.86% (2.1: 15.90%) | `make check-cells` |
+| SLVT share | at most 35% of cells, reported against release 2.1 | 6.53% (2.1: 15.90%, 3.0: 8.86%) | `make check-cells` |
 | Layers | signals M1 to M7, power on M8 and M9 | 0 nets above M7 | sign-off `routing` |
 | Electrical | Liberty and SDC slew and capacitance, a buffer on every port | no pin over a limit, every port buffered | sign-off `electrical` |
-| Static IR drop | at most 2% on VDD and VSS, at the worst of the bump lattice's offsets (Q3) | 1.58% on VSS and 1.42% on VDD at the committed offset (40, 0) um; 1.19 to 1.73% over the 32 offsets, worst at (40, 0) (estimate, typical-only macro views) | sign-off `ir`; `make ir-lattice` |
-| Power | reported against release 2.1 (Q4) | 151.8 mW on the workload (2.1: 152.5), leakage 3.07 mW at TT | sign-off `power` |
+| Static IR drop | at most 2% on VDD and VSS, at the worst of the bump lattice's offsets (Q3) | 1.57% on VSS and 1.42% on VDD at the committed offset (40, 0) um; 1.31 to 1.72% over the 32 offsets, worst at (40, 0), none over 2% (estimate, typical-only macro views) | sign-off `ir`; `make ir-lattice` |
+| Power | reported against release 2.1 (Q4) | 149.3 mW on the workload (2.1: 152.5, 3.0: 151.8), leakage 3.05 mW at TT | sign-off `power` |
 | DRC and LVS | no class of error beyond a stock block's | 0 violations; LVS clean | sign-off `drc`, `lvs` |
 | Throughput | 1,000 per 1,000 cycles on enqueue, fetch and prefetch | 1,000, 1,000 and 1,000 | sign-off `bench`, `goals` |
-| Verification | bench, coverage 90%, mutants 85% and 70% | lines 100%, branches 99.7%; mutants 27 of 30 and 17 of 20; all six survivors proved unable to change a port | sign-off `coverage`, `mutants`; `make prove-mutants` |
-| Scan | 15 clk_core chains within 5%, one pclk chain | 15 chains of 1,112 flops, one of 90; all shift | `make check-scan` |
-| Spare cells | the 2.x scheme, two groups within about 10 um of the override check and the return stack's restore, free sites near the check (Q7) | 18 groups of 20 cells, none used; groups 0.1 um from the check's and the restore's register medians; 1,600 sites (4.1%) kept free within 24 um of the check; worst distance to a group 34.0 um | floorplan and scan check, the spare list |
+| Verification | bench, coverage 90%, mutants 85% and 70% | lines 100%, branches 99.7%; mutants 28 of 30 and 17 of 20 (run 17t); all five survivors proved unable to change a port | sign-off `coverage`, `mutants`; `make prove-mutants` |
+| Scan | 15 clk_core chains within 5%, one pclk chain | 15 chains of 1,112 or 1,113 flops, one of 90; all shift | `make check-scan` |
+| Spare cells | the 2.x scheme, two groups within about 10 um of the override check and the return stack's restore, free sites near the check (Q7) | 18 groups of 20 cells, none used; groups 0.0 and 0.1 um from the check's and the restore's register medians; 1,960 sites (5.0%) kept free within 24 um of the check; worst distance to a group 34.0 um | floorplan and scan check, the spare list |
 | Reset | no control output unknown after reset | 8,092 samples on the RTL and on the final netlist, none unknown | `make check-reset` |
 | Equivalence | final netlist equal to the RTL | proved, with the synthesized netlist as reference | sign-off `equiv`, `rtl`; `make equiv` |
 | Abstract | the LEF matches the final layout | pass, 481 ports | `make check-abstract` |
@@ -103,10 +109,10 @@ SymbiYosys and KLayout, the ASAP7 platform of OpenROAD-flow-scripts under
 | `make layout-place` | Floorplan, power grid, scan and placement, with the layout picture |
 | `make layout-gds layout-views` | Clock tree, routing, the closing repair stage `7_eco`, fill, GDS and the hand-off views |
 | `make layout-feeds` | The bump feed points at the committed lattice offset on the final layout's grid, which sign-off's rebuilt check holds to `signoff/hallway_ftb_sq.power_sources.toml` |
-| `make signoff` | Release 3.0 from a clean checkout to GDS, then sign-off's whole run on `hallway_ftb_sq` with `--record` and the own checks: the APB unit bench, scan shift and the reset check on the final netlist, the cell list, the floorplan and scan check, the abstract check, the pin check, the drop at every lattice offset, the scope proof against release 2.1 and equivalence of the final netlist with the RTL |
+| `make signoff` | The main line from a clean checkout to GDS, then sign-off's whole run on `hallway_ftb_sq` with `--record` and the own checks: the APB unit bench, scan shift and the reset check on the final netlist, the cell list, the floorplan and scan check, the abstract check, the pin check, the drop at every lattice offset, the scope proof against release 3.0 and equivalence of the final netlist with the RTL |
 | `make release-1.0`, `make release-1.1`, `make release-2.0`, `make release-2.1`, `make release-3.0` | A release rebuilt and signed off from its own commit, in a work tree under `build/releases/` |
-| `make scope`, `make scope-cases` | The main line's RTL with the stack-action term set to release 2.1's (`STACK_ACTION_AT_L0` off) proved equal to release 2.1's RTL, and with release 3.0's term shown differing at exactly the override's registers |
-| `make ir-lattice` | The static drop at each of the 32 offsets of the bump lattice on the final layout and sign-off's power table; fails unless the committed offset is the worst and every offset is within the limit |
+| `make scope`, `make scope-cases` | The main line's RTL with the allocation rule set to release 3.0's (`LATEST_WRITE_ONLY` off) proved equal to release 3.0's RTL, and with the main line's rule shown differing at exactly the update unit's registers that its write decision reaches |
+| `make ir-lattice`, `make ir-lattice-cases` | The static drop at each of the 32 offsets of the bump lattice on the final layout and sign-off's power table, which fails unless the committed offset is the worst and every offset is within the level's drop limit; and the lattice shown failing on a limit below the drop and on limits without one |
 | `make check-term-mutants`, `make prove-mutants` | The bench on eight faults of the new term and its flags, each of which must fail; and the proofs that surviving mutants change no port |
 | `make handoff` | The hand-off views from the final layout into `build/handoff`, with a manifest that names the commit |
 | `make compare-sdc`, `make interface-slack` | The stand-alone constraints against the project's, group by group, and the worst slack of each interface from a sign-off run |
@@ -148,20 +154,23 @@ SymbiYosys and KLayout, the ASAP7 platform of OpenROAD-flow-scripts under
 | v2.1 | e8796fb, the design of cfe83c9 with its sign-off records | ECO 2 on v2.0: the check also overrides a block whose two exits differ only in their return-stack action; made with 9 new cells, since no metal-only edit met the clock | `make release-2.1` runs `make signoff` in a work tree of e8796fb. `make signoff` on a clean checkout of cfe83c9: SIGNOFF PASS on `hallway_ftb_1200-eco2` with frozen passed, own checks passed (run 13s); `signoff run signoff/hallway_ftb_1200_eco2.toml --release` on that layout at 557b543: SIGNOFF PASS with the lock, the record and frozen (run 13r); `make release-2.1` on a clean checkout of 8500490: SIGNOFF PASS with run 13s's figures (run 13b) |
 | v3.0 | 041d51d, the design of bef75c5 with its sign-off records | Release 2.1's block at 1.2 GHz laid out anew in a near-square slot (die 194.292 x 194.400 um, level `hallway_ftb_sq`), with the override's stack-action term taken from the action that the chain took in L0 | `make release-3.0` runs `make signoff` in a work tree of 041d51d. `make signoff` on a clean checkout of bef75c5: SIGNOFF PASS on `hallway_ftb_sq`, own checks passed (run 16s); `signoff run signoff/hallway_ftb_sq.toml --release` on that layout at 1cc77c4: SIGNOFF PASS with the lock and the record (run 16r); hand-off from 1cc77c4; `make release-3.0` on a clean checkout of 0de5ba5: SIGNOFF PASS with run 16s's figures (run 16b) |
 
-Open in release 3.0: the drop, the power and the timing through the macros
+Open on the main line: the drop, the power and the timing through the macros
 are estimates, since the SRAM and regfile views are typical only and their
-power is the specification's; F2 was judged by sign-off's timing, clock,
-power and drop checks on its detailed routes only (runs 14c and 14d), each
-floorplan built once at 4 threads; the proofs of mutants 20 and 105 are split into parts
+power is the specification's; F2 was judged by sign-off's timing, clock, power
+and drop checks on its detailed routes only (runs 14c and 14d), each floorplan
+built once at 4 threads; the proofs of mutants 20 and 105 are split into parts
 whose assumptions are other parts' assertions, and that link is argued in run
 record 10, not checked by a tool, while sign-off's mutant check still counts
-the six survivors; a redirect naming the last committed slot one cycle
+the five survivors; the case that catches mutant 5 of the allocation rule
+rests on the bench's commit timing; the clock tree's insertion delay grew by
+77 ps at SS against release 3.0's layout, with the ports unaffected, and its
+cause was not traced; a redirect naming the last committed slot one cycle
 after another redirect is covered by a directed simulation and not by the
-testbench; the stand-alone
-constraints of the shift mode agree with the project's only with sign-off's
-copy of the clock-gate Liberty; the CI gate's rule for an input that drives
-logic and has no constraint has not been seen failing on a real case;
-sign-off's DRC deck ran on 80 of the die's 400 windows; and the views have not been compared with flat timing of a chip that
+testbench; the stand-alone constraints of the shift mode agree with the
+project's only with sign-off's copy of the clock-gate Liberty; the CI gate's
+rule for an input that drives logic and has no constraint has not been seen
+failing on a real case; sign-off's DRC deck ran on 80 of the die's 400
+windows; and the views have not been compared with flat timing of a chip that
 holds the block. The integration notes list the rest under What was not
 checked.
 

@@ -1246,13 +1246,13 @@ The spare cells follow the scheme of release 2.0 (see Spare cells in Speed
 grade 1200), with 18 groups of the same 20 cells. Sixteen stand on a grid of 4
 x 4 points over the core, each at the free place nearest its point, so that no
 point of the core is more than 40 um from a group's centre (34.0 um in the
-signed-off layout, run 16s). Two more stand beside the logic that ECOs 1 and 2
+signed-off layout, run 17s). Two more stand beside the logic that ECOs 1 and 2
 changed, each within 10 um of the median place of its registers: the override
 check's L3 and L4 registers (``u_check.l3_block_q*``, ``u_check.l4_valid_q*``)
 and the return stacks' restore registers (``u_target.override_*``).
 ``flow/spares.tcl`` places them after global placement and scan stitching, and
-fails when either distance is not met. In run 16s both groups stand 0.1 um
-from their anchors, the medians of 214 and 101 registers.
+fails when either distance is not met. In run 17s the groups stand 0.0 and
+0.1 um from their anchors, the medians of 214 and 101 registers.
 
 ECO 2 showed that a spare gate cannot build a term whose decode is four or
 five gates deep, so a later change at the L4 override is planned as an
@@ -1261,8 +1261,8 @@ the check. In a square of 24 x 24 um centred on the check's anchor, holes of
 placement blockage of 1.08 x 0.54 um (20 sites by 2 rows, 40 sites each) stand
 on a pitch of 4.32 x 2.7 um, clear of row ends, macros and fixed cells. The
 square holds 24 x 24 / (0.054 x 0.27) = 39,506 sites, and the full pattern of
-6 x 9 holes keeps 2,160 of them free, 5.5%. In run 16s, 40 holes found free
-sites, which keeps 1,600 sites free (4.1%). The final stage removes the holes
+6 x 9 holes keeps 2,160 of them free, 5.5%. In run 17s, 49 holes found free
+sites, which keeps 1,960 sites free (5.0%). The final stage removes the holes
 before the fill, so the fill holds these sites, and an all-layer ECO takes its
 cells' places back from the fill.
 
@@ -1601,22 +1601,23 @@ Sign-off of the square
 checkout to GDS and runs sign-off on it. It then runs the project's own
 checks: the APB unit bench, the scan shift simulation, the four-state reset
 check, the cell list, the floorplan and scan check with the square's outline,
-the abstract check, the pin check above, the drop at every lattice offset, the
-scope proof against release 2.1's RTL and the equivalence of the final netlist
-with the RTL. The scope proof (``make scope``) synthesizes the main line's RTL
-with ``STACK_ACTION_AT_L0`` at 0 and proves it equal to release 2.1's RTL,
-which shows that release 3.0 changes nothing but the term. ``make
-release-2.1`` rebuilds the strip from its own commit.
+the abstract check, the pin check above, the drop at every lattice offset
+against the level's limit, the scope proof against release 3.0's RTL and the
+equivalence of the final netlist with the RTL. The scope proof (``make
+scope``) synthesizes the main line's RTL with ``LATEST_WRITE_ONLY`` at 0 and
+proves it equal to release 3.0's RTL, which shows that the main line changes
+nothing but the allocation rule. ``make release-3.0`` and ``make
+release-2.1`` rebuild the earlier releases from their own commits.
 
-Release 3.0 is signed off. ``make signoff`` on a clean checkout of commit
-bef75c5 gave SIGNOFF PASS on ``hallway_ftb_sq`` with every own check passed
-(run 16s), and the release run at commit 1cc77c4 gave SIGNOFF PASS with the
-lock and the record (run 16r). The hand-off comes from commit 1cc77c4. Setup
-has +12.1 ps at SS and hold +11.0 ps at FF, the drop is 1.58% on ``VSS`` and
-1.42% on ``VDD`` at the committed offset and 1.73% at the worst of the 32
-offsets by ``make ir-lattice``, and the workload draws 151.8 mW. The drop and
-the power are estimates, since the macros' views are typical only and their
-power is the specification's.
+The main line is signed off. ``make signoff`` on clean checkouts of commits
+f12bbee and 78f4bbe gave SIGNOFF PASS on ``hallway_ftb_sq`` with every own
+check passed (runs 17s and 17t, one layout). Setup has +11.5 ps at SS and
+hold +8.9 ps at FF, the drop is 1.57% on ``VSS`` and 1.42% on ``VDD`` at the
+committed offset and 1.72% at the worst of the 32 offsets by ``make
+ir-lattice``, and the workload draws 149.3 mW. The drop and the power are
+estimates, since the macros' views are typical only and their power is the
+specification's. Release 3.0 was signed off at commit bef75c5 (run 16s) and
+by the release run at commit 1cc77c4 (run 16r).
 
 
 Floorplan of the strip (releases 1.0 to 2.1)

@@ -65,13 +65,13 @@ specification, section Release 3.0, states the change, and its rows on
 overrides in Requests that meet give every case.
 
 The directed cases q1_jump_to_call, q1_call_to_jump and
-q1_rewrite_meets_redirect fail on release 2.1's RTL and pass on release
-3.0's, and sign-off's design, bench, coverage and mutant checks passed on
-release 3.0's RTL at commit e2bd7ab (run record Release 3.0 function). The
-parameter ``STACK_ACTION_AT_L0`` of ``ftb_check`` at 0 gives release 2.1's
-term. For release 3.0, ``make scope`` proved its RTL with that setting equal
-to release 2.1's RTL, which shows that nothing else changed. It passed at
-commit e2bd7ab (Tool bindings, section Scope against release 2.1) and again in
+q1_rewrite_meets_redirect fail on release 2.1's RTL and pass on release 3.0's,
+and sign-off's design, bench, coverage and mutant checks passed on release
+3.0's RTL at commit e2bd7ab (run record Release 3.0 function). The parameter
+``STACK_ACTION_AT_L0`` of ``ftb_check`` at 0 gives release 2.1's term. For
+release 3.0, ``make scope`` proved its RTL with that setting equal to release
+2.1's RTL, which shows that nothing else changed. It passed at commit e2bd7ab
+(Tool bindings at that commit, section Scope against release 2.1) and again in
 run 16s, four proofs with exit 0 in 131 s. Nothing else changes at the ports.
 
 Layout

@@ -1552,10 +1552,9 @@ release 1.1 corrects.
 What was not checked
 ====================
 
-* Run 17s compared neither the lock nor the recorded figures, which were not
-  applicable there, since the clone had no locked files beside it and the run
-  wrote its figures without comparing them. No release run has been made on
-  the main line's layout.
+* Runs 17s and 17t compared neither the lock nor the recorded figures, which
+  were not applicable there, since the clones had no locked files beside
+  them. The release run 17r in the main work tree checked both.
 * The first comparison of F1 and F2 (runs 14a and 14b) used the layout
   tool's timing and read its path groups on the placement's estimate (run
   record Runs 14a to 14d, section What was not checked). The second (runs
@@ -1581,16 +1580,17 @@ What was not checked
   block that the redirect discards, and in every release. The HALLWAY-FTB
   interface specification states the write (Requests that meet), and no test
   of the bench checks it.
-* In the main line's RTL, sign-off's mutant check caught 28 of 30 mutants
-  and 17 of 20 control mutants (run 17t). Five mutants survive, 20, 25, 91,
-  100 and 105, as in release 3.0. ``make prove-mutants`` proved all five
-  unable to change a port on the main line's RTL at commit e4df6dc, with the
-  interface's rules that each proof names (run record Allocation fix on the
-  square part). Sign-off's check cannot read these proofs, so it still
-  counts the five as survivors. The proofs of mutants 20 and 105 are split
-  into parts, each of which assumes what another part asserts. That the
-  parts hold together is argued in the run record Release 3.0 function, and
-  no tool checks that link.
+* In the main line's RTL, sign-off's mutant check caught 28 of 30 mutants and
+  17 of 20 control mutants (run 17t). Five mutants survive, 20, 25, 91, 100
+  and 105, as in release 3.0. The release run (run 17r), which sets no mutant
+  aside, caught 27 of 30 and 17 of 20, with mutant 28 of release 3.0 surviving
+  as well. ``make prove-mutants`` proved all six unable to change a port on
+  the main line's RTL at commit e4df6dc, with the interface's rules that each
+  proof names (run record Allocation fix on the square part). Sign-off's check
+  cannot read these proofs, so it still counts them as survivors. The proofs
+  of mutants 20 and 105 are split into parts, each of which assumes what
+  another part asserts. That the parts hold together is argued in the run
+  record Release 3.0 function, and no tool checks that link.
 * The case that catches mutant 5 of the allocation rule
   (``alloc_way_rewritten``) rests on the bench's commit timing, which no
   check of its own holds. A change of the bench's commit batching or of the

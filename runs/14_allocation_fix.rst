@@ -7,7 +7,8 @@ write had put another block into that set and way or written the way
 invalid. In a loop that makes no other FTB write the 8 never moved on, and
 the block missed the FTB and was redirected by the backend on every pass.
 This record covers the fix, its tests and proofs, the new layout (run 17),
-its sign-off from clean checkouts (runs 17s and 17t) and the drop limit that
+its sign-off from clean checkouts (runs 17s and 17t), the release run
+(run 17r) and the drop limit that
 ``make ir-lattice`` now holds every offset to.
 
 Cause and fix
@@ -95,9 +96,10 @@ override, 0 redirects, 52 FTB writes). The counts alone would not catch the
 mutant, which allocates C one pass later and makes as many writes.
 
 In run 17t (below), with the new case, the check caught 28 of 30 mutants
-and 17 of 20 control mutants. The five survivors left are those of release
-3.0 (20, 25, 91, 100 and 105), and ``make prove-mutants`` proved all of
-them again on the main line's RTL at commit e4df6dc, 12 proofs passing.
+and 17 of 20 control mutants. The five survivors left are survivors of release
+3.0 (20, 25, 91, 100 and 105), and ``make prove-mutants`` proved them and
+mutant 28 again on the main line's RTL at commit e4df6dc, 12 proofs
+passing.
 That commit adds the per-way match register to the invariant of the
 update copy's proof, whose induction step failed without it
 (``Temporal induction failed!``, UNKNOWN).
@@ -205,6 +207,30 @@ are committed in ``runs/signoff.csv``::
     scope: PASS, the main line with LATEST_WRITE_ONLY off equals release 3.0's RTL (59 s)
     signoff: own checks and sign-off ended with status 0
 
+Run 17r: the release run
+------------------------
+
+``signoff run signoff/hallway_ftb_sq.toml --release`` in the main work tree
+at commit aa848dd, which holds run 17s's recorded figures, on run 17's
+layout, ran the release bars in 17 minutes. The lock compared the
+project's copies of the locked files, the limits of ``hallway_ftb_sq_lp``
+and the unchanged testbench among them, and the record held every figure to
+runs 17s and 17t::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 326 s
+    PASS  drc          3 of 3 items passed, 909 s
+    PASS  mutants      2 of 2 items passed, 1038 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS hallway_ftb_sq: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The release run sets no mutant aside, so its draw keeps mutant 28
+(``restart_valid`` stuck at 1 in the restart hold), which survives as in
+release 3.0: 27 of 30 and 17 of 20 caught, with mutant 5 caught and the
+six survivors of release 3.0 (20, 25, 28, 91, 100 and 105) left, each
+proved unable to change a port by ``make prove-mutants``.
+
 Continuous integration
 ----------------------
 
@@ -258,7 +284,8 @@ through the macros, their power and therefore the drop are estimates,
 because their views are typical only and their power is the specification's.
 Sign-off's DRC deck ran on 80 of the die's 400 windows. Lock and the
 recorded figures were not applicable in the clean runs, which had no locked
-files beside them. ``make signoff`` in the main work tree with the earlier
+files beside them, and were checked by the release run 17r in the main work
+tree. ``make signoff`` in the main work tree with the earlier
 views (before commit 8a5d23e) failed sign-off's ``rebuilt`` check on the two
 Liberty views, as it should, and was stopped before its end. The two
 allocation cases show the fault with the bench's record kinds, not in the

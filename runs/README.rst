@@ -55,4 +55,5 @@ Run Date and input                   Stage         WNS       TNS     Hold      O
 17q sign-off of run 17, partial      extracted     +11.5     0       +8.9      n/a      n/a 11,556    ``14_allocation_fix.rst``
 17s make signoff, clean f12bbee      extracted     +11.5     0       +8.9      n/a      0   11,556    ``14_allocation_fix.rst``
 17t make signoff, clean 78f4bbe      extracted     +11.5     0       +8.9      n/a      0   11,556    ``14_allocation_fix.rst``
+17r release run on run 17            extracted     +11.5     0       +8.9      n/a      0   11,556    ``14_allocation_fix.rst``
 === ================================ ============= ========= ======= ========= ======== === ========= =================================

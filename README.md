@@ -45,7 +45,9 @@ release 2.0 stay beside them (`doc/images/hallway_ftb_layout.png` and
 of commit 78f4bbe built it from synthesis to GDS and gave SIGNOFF PASS on
 `hallway_ftb_sq`, with every own check passed in the same run (run 17t, 24
 minutes), and run 17s did the same on commit f12bbee with the same layout
-and figures. Release 3.0 stays signed off at its commit, and `make
+and figures. The release run, `signoff run signoff/hallway_ftb_sq.toml
+--release`, on that layout at commit aa848dd gave SIGNOFF PASS with the lock
+and the record (run 17r). Release 3.0 stays signed off at its commit, and `make
 release-3.0` rebuilds it (runs 16s, 16r and 16b; see Releases).
 Release 2.1 stays signed off at its commit, and `make release-2.1` on the new
 main line gave run 13s's figures again (run 13c). The open items are listed
@@ -88,7 +90,7 @@ figures (run 13s) stay in `runs/09_eco2_release_2_1.rst`.
 | Power | reported against release 2.1 (Q4) | 149.3 mW on the workload (2.1: 152.5, 3.0: 151.8), leakage 3.05 mW at TT | sign-off `power` |
 | DRC and LVS | no class of error beyond a stock block's | 0 violations; LVS clean | sign-off `drc`, `lvs` |
 | Throughput | 1,000 per 1,000 cycles on enqueue, fetch and prefetch | 1,000, 1,000 and 1,000 | sign-off `bench`, `goals` |
-| Verification | bench, coverage 90%, mutants 85% and 70% | lines 100%, branches 99.7%; mutants 28 of 30 and 17 of 20 (run 17t); all five survivors proved unable to change a port | sign-off `coverage`, `mutants`; `make prove-mutants` |
+| Verification | bench, coverage 90%, mutants 85% and 70% | lines 100%, branches 99.7%; mutants 28 of 30 and 17 of 20 (run 17t), and 27 of 30 in the release run, which sets none aside (run 17r); every survivor proved unable to change a port | sign-off `coverage`, `mutants`; `make prove-mutants` |
 | Scan | 15 clk_core chains within 5%, one pclk chain | 15 chains of 1,112 or 1,113 flops, one of 90; all shift | `make check-scan` |
 | Spare cells | the 2.x scheme, two groups within about 10 um of the override check and the return stack's restore, free sites near the check (Q7) | 18 groups of 20 cells, none used; groups 0.0 and 0.1 um from the check's and the restore's register medians; 1,960 sites (5.0%) kept free within 24 um of the check; worst distance to a group 34.0 um | floorplan and scan check, the spare list |
 | Reset | no control output unknown after reset | 8,092 samples on the RTL and on the final netlist, none unknown | `make check-reset` |
@@ -161,7 +163,7 @@ and drop checks on its detailed routes only (runs 14c and 14d), each floorplan
 built once at 4 threads; the proofs of mutants 20 and 105 are split into parts
 whose assumptions are other parts' assertions, and that link is argued in run
 record 10, not checked by a tool, while sign-off's mutant check still counts
-the five survivors; the case that catches mutant 5 of the allocation rule
+the survivors; the case that catches mutant 5 of the allocation rule
 rests on the bench's commit timing; the clock tree's insertion delay grew by
 77 ps at SS against release 3.0's layout, with the ports unaffected, and its
 cause was not traced; a redirect naming the last committed slot one cycle

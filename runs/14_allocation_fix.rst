@@ -7,9 +7,8 @@ write had put another block into that set and way or written the way
 invalid. In a loop that makes no other FTB write the 8 never moved on, and
 the block missed the FTB and was redirected by the backend on every pass.
 This record covers the fix, its tests and proofs, the new layout (run 17),
-its sign-off from clean checkouts (runs 17s and 17t), the release run
-(run 17r) and the drop limit that
-``make ir-lattice`` now holds every offset to.
+its sign-off from clean checkouts (runs 17s and 17t), the release run (run
+17r) and the drop limit that ``make ir-lattice`` now holds every offset to.
 
 Cause and fix
 -------------
@@ -95,14 +94,13 @@ On the committed RTL it passes (127 cycles from position 90 to 213, 1
 override, 0 redirects, 52 FTB writes). The counts alone would not catch the
 mutant, which allocates C one pass later and makes as many writes.
 
-In run 17t (below), with the new case, the check caught 28 of 30 mutants
-and 17 of 20 control mutants. The five survivors left are survivors of release
+In run 17t (below), with the new case, the check caught 28 of 30 mutants and
+17 of 20 control mutants. The five survivors left are survivors of release
 3.0 (20, 25, 91, 100 and 105), and ``make prove-mutants`` proved them and
-mutant 28 again on the main line's RTL at commit e4df6dc, 12 proofs
-passing.
-That commit adds the per-way match register to the invariant of the
-update copy's proof, whose induction step failed without it
-(``Temporal induction failed!``, UNKNOWN).
+mutant 28 again on the main line's RTL at commit e4df6dc, 12 proofs passing.
+That commit adds the per-way match register to the invariant of the update
+copy's proof, whose induction step failed without it (``Temporal induction
+failed!``, UNKNOWN).
 
 Scope
 -----
@@ -240,6 +238,10 @@ passed in 9 minutes. The gate read the routed stage::
     gate: setup_slack_ps 7.2
     gate: hold_slack_ps 8.6
     check_flow: PASS (0 failing)
+
+The same run on a clean clone of commit d9b07d1, which adds the records
+and the case that catches mutant 5, passed in 10 minutes 15 seconds with
+the same gate figures.
 
 
 Against release 3.0

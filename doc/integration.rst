@@ -32,7 +32,7 @@ release-1.0`` do the same for the older releases. Release 3.0's notes stand
 at its commit 041d51d, and ``make release-3.0`` rebuilds and signs off
 release 3.0 from that commit. Release 3.0 was signed off in runs 16s and 16r.
 
-``make signoff`` on a clean checkout of commit f12bbee built the main line
+``make signoff`` on a clean checkout of commit dfb5a90 built the main line
 from synthesis to GDS at 8 threads and gave SIGNOFF PASS on
 ``hallway_ftb_sq``, and every own check passed in the same run (run 17s). Its
 final DEF is byte for byte that of run 17, from which the committed timing
@@ -210,7 +210,7 @@ committed in ``views/``, and sign-off rebuilds them and compares them with the
 committed ones. The committed files begin with the project's own title line
 and name no tool, date or path, so a rebuild from the same database gives the
 same bytes. The abstract committed with commit dfa6e19 and the Liberty views
-committed with commit 8a5d23e are the main line's. Run 17s built them again
+committed with commit e954f93 are the main line's. Run 17s built them again
 from its final layout, and sign-off's ``rebuilt`` check found them equal to
 the committed ones.
 
@@ -375,7 +375,7 @@ the views of the layout that you load, since the tree of the square differs
 from the strip's.
 
 The rising-edge values below are those of the views committed with commit
-8a5d23e, which run 17s built again and found equal. The early value is the
+e954f93, which run 17s built again and found equal. The early value is the
 earliest register with the early derate, and the late value the latest with
 the late derate. At SS and 0 ps slew the ``clk_core`` tree is 55 to 66 ps
 slower than release 3.0's, whose views gave 206.8 and 244.9 ps, and close to
@@ -1585,7 +1585,7 @@ What was not checked
   and 105, as in release 3.0. The release run (run 17r), which sets no mutant
   aside, caught 27 of 30 and 17 of 20, with mutant 28 of release 3.0 surviving
   as well. ``make prove-mutants`` proved all six unable to change a port on
-  the main line's RTL at commit e4df6dc, with the interface's rules that each
+  the main line's RTL at commit 9d3ed8e, with the interface's rules that each
   proof names (run record Allocation fix on the square part). Sign-off's check
   cannot read these proofs, so it still counts them as survivors. The proofs
   of mutants 20 and 105 are split into parts, each of which assumes what

@@ -1610,7 +1610,7 @@ nothing but the allocation rule. ``make release-3.0`` and ``make
 release-2.1`` rebuild the earlier releases from their own commits.
 
 The main line is signed off. ``make signoff`` on clean checkouts of commits
-f12bbee and 78f4bbe gave SIGNOFF PASS on ``hallway_ftb_sq`` with every own
+dfb5a90 and ca6bfd1 gave SIGNOFF PASS on ``hallway_ftb_sq`` with every own
 check passed (runs 17s and 17t, one layout). Setup has +11.5 ps at SS and
 hold +8.9 ps at FF, the drop is 1.57% on ``VSS`` and 1.42% on ``VDD`` at the
 committed offset and 1.72% at the worst of the 32 offsets by ``make

@@ -24,7 +24,7 @@ the way choice. The compare stays registered in the stage before the write
 buffer. A per-way record of the older matches (four registers) lets the
 buffer's input stage cancel a match whose record the write entering in
 between has ended. The rule, the reference model and the interface's rows
-on two allocations changed with the RTL (commit c5f3309). The parameter
+on two allocations changed with the RTL (commit 41b18f0). The parameter
 ``LATEST_WRITE_ONLY`` at 0 gives the earlier rule, for the scope proof.
 
 Tests
@@ -32,7 +32,7 @@ Tests
 
 The testbench file is fixed by the specification, so the cases use only the
 record kinds that it reads and run on their own through ``+test=case``
-(commit f12bbee). A first version added a record kind to the bench, which
+(commit dfb5a90). A first version added a record kind to the bench, which
 sign-off's lock check refused, and was replaced.
 
 ``alloc_way_reused`` fills the four ways of set 0 with A, B, C and X in a
@@ -77,7 +77,7 @@ was new and survived::
 
 It sits in the cancel of a match that the write entering the buffer in
 between has ended, which neither allocation case reaches. The case
-``alloc_way_rewritten`` (commit 78f4bbe) reaches it: the four ways of set
+``alloc_way_rewritten`` (commit ca6bfd1) reaches it: the four ways of set
 0x200 hold P, Q1, Q2 and Q3, a new block C is allocated in P's way 0, P's
 next pass hits way 0 with a changed exit and rewrites it, and C's next
 pass, which looked up before its write landed, misses again with its
@@ -97,7 +97,7 @@ mutant, which allocates C one pass later and makes as many writes.
 In run 17t (below), with the new case, the check caught 28 of 30 mutants and
 17 of 20 control mutants. The five survivors left are survivors of release
 3.0 (20, 25, 91, 100 and 105), and ``make prove-mutants`` proved them and
-mutant 28 again on the main line's RTL at commit e4df6dc, 12 proofs passing.
+mutant 28 again on the main line's RTL at commit 9d3ed8e, 12 proofs passing.
 That commit adds the per-way match register to the invariant of the update
 copy's proof, whose induction step failed without it (``Temporal induction
 failed!``, UNKNOWN).
@@ -126,7 +126,7 @@ Drop limit in make ir-lattice
 ``make ir-lattice`` failed only when the committed offset's drop was below
 the worst offset's. It now reads the level's ``ir_drop_pct`` and fails when
 any offset's drop on either rail is over it, or when no limit is given
-(commit fbe42c6). ``make ir-lattice-cases`` showed both failures on run
+(commit ec3771d). ``make ir-lattice-cases`` showed both failures on run
 17's final layout with sign-off's power table, in 70 seconds::
 
     ir_lattice: FAIL the offset (0.000, 0.000) VDD 1.68% is over the limit of 1.00%
@@ -147,7 +147,7 @@ sign-off's slack, clocks, electrical, power and drop checks on it (run 17q,
 Runs 17s and 17t: make signoff on a clean checkout
 ---------------------------------------------------
 
-``make signoff`` on a clean clone of commit f12bbee, with an empty build
+``make signoff`` on a clean clone of commit dfb5a90, with an empty build
 folder and an empty home folder, built the main line from synthesis to GDS
 at 8 threads, ran sign-off with ``--record`` and then the own checks, in 24
 minutes 35 seconds (run 17s). Its netlist and final DEF are byte for byte
@@ -194,7 +194,7 @@ folder found no failing endpoint and the next-block loop at +49.4 ps. The
 worst setup slack by interface is ``be_`` +11.5, ``l2_`` +27.7 and
 ``fetch_`` +31.9 ps, and the worst hold is ``l2_ready`` at +8.9 ps.
 
-``make signoff`` on a clean clone of commit 78f4bbe, which adds
+``make signoff`` on a clean clone of commit ca6bfd1, which adds
 ``alloc_way_rewritten``, passed in the same way in 23 minutes 59 seconds
 (run 17t). Its final DEF and its recorded figures equal run 17s's, which
 are committed in ``runs/signoff.csv``::
@@ -209,7 +209,7 @@ Run 17r: the release run
 ------------------------
 
 ``signoff run signoff/hallway_ftb_sq.toml --release`` in the main work tree
-at commit aa848dd, which holds run 17s's recorded figures, on run 17's
+at commit 686a9fb, which holds run 17s's recorded figures, on run 17's
 layout, ran the release bars in 17 minutes. The lock compared the
 project's copies of the locked files, the limits of ``hallway_ftb_sq_lp``
 and the unchanged testbench among them, and the record held every figure to
@@ -232,14 +232,14 @@ proved unable to change a port by ``make prove-mutants``.
 Continuous integration
 ----------------------
 
-``.ci/run`` on a clean clone of commit f12bbee with no home folder set
+``.ci/run`` on a clean clone of commit dfb5a90 with no home folder set
 passed in 9 minutes. The gate read the routed stage::
 
     gate: setup_slack_ps 7.2
     gate: hold_slack_ps 8.6
     check_flow: PASS (0 failing)
 
-The same run on a clean clone of commit d9b07d1, which adds the records
+The same run on a clean clone of commit 6a2ad7e, which adds the records
 and the case that catches mutant 5, passed in 10 minutes 15 seconds with
 the same gate figures.
 
@@ -281,18 +281,20 @@ check.
 Not run or not checked
 ----------------------
 
-The layout was built at 8 threads only, with no other seed. The timing
-through the macros, their power and therefore the drop are estimates,
-because their views are typical only and their power is the specification's.
-Sign-off's DRC deck ran on 80 of the die's 400 windows. Lock and the
-recorded figures were not applicable in the clean runs, which had no locked
-files beside them, and were checked by the release run 17r in the main work
-tree. ``make signoff`` in the main work tree with the earlier
-views (before commit 8a5d23e) failed sign-off's ``rebuilt`` check on the two
-Liberty views, as it should, and was stopped before its end. The two
-allocation cases show the fault with the bench's record kinds, not in the
-loops where it was first seen, and ``alloc_way_rewritten`` rests on the
-bench's commit timing, which no check of its own holds. ``make compare-sdc``
-in the shift mode with the kit's Liberty fails as in release 3.0 (13,156
-unconstrained endpoints), and its FF input hold group now differs by 2.18 ps
-as well.
+The commit messages from 41b18f0 on were reworded after the runs, to keep
+the tools' names to their bindings, and this record names the reworded
+commits, each of which holds the tree that its run built. The layout was
+built at 8 threads only, with no other seed. The timing through the macros,
+their power and therefore the drop are estimates, because their views are
+typical only and their power is the specification's. Sign-off's DRC deck ran
+on 80 of the die's 400 windows. Lock and the recorded figures were not
+applicable in the clean runs, which had no locked files beside them, and
+were checked by the release run 17r in the main work tree. ``make signoff``
+in the main work tree with the earlier views (before commit e954f93) failed
+sign-off's ``rebuilt`` check on the two Liberty views, as it should, and was
+stopped before its end. The two allocation cases show the fault with the
+bench's record kinds, not in the loops where it was first seen, and
+``alloc_way_rewritten`` rests on the bench's commit timing, which no check
+of its own holds. ``make compare-sdc`` in the shift mode with the kit's
+Liberty fails as in release 3.0 (13,156 unconstrained endpoints), and its FF
+input hold group now differs by 2.18 ps as well.

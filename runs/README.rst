@@ -51,9 +51,9 @@ Run Date and input                   Stage         WNS       TNS     Hold      O
 16s make signoff, clean bef75c5      extracted     +12.1     0       +11.0     n/a      0   11,176    ``13_release_3_0.rst``
 16r release run on run 16s           extracted     +12.1     0       +11.0     n/a      0   11,176    ``13_release_3_0.rst``
 16b 3.0 rebuilt by make release-3.0  extracted     +12.1     0       +11.0     n/a      0   11,176    ``13_release_3_0.rst``
-17  2026-12-21, RTL c5f3309          7_eco         +5.6      0       +10.2     0        0   11,556    ``14_allocation_fix.rst``
+17  2026-12-21, RTL 41b18f0          7_eco         +5.6      0       +10.2     0        0   11,556    ``14_allocation_fix.rst``
 17q sign-off of run 17, partial      extracted     +11.5     0       +8.9      n/a      n/a 11,556    ``14_allocation_fix.rst``
-17s make signoff, clean f12bbee      extracted     +11.5     0       +8.9      n/a      0   11,556    ``14_allocation_fix.rst``
-17t make signoff, clean 78f4bbe      extracted     +11.5     0       +8.9      n/a      0   11,556    ``14_allocation_fix.rst``
+17s make signoff, clean dfb5a90      extracted     +11.5     0       +8.9      n/a      0   11,556    ``14_allocation_fix.rst``
+17t make signoff, clean ca6bfd1      extracted     +11.5     0       +8.9      n/a      0   11,556    ``14_allocation_fix.rst``
 17r release run on run 17            extracted     +11.5     0       +8.9      n/a      0   11,556    ``14_allocation_fix.rst``
 === ================================ ============= ========= ======= ========= ======== === ========= =================================

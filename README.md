@@ -42,11 +42,11 @@ release 2.0 stay beside them (`doc/images/hallway_ftb_layout.png` and
 `doc/images/hallway_ftb_routed.png`).
 
 **Status.** The main line is signed off. `make signoff` on a clean checkout
-of commit 78f4bbe built it from synthesis to GDS and gave SIGNOFF PASS on
+of commit ca6bfd1 built it from synthesis to GDS and gave SIGNOFF PASS on
 `hallway_ftb_sq`, with every own check passed in the same run (run 17t, 24
-minutes), and run 17s did the same on commit f12bbee with the same layout
+minutes), and run 17s did the same on commit dfb5a90 with the same layout
 and figures. The release run, `signoff run signoff/hallway_ftb_sq.toml
---release`, on that layout at commit aa848dd gave SIGNOFF PASS with the lock
+--release`, on that layout at commit 686a9fb gave SIGNOFF PASS with the lock
 and the record (run 17r). Release 3.0 stays signed off at its commit, and `make
 release-3.0` rebuilds it (runs 16s, 16r and 16b; see Releases).
 Release 2.1 stays signed off at its commit, and `make release-2.1` on the new
@@ -59,7 +59,7 @@ in `tools/README.rst`.
 ## Targets and results
 
 Every figure is from run 17s (the main line, `make signoff` on a clean
-checkout of commit f12bbee) unless the row names another run, and run 17t
+checkout of commit dfb5a90) unless the row names another run, and run 17t
 rebuilt the same layout. The record of the allocation fix
 (`runs/14_allocation_fix.rst`) gives the reports behind them and compares
 them with release 3.0's. The records of the

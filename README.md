@@ -9,16 +9,16 @@ prefetch walker, the update unit and the redirect logic each read the queue
 through their own register-file copy. The block is `hallway_ftb`, built flat
 on ASAP7 with 23 memory macros.
 
-The main line is release 3.0 with one change of function: an FTB write of
-the update unit's last 8 counts for the allocation rule only while it is the
+The main line is release 3.0 with one change of function: an FTB write of the
+update unit's last 8 counts for the allocation rule only while it is the
 latest to its set and way, so a block whose way a later write took or
-invalidated is allocated again. Release 3.0 is release 2.1's block at
-1.2 GHz (0.833 ns), laid out anew for a near-square slot (sign-off level
-`hallway_ftb_sq`), with the override's return-stack action term taken from
-the action that the chain took in L0. The main line keeps its outline, pins
-and floorplan, and was laid out again. Releases 1.0 to 2.1 are the strip part, 4.5:1, and stay signed off at
-their own commits. The top keeps the name `hallway_ftb`, so a chip holds the
-strip or the square part, not both.
+invalidated is allocated again. Release 3.0 is release 2.1's block at 1.2 GHz
+(0.833 ns), laid out anew for a near-square slot (sign-off level
+`hallway_ftb_sq`), with the override's return-stack action term taken from the
+action that the chain took in L0. The main line keeps its outline, pins and
+floorplan, and was laid out again. Releases 1.0 to 2.1 are the strip part,
+4.5:1, and stay signed off at their own commits. The top keeps the name
+`hallway_ftb`, so a chip holds the strip or the square part, not both.
 
 ![Placed layout](doc/images/hallway_ftb_sq_layout.png)
 
@@ -41,32 +41,31 @@ signal wires on M2 to M7. The strip's pictures of
 release 2.0 stay beside them (`doc/images/hallway_ftb_layout.png` and
 `doc/images/hallway_ftb_routed.png`).
 
-**Status.** The main line is signed off. `make signoff` on a clean checkout
-of commit ca6bfd1 built it from synthesis to GDS and gave SIGNOFF PASS on
+**Status.** The main line is signed off. `make signoff` on a clean checkout of
+commit ca6bfd1 built it from synthesis to GDS and gave SIGNOFF PASS on
 `hallway_ftb_sq`, with every own check passed in the same run (run 17t, 24
-minutes), and run 17s did the same on commit dfb5a90 with the same layout
-and figures. The release run, `signoff run signoff/hallway_ftb_sq.toml
---release`, on that layout at commit 686a9fb gave SIGNOFF PASS with the lock
-and the record (run 17r). Release 3.0 stays signed off at its commit, and `make
-release-3.0` rebuilds it (runs 16s, 16r and 16b; see Releases).
-Release 2.1 stays signed off at its commit, and `make release-2.1` on the new
-main line gave run 13s's figures again (run 13c). The open items are listed
-below the Releases table, and what sign-off and the own checks leave
-unchecked is listed in the integration notes, under What was not checked. The
-`signoff` command is a tool that the project needs. The other tools are named
-in `tools/README.rst`.
+minutes), and run 17s did the same on commit dfb5a90 with the same layout and
+figures. The release run, `signoff run signoff/hallway_ftb_sq.toml --release`,
+on that layout at commit 686a9fb gave SIGNOFF PASS with the lock and the
+record (run 17r). Release 3.0 stays signed off at its commit, and `make
+release-3.0` rebuilds it (runs 16s, 16r and 16b; see Releases). Release 2.1
+stays signed off at its commit, and `make release-2.1` on the new main line
+gave run 13s's figures again (run 13c). The open items are listed below the
+Releases table, and what sign-off and the own checks leave unchecked is listed
+in the integration notes, under What was not checked. The `signoff` command is
+a tool that the project needs. The other tools are named in
+`tools/README.rst`.
 
 ## Targets and results
 
 Every figure is from run 17s (the main line, `make signoff` on a clean
 checkout of commit dfb5a90) unless the row names another run, and run 17t
 rebuilt the same layout. The record of the allocation fix
-(`runs/14_allocation_fix.rst`) gives the reports behind them and compares
-them with release 3.0's. The records of the
-floorplan choice (`runs/11_square_floorplan.rst`), of closure
-(`runs/12_square_closure.rst`) and of the release
-(`runs/13_release_3_0.rst`) give the reports behind them. Release 2.1's
-figures (run 13s) stay in `runs/09_eco2_release_2_1.rst`.
+(`runs/14_allocation_fix.rst`) gives the reports behind them and compares them
+with release 3.0's. The records of the floorplan choice
+(`runs/11_square_floorplan.rst`), of closure (`runs/12_square_closure.rst`)
+and of the release (`runs/13_release_3_0.rst`) give the reports behind them.
+Release 2.1's figures (run 13s) stay in `runs/09_eco2_release_2_1.rst`.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
